@@ -1,0 +1,15 @@
+// Reset synchronizer: the raw active-low reset through two plain flops
+module dfe_reset_sync (
+  input  logic clk,
+  input  logic raw_rst_n,
+  output logic rst_n
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= raw_rst_n;
+    rst_n <= first_stage;
+  end
+
+endmodule
