@@ -1,0 +1,151 @@
+# Hoiho-DFE build
+#
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stage depends on a stamp (inputs.sha256) that holds the sha256 of every
+# input file and of the stage's settings, and that is rewritten only when
+# these change.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# kit: ASAP7 at the slow corner (SS, 0.63 V, 100 C), unpacked at run time
+KIT := $(BUILD)/kit
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT_GROUPS := AO INVBUF OA SIMPLE SEQ
+kit_libs = $(foreach flavor,$(1),$(foreach group,$(KIT_GROUPS),\
+    $(patsubst %.gz,%,$(addprefix $(KIT)/,$(notdir $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*))))))
+SYNTH_KIT_LIBS := $(call kit_libs,RVT LVT)
+EQUIV_KIT_LIBS := $(call kit_libs,RVT LVT SLVT)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+RAM_LIB := $(KIT_LIB_DIR)/fakeram7_64x256.lib
+RAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+REGFILE_LIB := $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+REGFILE_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Every flop maps to DFFHQNx1..x3, whose scan twins SDFHx1..x3 the layout
+# swaps in. Latches, other flops and the fractional drives are left out.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* SDF*
+
+$(KIT)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(KIT)/%.lib: $(KIT_LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+# RTL
+PACKAGE := rtl/dfe_pkg.sv
+LIB_RTL := $(sort $(wildcard rtl/lib/*.sv))
+TILE_RTL := $(sort $(wildcard rtl/tile/*.sv))
+TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
+
+# $(call refresh_stamp,STAMP,FILES,SETTINGS)
+define refresh_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); printf '%s\n' '$(strip $(3))'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# tile synthesis, TAPS=N for a trial with another tap count
+ifdef TAPS
+TILE_SYNTH := $(BUILD)/dfe_tile/synth-taps$(TAPS)
+TILE_PACKAGE := $(TILE_SYNTH)/dfe_pkg.sv
+
+$(TILE_PACKAGE): $(PACKAGE) FORCE
+	mkdir -p $(@D)
+	sed -E 's/(localparam int TAPS = )[0-9]+;/\1$(TAPS);/' $< > $@.new
+	grep -q 'localparam int TAPS = $(TAPS);' $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+else
+TILE_SYNTH := $(BUILD)/dfe_tile/synth
+TILE_PACKAGE := $(PACKAGE)
+endif
+
+TILE_SDC := constraints/dfe_tile.func.sdc
+TILE_LIBS := $(SYNTH_KIT_LIBS) $(RAM_LIB)
+TILE_LEFS := $(KIT_LEFS) $(RAM_LEF)
+TILE_SOURCES := $(TILE_PACKAGE) $(LIB_RTL) $(TILE_RTL)
+
+$(TILE_SYNTH)/inputs.sha256: FORCE $(TILE_LIBS) $(TILE_PACKAGE)
+	$(call refresh_stamp,$@,$(TILE_SOURCES) $(TILE_SDC) $(TILE_LIBS) $(TILE_LEFS) $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl,\
+	    $(DONT_USE_CELLS) $(THREADS) $(shell $(SYNTH_VERSION)))
+
+$(TILE_SYNTH)/dfe_tile.v: $(TILE_SYNTH)/inputs.sha256
+	$(call synth_netlist,dfe_tile,$(@D),$(TILE_SDC),$(TILE_LIBS),$(TILE_LEFS),$(DONT_USE_CELLS),$(TILE_SOURCES))
+
+synth-tile: $(TILE_SYNTH)/dfe_tile.v
+	@cat $(TILE_SYNTH)/cells.txt
+
+# top synthesis, with the tile as a black box. Synthesis takes its outputs to
+# come at 400 ps and its inputs to be due at 600 ps, as the tile's budgets give.
+TOP_SYNTH := $(BUILD)/hoiho_dfe/synth
+TOP_SDC := constraints/hoiho_dfe.func.sdc
+TOP_LIBS := $(SYNTH_KIT_LIBS) $(REGFILE_LIB)
+TOP_LEFS := $(KIT_LEFS) $(REGFILE_LEF)
+TOP_SOURCES := $(PACKAGE) $(LIB_RTL) $(TOP_RTL) rtl/tile/dfe_tile.sv
+TOP_BLACKBOXES := dfe_tile
+
+$(TOP_SYNTH)/inputs.sha256: FORCE $(TOP_LIBS)
+	$(call refresh_stamp,$@,$(TOP_SOURCES) $(TOP_SDC) $(TOP_LIBS) $(TOP_LEFS) $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl,\
+	    $(DONT_USE_CELLS) $(TOP_BLACKBOXES) $(THREADS) $(shell $(SYNTH_VERSION)))
+
+$(TOP_SYNTH)/hoiho_dfe.v: $(TOP_SYNTH)/inputs.sha256
+	$(call synth_netlist,hoiho_dfe,$(@D),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(DONT_USE_CELLS),$(TOP_SOURCES),$(TOP_BLACKBOXES))
+
+synth-top: $(TOP_SYNTH)/hoiho_dfe.v
+	@cat $(TOP_SYNTH)/cells.txt
+
+synth: synth-tile synth-top
+
+# equivalence of the tile's last netlist with its RTL; EQUIV_NETLIST picks
+# another netlist of the tile, such as the synthesized one
+EQUIV_NETLIST ?= $(BUILD)/dfe_tile/place/dfe_tile.place.v
+TILE_EQUIV := $(BUILD)/dfe_tile/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
+TILE_EQUIV_LIBS := $(EQUIV_KIT_LIBS) $(RAM_LIB)
+TILE_EQUIV_SOURCES := $(PACKAGE) $(LIB_RTL) $(TILE_RTL)
+
+$(TILE_EQUIV)/inputs.sha256: FORCE $(EQUIV_NETLIST) $(TILE_EQUIV_LIBS) $(BUILD)/dfe_tile/synth/dfe_tile.v
+	$(call refresh_stamp,$@,$(EQUIV_NETLIST) $(TILE_EQUIV_SOURCES) $(TILE_EQUIV_LIBS) $(EQUIV_JOBS)/dfe_tile.yaml \
+	    $(EQUIV_JOBS)/remove_ports.tcl $(BUILD)/dfe_tile/synth/dfe_tile.v,$(EQUIV_WALL_S) $(THREADS) $(shell $(EQUIV_VERSION)))
+
+$(TILE_EQUIV)/equivalent: $(TILE_EQUIV)/inputs.sha256
+	$(call equiv_check,dfe_tile,$(EQUIV_NETLIST),$(@D),$(TILE_EQUIV_LIBS),$(TILE_EQUIV_SOURCES),,$(BUILD)/dfe_tile/synth/stages)
+
+equiv-tile: $(TILE_EQUIV)/equivalent
+
+# The placement stage writes the tile's netlist beside its database.
+$(BUILD)/dfe_tile/place/dfe_tile.place.v: $(BUILD)/dfe_tile/place/dfe_tile.place.odb ;
+
+# Other groups list their targets in these variables.
+BENCH_TARGETS ?=
+MODEL_TARGETS ?=
+CHECK_TARGETS ?= equiv-tile
+SIGNOFF_TARGETS ?=
+
+bench: $(BENCH_TARGETS)
+	@test -n "$^" || { echo "bench: no testbench run is listed in BENCH_TARGETS"; exit 1; }
+
+model: $(MODEL_TARGETS)
+	@test -n "$^" || { echo "model: no model run is listed in MODEL_TARGETS"; exit 1; }
+
+check: $(CHECK_TARGETS)
+
+signoff: $(SIGNOFF_TARGETS)
+	@test -n "$^" || { echo "signoff: no level is listed in SIGNOFF_TARGETS"; exit 1; }
+
+FORCE:
+
+.PHONY: synth synth-tile synth-top equiv-tile bench model check signoff FORCE
