@@ -1,0 +1,52 @@
+# dfe_tile layout settings
+
+set macro_lefs [list $platform_dir/lef/fakeram7_64x256.lef]
+set macro_libs [dict create \
+    slow $platform_dir/lib/NLDM/fakeram7_64x256.lib \
+    typical $platform_dir/lib/NLDM/fakeram7_64x256.lib \
+    fast $platform_dir/lib/NLDM/fakeram7_64x256.lib]
+
+# cells
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DLL* DHL*}
+
+# floorplan
+set core_utilization 0.58
+set core_aspect 1.0
+set core_margin 1.08
+set die_step_x 0.432
+set die_step_y 0.540
+
+# buffer macro
+set buffer_master fakeram7_64x256
+set buffer_halo 2.16
+set buffer_orient MY
+
+# pins
+set pin_layer_hor M4
+set pin_layer_ver M5
+set data_pin_pitch 0.144
+set pin_side top
+
+# taps
+set tap_distance 25
+
+# power grid
+set rail_pitch 0.54
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.40 -offset 0.30}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513}
+
+# scan
+set scan_chains 2
+set scan_chain_script tile_chains.tcl
+set scan_columns_per_chain 6
+
+# placement
+set place_density 0.68
+set place_padding 1
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# picture
+set picture_width 480

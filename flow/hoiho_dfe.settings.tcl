@@ -1,0 +1,61 @@
+# hoiho_dfe layout settings
+
+set tile_views [file join build dfe_tile views]
+set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef [file join $tile_views dfe_tile.lef]]
+set macro_libs [dict create]
+foreach corner {slow typical fast} {
+    dict set macro_libs $corner [list $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
+        [file join $tile_views dfe_tile_$corner.lib]]
+}
+
+# cells
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DLL* DHL*}
+
+# floorplan
+set core_margin 1.08
+set channel_width 5.184
+set spine_height 34.02
+set column_density 0.35
+set column_least 15.12
+
+# tiles, south row R0 and north row MX so that both face the spine
+set tile_master dfe_tile
+set tile_halo_x 2.70
+set tile_halo_y 1.08
+
+# reorder macros
+set regfile_master fakeregfile_128x64
+set regfile_orient R0
+set regfile_halo 2.16
+
+# pins
+set pin_layer_hor M4
+set pin_layer_ver M5
+
+# taps
+set tap_distance 25
+
+# power grid
+set rail_pitch 0.54
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.40 -offset 0.30}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513}
+set strap_m7 {-width 0.544 -spacing 0.256 -pitch 10.80 -offset 2.0}
+set strap_m8 {-width 1.60 -spacing 0.80 -pitch 25.0 -offset 5.0}
+set strap_m9 {-width 1.60 -spacing 0.80 -pitch 25.0 -offset 5.0}
+
+# scan
+set scan_chains 16
+set scan_chain_script top_chains.tcl
+set scan_columns_per_chain 2
+set lockup_master DLLx1_ASAP7_75t_R
+
+# placement
+set place_density 0.45
+set place_padding 1
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# picture
+set picture_width 720

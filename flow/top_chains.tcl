@@ -1,0 +1,69 @@
+# hoiho_dfe scan chains: each runs through the top's core flops near its
+# tile, the tile's own chain, a lockup latch, and a share of the cfg_clk flops
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set domain_flops [dict create clk {} cfg_clk {}]
+foreach inst [scan_flops] {
+    set root [clock_root [$inst findITerm CLK]]
+    if {![dict exists $domain_flops $root]} { error "flop [$inst getName] is clocked from '$root'" }
+    dict lappend domain_flops $root $inst
+}
+
+# chains by the x of their tile's scan input, west to east
+set chain_x {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set pin [[$block findInst u_tile[expr {$chain / 2}]] findITerm scan_in\[[expr {$chain % 2}]\]]
+    lappend chain_x [list $chain [[$pin getBBox] xMin]]
+}
+set chain_order [lmap entry [lsort -integer -index 1 $chain_x] {lindex $entry 0}]
+
+# Cut one domain's flops, sorted west to east, into a share for each chain.
+proc shares {flops chain_order} {
+    set sorted [lsort -command {apply {{a b} {expr {[inst_x $a] - [inst_x $b]}}}} $flops]
+    set count [llength $chain_order]
+    set size [expr {int(ceil(double([llength $sorted]) / $count))}]
+    set result [dict create]
+    set first 0
+    foreach chain $chain_order {
+        dict set result $chain [lrange $sorted $first [expr {$first + $size - 1}]]
+        incr first $size
+    }
+    return $result
+}
+set core_shares [shares [dict get $domain_flops clk] $chain_order]
+set config_shares [shares [dict get $domain_flops cfg_clk] $chain_order]
+
+set clock_net [[$block findBTerm clk] getNet]
+set lockup_cell [$db findMaster $lockup_master]
+set report {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set stages {}
+    foreach inst [serpentine [dict get $core_shares $chain] $scan_columns_per_chain] {
+        lappend stages [flop_stage $inst]
+    }
+
+    set tile [$block findInst u_tile[expr {$chain / 2}]]
+    set port [expr {$chain % 2}]
+    lappend stages [list [$tile findITerm scan_in\[$port\]] [$tile findITerm scan_out\[$port\]]]
+
+    # The latch holds the clk flop's bit through the high phase, so that a
+    # cfg_clk flop that is clocked later still captures it in shift.
+    set config [serpentine [dict get $config_shares $chain] $scan_columns_per_chain]
+    if {[llength $config]} {
+        set lockup [odb::dbInst_create $block $lockup_cell scan_lockup$chain]
+        [$lockup findITerm CLK] connect $clock_net
+        lappend stages [list [$lockup findITerm D] [$lockup findITerm Q]]
+
+        # no chain ends on a synchronizer's first stage
+        if {[string match *first_stage* [[lindex $config end] getName]] && [llength $config] > 1} {
+            set config [linsert [lrange $config 0 end-2] end [lindex $config end] [lindex $config end-1]]
+        }
+    }
+    foreach inst $config { lappend stages [flop_stage $inst] }
+
+    connect_chain scan_chain$chain scan_in\[$chain\] $stages scan_out\[$chain\]
+    lappend report chain$chain "[llength [dict get $core_shares $chain]] + tile + [llength $config]"
+}
+write_chain_report $report

@@ -1,0 +1,28 @@
+# Abstract and timing views of the placed tile, one corner a session
+
+source [file join [file dirname [info script]] common.tcl]
+
+set view $::env(VIEW)
+set views_dir [file join $build_dir views]
+load_stage place
+
+if {$view eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers [file join $views_dir $design.lef]
+} else {
+    # The views are written without set_driving_cell, which would put the
+    # clock port's driver into every arc of the model.
+    set source [open $::env(SDC)]
+    set sdc [file join $views_dir $design.views.sdc]
+    set target [open $sdc w]
+    foreach line [split [read $source] \n] {
+        if {![string match set_driving_cell* [string trim $line]]} { puts $target $line }
+    }
+    close $source
+    close $target
+
+    read_libs $view
+    read_constraints $sdc
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    write_timing_model -library_name ${design}_$view [file join $views_dir ${design}_$view.lib]
+}
