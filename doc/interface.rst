@@ -183,8 +183,9 @@ The port is a four-phase handshake on ``cfg_clk``. The master sets
 performs the access and raises ``cfg_ack``, with ``cfg_rdata`` valid for a
 read. The master then drops ``cfg_req``, and the port drops ``cfg_ack``. The
 next request may be raised once ``cfg_ack`` is low. ``cfg_ack`` is raised two
-to four cycles after ``cfg_req``, except for a commit that must wait for an
-earlier commit's transfer to the core (see below).
+to four cycles after ``cfg_req``, except for a commit that must wait for a
+transfer to the core that is still in flight, either an earlier commit's or
+the refresh after a core reset (see below).
 
 .. list-table:: Register map (8-bit address, 16-bit data)
    :header-rows: 1
@@ -228,8 +229,9 @@ A commit has effect only if a ``TAP`` or ``THR`` register has been written
 since the last configuration reset; otherwise it is acknowledged and does
 nothing. A commit with effect copies the staged set into the committed set
 and starts a transfer of the committed set to the core. While a transfer is
-in flight, the committed set does not change: a further commit is
-acknowledged only when the transfer has finished, and then takes effect.
+in flight, the committed set does not change: a commit is acknowledged only
+when the transfer has finished, and then takes effect. The refresh after a
+core reset is such a transfer too, and it does not set ``commit_pending``.
 Register reads and writes of ``TAP`` and ``THR`` are served during a
 transfer.
 
@@ -303,7 +305,7 @@ Conflicts and their outcome
        the old set, then writes the new set and arms it.
    * - A register write to ``TAP``/``THR`` during a transfer
      - Changes the staged set only; the transfer carries the committed set.
-   * - A commit while a transfer is in flight
+   * - A commit while a transfer (a commit's or a refresh) is in flight
      - ``cfg_ack`` is withheld until the transfer ends; then the commit takes
        effect as usual.
    * - A register access during a configuration reset
@@ -348,7 +350,9 @@ drives it. All ports are on ``clk`` except the scan ports.
        pending set; 0x7F writes nothing and is sent first.
    * - ``coef_commit``
      - in
-     - Arm the pending set (one-cycle pulse)
+     - Arm the pending set (one-cycle pulse). The first commit after a reset,
+       which is the refresh and finds the tile empty, loads the working set at
+       once instead.
    * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - in/out
      - Scan shift enable and the tile's two chains

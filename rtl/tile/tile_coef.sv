@@ -29,6 +29,8 @@ module tile_coef
   localparam logic [6:0] THRESHOLD_BASE = 7'h40;
 
   logic                                                armed;
+  logic                                                fresh;
+  logic                                                load_now;
   logic [RAILS-1:0][RAILS-1:0][TAPS-1:0][TAP_BITS-1:0] pending_taps;
   logic [THRESHOLDS-1:0][Y_BITS-1:0]                   pending_thresholds;
   logic                                                pending_clk;
@@ -38,8 +40,23 @@ module tile_coef
   // arm and take
   assign taps_switch = issue_valid & issue_first & armed;
 
+  // The first commit after a reset is the refresh, which reaches an empty tile, so it loads the
+  // working set at once. Were it only armed, a broadcast starting before the first block would
+  // disarm it and leave that block on the cleared set.
+  assign load_now = coef_commit & fresh;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fresh <= 1'b1;
+    end else if (coef_commit) begin
+      fresh <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (load_now) begin
       armed <= 1'b0;
     end else if (coef_commit) begin
       armed <= 1'b1;
@@ -115,7 +132,7 @@ module tile_coef
 
     dfe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (taps_switch || !rst_n),
+      .enable      (taps_switch || load_now || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (taps_clk[out_rail])
     );
@@ -134,7 +151,7 @@ module tile_coef
   // working thresholds
   dfe_clock_gate u_thresholds_gate (
     .clk         (clk),
-    .enable      (threshold_load || !rst_n),
+    .enable      (threshold_load || load_now || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (thresholds_clk)
   );

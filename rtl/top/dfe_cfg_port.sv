@@ -107,7 +107,9 @@ module dfe_cfg_port
       end else if (ack_sync) begin
         transfer_request <= 1'b0;
       end
-      status <= commit_fire || refresh_fire || (status && (transfer_request || ack_sync || pending_sync));
+      // STATUS counts commits only. A refresh after a core reset carries the committed set again, and
+      // keeps a pending commit pending until the tiles have taken it.
+      status <= commit_fire || (status && (transfer_request || ack_sync || pending_sync));
     end
   end
 

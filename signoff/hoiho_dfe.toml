@@ -1,0 +1,42 @@
+include = "signoff/hoiho_dfe.limits.toml"
+design = "designs/hoiho_dfe.json"
+patience = 4
+
+[files]
+synth = "build/hoiho_dfe/synth/hoiho_dfe.v"
+def = "build/hoiho_dfe/final/hoiho_dfe.def"
+gds = "build/hoiho_dfe/final/hoiho_dfe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hoiho_dfe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hoiho_dfe.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "dfe_tile"
+lef = "build/dfe_tile/views/dfe_tile.lef"
+gds = "build/dfe_tile/final/dfe_tile.gds"
+lib = { slow = "build/dfe_tile/views/dfe_tile_slow.lib", typical = "build/dfe_tile/views/dfe_tile_typical.lib", fast = "build/dfe_tile/views/dfe_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and their chains stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "raw resets enter through two-flop synchronizers in their own domains"
