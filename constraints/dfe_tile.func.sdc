@@ -23,6 +23,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The memory has a typical view only, so its own delays get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
 # Scan is off in functional mode, so every flop loads its D pin.
 set_case_analysis 0 [get_ports scan_en]
 

@@ -14,6 +14,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The memory has a typical view only, so its own delays get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
 # Every flop loads its SI pin while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
 

@@ -16,6 +16,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The register files have a typical view only, so their own delays get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
 # Scan is off in functional mode, so every flop loads its D pin.
 set_case_analysis 0 [get_ports scan_en]
 

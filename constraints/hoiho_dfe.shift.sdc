@@ -20,6 +20,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The register files have a typical view only, so their own delays get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
 # Every flop loads its SI pin while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
 

@@ -40,3 +40,8 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "raw resets enter through two-flop synchronizers in their own domains"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches between each chain's core-clock flops and its configuration-clock flops"
