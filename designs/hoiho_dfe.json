@@ -74,7 +74,13 @@
     "data": [
       "tests/cases/model_workload.samples.hex",
       "tests/cases/model_workload.coef.hex",
-      "tests/cases/model_workload.decisions.hex"
+      "tests/cases/model_workload.decisions.hex",
+      "tests/cases/model_stress.samples.hex",
+      "tests/cases/model_stress.coef.hex",
+      "tests/cases/model_stress.decisions.hex",
+      "tests/cases/model_blockstart.samples.hex",
+      "tests/cases/model_blockstart.coef.hex",
+      "tests/cases/model_blockstart.decisions.hex"
     ],
     "seconds": 40,
     "plusargs": [

@@ -311,7 +311,10 @@ Conflicts and their outcome
    * - A register access during a configuration reset
      - Not acknowledged; served after the reset if ``cfg_req`` is still high.
    * - A register access during a core reset
-     - Served as usual. A commit's transfer waits for the core.
+     - Served as usual. A commit's transfer waits for the core, so a commit
+       written while an earlier commit's transfer is in flight is acknowledged
+       only after the core reset has ended. The refresh is asked for only
+       when the core reset ends.
 
 Tile ports
 ----------

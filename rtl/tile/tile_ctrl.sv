@@ -75,6 +75,6 @@ module tile_ctrl
   assign issue_keep = issue_count >= 8'(WARMUP_SYMBOLS);
 
   // the top queues at most one started block behind the one being fetched
-  assert property (@(posedge clk) disable iff (!rst_n) block_start |-> !queued_valid || fetch_done);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) block_start |-> !queued_valid || fetch_done);
 
 endmodule

@@ -58,6 +58,7 @@ module dfe_coef_bcast
   logic                                               watch;
   logic [TILES-1:0]                                   taken;
   logic [TILES-1:0][1:0]                              before_count;
+  logic                                               refresh_wanted;
 
   // request from the configuration clock
   dfe_sync2 u_request_sync (
@@ -191,15 +192,21 @@ module dfe_coef_bcast
   // request has fallen and the broadcast is done. The refresh request falls
   // as soon as a transfer is confirmed, well before the acknowledge falls, so
   // the other side never sees it after the transfer ends.
+  // The refresh is asked for only once the reset has ended, so a commit
+  // written during a core reset finds no transfer in flight and is served at
+  // once. Any transfer confirmed after the reset carries the committed set and
+  // serves as the refresh.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       transfer_ack <= 1'b0;
-      refresh_request <= 1'b1;
+      refresh_wanted <= 1'b1;
+      refresh_request <= 1'b0;
       refresh_done <= 1'b0;
     end else begin
+      refresh_request <= refresh_wanted && !confirm;
       if (confirm) begin
         transfer_ack <= 1'b1;
-        refresh_request <= 1'b0;
+        refresh_wanted <= 1'b0;
       end else if ((state == DONE) && !request_sync) begin
         transfer_ack <= 1'b0;
       end
