@@ -129,10 +129,36 @@ equiv-tile: $(TILE_EQUIV)/equivalent
 # The placement stage writes the tile's netlist beside its database.
 $(BUILD)/dfe_tile/place/dfe_tile.place.v: $(BUILD)/dfe_tile/place/dfe_tile.place.odb ;
 
+# reference model
+model-test:
+	python3 -m pytest -q model
+
+# sign-off, which reads signoff/NAME.toml; each call gets its own folder
+SIGNOFF := signoff run
+SIGNOFF_OUT := $(BUILD)/signoff
+
+bench-tile:
+	$(SIGNOFF) signoff/dfe_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_tile
+
+bench-top:
+	$(SIGNOFF) signoff/hoiho_dfe.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
+
+mutants-tile:
+	$(SIGNOFF) signoff/dfe_tile.toml --only mutants --out $(SIGNOFF_OUT)/mutants_tile
+
+mutants-top:
+	$(SIGNOFF) signoff/hoiho_dfe.toml --only mutants --out $(SIGNOFF_OUT)/mutants_top
+
+early-tile: $(BUILD)/dfe_tile/place/dfe_tile.place.odb
+	$(SIGNOFF) signoff/dfe_tile.toml --early $(BUILD)/dfe_tile/place/dfe_tile.place.def --out $(SIGNOFF_OUT)/early_tile
+
+early-top: $(TOP_SYNTH)/hoiho_dfe.v
+	$(SIGNOFF) signoff/hoiho_dfe.toml --early $(TOP_SYNTH)/hoiho_dfe.v --out $(SIGNOFF_OUT)/early_top
+
 # Other groups list their targets in these variables.
-BENCH_TARGETS ?=
-MODEL_TARGETS ?=
-CHECK_TARGETS ?= equiv-tile
+BENCH_TARGETS ?= bench-tile bench-top
+MODEL_TARGETS ?= model-test
+CHECK_TARGETS ?= equiv-tile check-floorplan-tile check-floorplan-top
 SIGNOFF_TARGETS ?=
 
 bench: $(BENCH_TARGETS)
@@ -148,4 +174,17 @@ signoff: $(SIGNOFF_TARGETS)
 
 FORCE:
 
-.PHONY: synth synth-tile synth-top equiv-tile bench model check signoff FORCE
+# continuous integration, the README's test command: the function checks at
+# both levels, the flow through placement, equivalence of the placed tile,
+# early sign-off of every level and the floorplan targets
+ci:
+	$(MAKE) model-test
+	$(MAKE) bench-tile bench-top
+	$(MAKE) mutants-tile mutants-top
+	$(MAKE) tile-place top-place
+	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-negative
+	$(MAKE) equiv-tile
+	$(MAKE) early-tile early-top
+
+.PHONY: synth synth-tile synth-top equiv-tile bench model check signoff FORCE ci model-test \
+	bench-tile bench-top mutants-tile mutants-top early-tile early-top

@@ -25,6 +25,22 @@ endef
 
 stage_db = $(BUILD)/$(1)/$(2)/$(1).$(2).odb
 
+# GDS merge with KLayout, from the platform's layer map and cell layouts.
+# The kit ships no layout for its memories, which stay empty cells.
+PYTHON_EXE ?= python3
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+# $(call gds_merge,def,macro lefs,macro gds,cells allowed empty)
+define gds_merge
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/gds_merge.py --def $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(LAYOUT_LEFS) $(2),--lef $(lef)) $(foreach gds,$(CELL_GDS) $(3),--gds $(gds)) \
+	    --allow-empty '$(4)' --out $@ > $(basename $@).gds.log 2>&1 || { tail -n 20 $(basename $@).gds.log; exit 1; }
+	@tail -n 1 $(basename $@).gds.log
+endef
+
 TILE_COMMON = flow/common.tcl flow/dfe_tile.settings.tcl
 TOP_COMMON = flow/common.tcl flow/hoiho_dfe.settings.tcl
 
@@ -46,10 +62,31 @@ $(call stage_db,dfe_tile,gplace): $(call stage_db,dfe_tile,pdn) flow/gplace.tcl 
 $(call stage_db,dfe_tile,place): $(call stage_db,dfe_tile,gplace) flow/place.tcl
 	$(call layout_stage,dfe_tile,place,place.tcl)
 
-$(TILE_DIR)/views/dfe_tile.lef: $(call stage_db,dfe_tile,place) flow/views.tcl
+$(call stage_db,dfe_tile,cts): $(call stage_db,dfe_tile,place) flow/cts.tcl
+	$(call layout_stage,dfe_tile,cts,cts.tcl)
+
+$(call stage_db,dfe_tile,grt): $(call stage_db,dfe_tile,cts) flow/grt.tcl
+	$(call layout_stage,dfe_tile,grt,grt.tcl)
+
+$(call stage_db,dfe_tile,route): $(call stage_db,dfe_tile,grt) flow/route.tcl
+	$(call layout_stage,dfe_tile,route,route.tcl)
+
+$(TILE_DIR)/final/dfe_tile.spef: $(call stage_db,dfe_tile,route) flow/final.tcl
+	$(call layout_stage,dfe_tile,final,final.tcl)
+
+$(TILE_DIR)/final/dfe_tile.def $(TILE_DIR)/final/dfe_tile.odb $(TILE_DIR)/final/dfe_tile.v: \
+	$(TILE_DIR)/final/dfe_tile.spef ;
+
+$(TILE_DIR)/final/dfe_tile.gds: $(TILE_DIR)/final/dfe_tile.def flow/gds_merge.py
+	$(call gds_merge,$(TILE_DIR)/final/dfe_tile.def,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef,,fakeram7_64x256)
+
+$(TILE_DIR)/timing_%/timing.txt: $(TILE_DIR)/final/dfe_tile.spef flow/timing.tcl constraints/dfe_tile.%.sdc
+	$(call layout_stage,dfe_tile,timing_$*,timing.tcl,SDC=constraints/dfe_tile.$*.sdc)
+
+$(TILE_DIR)/views/dfe_tile.lef: $(TILE_DIR)/final/dfe_tile.odb flow/views.tcl
 	$(call layout_stage,dfe_tile,views,views.tcl,VIEW=lef)
 
-$(TILE_DIR)/views/dfe_tile_%.lib: $(call stage_db,dfe_tile,place) flow/views.tcl
+$(TILE_DIR)/views/dfe_tile_%.lib: $(TILE_DIR)/final/dfe_tile.spef flow/views.tcl
 	$(call layout_stage,dfe_tile,views,views.tcl,VIEW=$*)
 
 TILE_VIEWS = $(TILE_DIR)/views/dfe_tile.lef $(TILE_CORNERS:%=$(TILE_DIR)/views/dfe_tile_%.lib)
@@ -96,9 +133,28 @@ check-floorplan-top: $(call stage_db,hoiho_dfe,place)
 check-floorplan: check-floorplan-tile check-floorplan-top
 
 tile-place: $(call stage_db,dfe_tile,place)
+tile-cts: $(call stage_db,dfe_tile,cts)
+tile-grt: $(call stage_db,dfe_tile,grt)
+tile-route: $(call stage_db,dfe_tile,route)
+tile-final: $(TILE_DIR)/final/dfe_tile.gds
+tile-timing: $(TILE_DIR)/timing_func/timing.txt $(TILE_DIR)/timing_shift/timing.txt
 tile-views: $(TILE_VIEWS)
 top-place: $(call stage_db,hoiho_dfe,place)
 layout-pictures: doc/images/dfe_tile.place.png doc/images/hoiho_dfe.place.png
 
 .PHONY: check-floorplan check-floorplan-tile check-floorplan-top tile-place tile-views top-place \
 	layout-pictures
+
+# The floorplan check must fail on a tile whose first write-data pin is moved
+# to the south edge.
+check-floorplan-negative: $(call stage_db,dfe_tile,place)
+	mkdir -p $(BUILD)/dfe_tile/negative
+	awk '/^    - wr_data\[0\] /{moved=1} moved && /PLACED/{sub(/\( [0-9]+ [0-9]+ \)/, "( 26796 42 )"); moved=0} {print}' \
+	    $(TILE_DIR)/place/dfe_tile.place.def > $(BUILD)/dfe_tile/negative/moved_pin.def
+	test "$$(diff $(TILE_DIR)/place/dfe_tile.place.def $(BUILD)/dfe_tile/negative/moved_pin.def | grep -c '^>')" = 1
+	if DESIGN=dfe_tile DEF=$(BUILD)/dfe_tile/negative/moved_pin.def $(LAYOUT_VIEWER) scripts/check_floorplan.tcl \
+	    > $(BUILD)/dfe_tile/negative/check.log 2>&1; then \
+	    echo "check-floorplan-negative: the check passed a moved pin"; exit 1; fi
+	grep "FAIL pin_sides" $(BUILD)/dfe_tile/negative/check.log
+
+.PHONY: check-floorplan-negative
