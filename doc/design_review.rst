@@ -1,0 +1,147 @@
+Hoiho-DFE design review
+=======================
+
+The plan was reviewed against the requirements by working concrete cases
+through it step by step and recomputing its budgets. Only faults that a case
+could show were kept. Rows R1 to R9 come from the first review. The fixes
+changed the architecture, so the changed plan was reviewed the same way, and
+rows S1 to S6 come from that second review. Each fix is now in the design
+as the Hoiho-DFE specification describes it, and the runs named below are
+bench runs listed in its section Verification.
+
+The budgets that were recomputed and held are derived in the Hoiho-DFE
+specification: the arithmetic widths, the reorder's addressing and capacity,
+the pin counts, the spine tracks, the write bus, the SRAM read, the port
+budgets, the IR split and the scan chain lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The source sends 100 beats and stops. Block 3 has 12 of its 32 rows,
+       and a scheduler that waits for all 32 never decides beats 90 to 99.
+       Any pause of more than about 250 cycles inside a block breaks the
+       320-cycle latency.
+     - high
+     - A block starts once its first row is written. The tile follows the
+       write pointer, issues bubbles at unwritten rows and holds the loop on
+       them. Collectors write each output beat as soon as it is complete.
+     - ``stop``
+   * - R2
+     - Commits during back-to-back blocks. The working set switches as
+       block b+8's first symbol enters the multipliers, while block b's last
+       symbols, still ahead of the slicer, meet the new thresholds.
+     - high
+     - A block's first symbol carries a switch flag. The taps load as it
+       enters the multipliers and the thresholds as it enters the slicer.
+     - ``commit``, ``race``
+   * - R3
+     - A new broadcast reaches tiles armed by the previous commit that have
+       not yet started a block, and a block takes words of both sets.
+     - high
+     - A commit arms the pending set and the first word of a broadcast
+       disarms it. ``STATUS`` shows the commit pending until all tiles have
+       taken it.
+     - ``double_commit``
+   * - R4
+     - With ``smp_valid`` always high the input gains one block per round,
+       since a tile gets a block every 240 beats and needs 256 cycles.
+       ``smp_ready`` stays high for about 4,000 cycles while latency climbs to
+       about 536. One long ``dec_ready`` stall leaves the extra block in the
+       buffers for good.
+     - high
+     - A tile's next block is written only after the tile has read all rows
+       of its current block (refined by S1).
+     - ``always_valid``, ``stall``
+   * - R5
+     - A 32-beat write burst starts on a row boundary. Four queued rows and
+       the current row hold 32 symbols, and the refill read after the burst
+       arrives 2 cycles late, so a tile with no margin stalls.
+     - medium
+     - The queue holds five rows and the current one, and the tile can issue
+       a bubble.
+     - ``gaps``, and the row queue's assertion that no bubble follows a free
+       port with the next row written
+   * - R6
+     - ``cfg_rst_n`` falls during a broadcast. Later words read as zero, one
+       word can be caught changing, and the commit still follows. All tiles
+       then take a set that was not programmed.
+     - medium
+     - The set is copied into a ``clk`` shadow in one cycle while the request
+       is held. A configuration reset before the core confirms the request
+       cancels the transfer.
+     - ``cfg_reset``
+   * - R7
+     - ``rst_n`` pulses in mid-traffic. The tiles' sets clear to zero, every
+       comparison gives 1, and the block sends 1111 until software commits
+       again.
+     - medium
+     - After a core reset the top broadcasts the committed set again before
+       ``smp_ready`` rises.
+     - ``core_reset``
+   * - R8
+     - The reorder memory reads in one cycle. A two-word skid that reads only
+       when a word is free sends 2 beats in 3 cycles, below 7.5 symbols per
+       cycle.
+     - medium
+     - Reads are issued one beat ahead of the output.
+     - ``workload``, ``output``
+   * - R9
+     - The 90 um tile implied 0.116 um2 per cell. With about 4,000 scan flops
+       of 0.36 um2 that left 0.074 um2 for each other cell, too little for
+       adders.
+     - low
+     - Sizes assume 0.10 um2 for each cell other than the scan flops, which
+       gives a tile of about 95 um and a top of about 480 x 230 um.
+     - Cell counts and placed utilization in runs ``synth_taps`` and
+       ``place_first``
+   * - S1
+     - Under a long ``dec_ready`` stall the rule of R4, which also admitted a
+       block into an idle tile, let blocks be written over written blocks
+       that had not started. ``smp_ready`` never fell and symbols were lost.
+     - high
+     - A tile's next block is admitted only when the last block written into
+       it has been started and completely read, or nothing has been written
+       into it since reset.
+     - ``stall``
+   * - S2
+     - After a ``dec_ready`` stall the latency stayed above 320 cycles for
+       about ten rounds.
+     - high
+     - The input stops while accepted minus delivered beats has reached 300.
+     - ``stall``
+   * - S3
+     - A core reset re-broadcast the staged set, which software may have half
+       written.
+     - medium
+     - A committed set in the ``cfg_clk`` domain, changed only by a commit and
+       held stable during a transfer, is what the refresh after a core reset
+       copies.
+     - ``core_reset``
+   * - S4
+     - A commit request held across a configuration reset could commit the
+       cleared set or leave the master waiting for ever.
+     - medium
+     - A request still high after the reset is served as a new access, and a
+       commit has effect only after a register write since that reset.
+     - ``cfg_reset``
+   * - S5
+     - A second broadcast could change the pending set while a tile loads it
+       into its working set.
+     - high
+     - The broadcast sends a disarm word and waits 16 cycles before any new
+       word.
+     - ``race``, ``commit``
+   * - S6
+     - A reorder row could be read and written in the same cycle, and the
+       read data are undefined.
+     - medium
+     - The read waits one cycle. The memory's behavioural model returns
+       unknown data on such a collision, so a missed case fails the bench.
+     - ``output``, and the model's collision behaviour

@@ -1,0 +1,993 @@
+Hoiho-DFE specification
+=======================
+
+Hoiho-DFE is a 4x4 real MIMO decision-feedback equalizer for one quarter of
+a 28 GBd DP-QPSK line. Dispersion compensation and timing recovery hand it 8
+symbols per clock on a 256-bit valid/ready bus, and it hands 8 four-bit
+decisions per clock to the FEC decoder. Four blocks cover the line. At
+1.0 GHz a quarter of the line needs 7 symbols per cycle, and the block
+delivers 7.5: eight tiles each decide 240 new symbols in every 256 cycles,
+and 8 x 240 / 256 = 7.5.
+
+Each symbol has four 8-bit rails (I and Q of both polarizations). A tile
+filters them with 16 real sub-filters of ``TAPS`` taps, compares each output
+rail against 16 thresholds and picks the decision with the previous symbol's
+four decisions. A register port on its own clock loads the taps and
+thresholds, and the top broadcasts them to all tiles.
+
+The block is hardened on ASAP7 at two levels: ``dfe_tile``, placed eight
+times, and the top ``hoiho_dfe``. Ports, registers, resets and the outcome of
+each conflict are given in the Hoiho-DFE interface. This document gives the
+structure behind them and the reasons for its sizes. The shared sizes are in
+``rtl/dfe_pkg.sv``.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Value
+     - Note
+   * - Taps per sub-filter (``TAPS``)
+     - 3
+     - 2 was allowed, 3 chosen after the first synthesis of the tile (see
+       Arithmetic)
+   * - Symbols per block
+     - 256
+     - 16 warm-up and 240 new
+   * - Tiles
+     - 8
+     - ``dfe_tile``, one block at a time each
+   * - Tile buffer
+     - 64 x 256 bits
+     - ``fakeram7_64x256``, single port, two halves of 32 rows
+   * - Reorder
+     - 2 x 128 x 64 bits
+     - ``fakeregfile_128x64``, one read and one write port, 16 slots
+   * - Estimated cells
+     - 27,000 per tile, 12,000 in the top
+     - about 230,000 in all, with ten macros. The first synthesis gave
+       14,755 per tile and 10,404 in the top (runs ``synth_taps`` and
+       ``synth_top``).
+
+Blocks
+------
+
+The top numbers the accepted beats from the last core reset and cuts them
+into blocks of 30 new beats. Block b also carries, as its first two rows, the
+last two beats of block b-1 (the warm-up), and holds 32 beats or 256
+symbols. Block b goes to tile b mod 8, into half (b div 8) mod 2 of that
+tile's buffer, and its decisions go to reorder slot b mod 16.
+
+For example, block 9 holds beats 268 to 299, with 270 to 299 new. It is
+written into half 1 of tile 1 and its decisions wait in slot 9, which lies in
+the second reorder memory. The beat at position 28 of a block opens the next
+block. For example, beat 298 is row 30 of block 9 in tile 1 and
+also row 0 of block 10 in tile 2, and the top writes it into both tiles in
+one cycle.
+
+Each tile is therefore fed 32 rows per 240 beats, and it spends 256
+cycles on a block. With the source at its full rate (30 beats in every 32
+cycles) a round of eight blocks takes 256 cycles, and all tiles are busy all
+the time. The tiles have no throughput margin. Once running, a tile must
+never issue a bubble while the source keeps up, and the row queue and the
+admission rule are sized for that.
+
+Data flow
+---------
+
+In the top, ``dfe_ingress`` takes the samples into a skid buffer, and
+``dfe_distributor`` writes each beat over a registered 256-bit bus along the
+spine into its tile's buffer. ``dfe_scheduler`` starts each block in its tile
+as soon as the block's first row is written. The tiles' decisions come back
+along the spine, one per cycle from each tile, to ``dfe_collector``, which
+packs eight of them into an output beat. ``dfe_reorder`` puts the beats back
+into stream order and drives ``dec_data``. On the configuration side,
+``dfe_cfg_port`` serves the register port on ``cfg_clk``, and
+``dfe_coef_bcast`` brings a committed coefficient set into the ``clk`` domain
+and broadcasts it to the tiles.
+
+Inside a tile, each input is registered at the pin. ``tile_buffer`` holds
+the written rows. ``tile_row_queue`` reads them in order and issues one
+symbol per cycle with its ``TAPS``-1 predecessors. The symbol then passes
+``tile_fir`` (three stages), ``tile_slicer`` (one stage) and
+``tile_decision`` (the one-cycle loop and an output flop). ``tile_ctrl``
+keeps track of the current and queued block, and ``tile_coef`` holds the
+pending and working coefficient sets.
+
+.. list-table:: Stages of a symbol, in cycles from its issue
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - Register loaded at the end of the cycle
+     - Unit
+   * - 0
+     - symbol window (x[n], x[n-1], x[n-2])
+     - ``tile_row_queue``
+   * - 1
+     - 16 x ``TAPS`` products
+     - ``tile_fir``
+   * - 2
+     - partial sums over the four input rails, per tap
+     - ``tile_fir``
+   * - 3
+     - y: sum over taps, rounded, shifted, saturated
+     - ``tile_fir``
+   * - 4
+     - 64 comparisons
+     - ``tile_slicer``
+   * - 5
+     - decision (the loop)
+     - ``tile_decision``
+   * - 6
+     - ``dec_valid`` and ``dec_bits`` at the tile pins
+     - ``tile_decision``
+
+The top adds seven more cycles from a tile's pins to the cycle in which the
+beat can be taken at ``dec_data``: the collector's pin register, its output
+buffer, the reorder's write register, the memory write, the in-order read
+stage, the memory read and the output register.
+
+Tile units
+----------
+
+tile_buffer
+~~~~~~~~~~~
+
+The buffer wraps the single-port ``fakeram7_64x256``. Row
+``{half, beat index}`` holds one beat. A write from the pins always takes the port, and a
+read is granted only in a cycle without a write. Read data appear the cycle
+after the grant, 0.218 ns after the clock in the memory's model, or 0.24 ns
+with the 10% derate that the constraints give the memories. The top writes at most one row per cycle into a tile, and a
+block's 32 rows occupy the port for 32 cycles. At the source's full rate they
+spread over about 34 cycles.
+
+tile_row_queue
+~~~~~~~~~~~~~~
+
+The queue follows a write pointer for each half. Because rows of a block are
+written in order, a write to row r means that rows 0 to r of that half are
+written. The queue reads the rows of the block being fetched in order, one
+in each free port cycle, while fewer than six rows are held. The six row
+registers hold five queued rows and the row being issued, and each is loaded
+behind its own clock gate.
+
+A row granted in cycle c can issue its first symbol in cycle c+2. One symbol
+leaves per cycle, together with its ``TAPS``-1 predecessors, and the
+predecessors read as zero at a block's first symbol. A bubble is issued only
+when the next row is not yet written or is still on its way from the buffer.
+The symbol window is clocked only when a symbol is issued, and bubbles do
+not move the FIR history.
+
+Five queued rows are the least that covers a write burst. When the tile has
+fetched the last row of its current block, the admission rule (see
+Throughput and latency) lets the next block's rows in, and their burst blocks
+the port for up to 34 cycles. The queue then holds at least 40 symbols,
+enough for the 34 cycles of the burst and the 2 cycles of the read that
+follows it. With four queued rows the tile would run dry two cycles before
+the first read data arrive.
+
+tile_ctrl
+~~~~~~~~~
+
+The control accepts a start for one block while another is being fetched and
+queues it. It fetches the queued block as soon as the last row of the current
+one has been granted, and consecutive blocks follow each other with no idle
+cycle. ``blk_free`` pulses in the cycle after the last row's grant, which is
+when the whole block has been read into the tile, not when it has been
+decided. An 8-bit issue count wraps every 256 symbols. Count 0 marks a block's
+first symbol, and counts 16 and above mark the 240 decisions that leave the
+tile.
+
+tile_fir
+~~~~~~~~
+
+The filter has three registered stages after the window: the products, the
+sums of four products (one per input rail) for each output rail and tap, and
+the sum over the taps with rounding, shift and saturation. Each stage is
+clocked only when it carries a symbol, and a valid bit runs beside it. A
+bubble passes through without touching the data. The switch flag of a
+block's first symbol travels with it, and the FIR tells ``tile_coef`` when
+that symbol is in the partial-sum stage. The widths are derived in
+Arithmetic.
+
+tile_slicer
+~~~~~~~~~~~
+
+The slicer compares each rail's y against all 16 thresholds as signed
+12-bit numbers and registers the 64 results. Doing the comparisons one stage
+before the loop keeps them out of it.
+
+tile_decision
+~~~~~~~~~~~~~
+
+The loop register holds the previous symbol's four decisions, and each rail
+selects its next decision from its 16 registered comparisons with those four
+bits. The loop path is one flop, one 16-to-1 select and the flop again, and
+each decision flop drives the select of all four rails. At a block's first
+symbol the row of comparisons is replaced, before the loop, by copies of the
+threshold-0 bit, which is the same as selecting with 0. A bubble leaves the
+loop register as it is. The decisions go out through a further flop with
+their valid bit, which is set only for kept symbols.
+
+tile_coef
+~~~~~~~~~
+
+The tile keeps a pending set, which the broadcast writes, and a working set
+(48 taps and 16 thresholds), which the pipeline uses. Every broadcast word
+disarms the pending set and ``coef_commit`` arms it. Address 0x7F writes
+nothing and only disarms. The first symbol of a block that is issued
+while the set is armed takes it. The taps load at the end of the issue cycle,
+and the symbol meets them as it enters the multipliers. The thresholds load
+when the same symbol is in the partial-sum stage, just before it enters the
+slicer. The last symbols of the previous block, still in the FIR,
+are compared against the old thresholds. A commit and a block start in the
+same cycle give the set that was armed at the start of the cycle to the
+block, as the Hoiho-DFE interface requires.
+
+The first ``coef_commit`` after a reset is the refresh, and it finds the tile
+empty. It loads the working set at once instead of arming it. If it only
+armed the set, a commit's broadcast that began before the tile's first block
+would disarm it, and that block would run on the cleared set.
+
+Top units
+---------
+
+dfe_ingress
+~~~~~~~~~~~
+
+The ingress is a head register and a skid register, so that ``smp_ready``
+comes from a flop. ``smp_ready`` is high in a cycle when the distributor
+allowed a beat in the cycle before and the skid will be empty.
+
+dfe_distributor
+~~~~~~~~~~~~~~~
+
+The distributor counts blocks (mod 16) and positions 0 to 29 within a block.
+A beat at position p of block b goes to row p+2 of its half in tile b mod 8.
+Positions 28 and 29 also go to rows 0 and 1 of block b+1 in the next tile,
+and position 28 opens block b+1 there. After the refresh that follows a core
+reset, it writes two zero rows as the warm-up of block 0 and only then lets
+beats in. ``wr_data`` is shared by all tiles, while ``wr_en`` and
+``wr_addr`` are per tile, because a double write puts the beat into two
+different rows. All of them leave flops, and the data flops load only on a
+write.
+
+A tile is busy from the cycle its next block is opened until its
+``blk_free``. The opening beat of a block waits while its tile is busy. A
+tile's next block is therefore admitted only when the last block written into it has
+been started and completely read, or when nothing has been written into it
+since reset. The distributor also keeps the count of accepted beats not yet
+delivered, and stops the input when it would reach 300. Both rules are
+derived in Throughput and latency.
+
+dfe_scheduler
+~~~~~~~~~~~~~
+
+The scheduler starts blocks in stream order. It starts block b in tile
+b mod 8 once the block has been opened (its row 0 written), fewer than 16
+reorder slots are busy, and the tile has at most one block that it has not
+finished reading. Slots are taken and released in stream order, and a
+count of busy slots below 16 therefore means that slot b mod 16 is free.
+``blk_start`` is a one-cycle pulse per tile, and ``blk_half`` is shared,
+since only one block starts in a cycle. The same pulse tells the tile's
+collector which reorder memory the block uses.
+
+dfe_collector
+~~~~~~~~~~~~~
+
+Each tile has a collector at the east end of the spine. It registers the
+tile's decisions at its input, shifts eight of them into a 32-bit beat with
+the oldest in bits 3:0, and passes each complete beat at once to a two-entry
+buffer that asks the reorder for a write. A tile that stalls therefore leaves
+no finished beat behind. A two-entry queue remembers the reorder memory of
+each started block until that block's last beat is complete.
+
+dfe_reorder
+~~~~~~~~~~~
+
+Slot s lies in memory s div 8 at rows ``{s mod 8, beat div 2}``, with even
+beats in the low 32 bits of a row and odd beats in the high 32 bits, written
+under the macro's mask. Each memory has a round-robin arbiter over the eight
+collectors and a write register. A collector makes at most one beat in eight
+cycles, and its beat waits at most one round of the arbiter, which is
+shorter than the time to its next beat. A count of written beats per slot tells the reader
+which beat it may fetch.
+
+The reader walks the slots in stream order. It issues each read one beat
+ahead of the output, into a two-entry skid behind the output register, and
+holds at most three beats in flight, so that ``dec_valid`` can send a beat
+in each cycle. A read of the row that the write register addresses in the same
+cycle waits one cycle, because the memory gives unknown data for that row.
+The last beat of a slot clears its count and releases the slot to the
+scheduler.
+
+dfe_cfg_port
+~~~~~~~~~~~~
+
+The port registers ``cfg_req`` once, serves the access in the next cycle and
+raises ``cfg_ack`` from a flop, two ``cfg_clk`` cycles after ``cfg_req``
+rises. It keeps the staged set (64 registers, each behind its own gate) and
+the committed set, and a flag that records a ``TAP`` or ``THR`` write since
+the last configuration reset. A commit with effect copies the staged set
+into the committed set and raises the transfer request in the same cycle.
+The request stays high until the core acknowledges it, and a further commit
+is not acknowledged until the acknowledge has fallen again. The committed set
+therefore does not change while a transfer is in flight, except through a
+configuration reset. The ``STATUS`` bit is set by the commit and clears once
+the core reports that all tiles have taken the set. The refresh after a
+core reset is a transfer too, but it leaves the bit alone.
+
+dfe_coef_bcast
+~~~~~~~~~~~~~~
+
+The broadcast unit takes the transfer request through a two-flop
+synchronizer. In the cycle the synchronized request rises, it copies the
+committed set into a ``clk`` shadow, and it acknowledges the transfer only if
+the request is still high eight cycles later. It then sends the shadow to
+the tiles: a disarm word at 0x7F, 16 idle cycles, the 64 words of the set
+(taps in address order, skipping t >= ``TAPS``, then the thresholds), and
+``coef_commit``. From the confirmation to ``coef_commit`` takes 82 cycles.
+After a core reset it asks the configuration side for a transfer of the
+committed set, and the distributor lets samples in only after that broadcast.
+The coefficient path is described in full below.
+
+Wrappers
+~~~~~~~~
+
+SRAMs, clock gates and synchronizers are instantiated only through wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Wrapper
+     - Contents
+   * - ``tile_buffer``
+     - ``fakeram7_64x256`` and the port priority
+   * - ``dfe_reorder_ram``
+     - ``fakeregfile_128x64``
+   * - ``dfe_clock_gate``
+     - ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+   * - ``dfe_reset_sync``
+     - two flops on the raw reset
+   * - ``dfe_sync2``
+     - two flops on a level signal
+
+The memories have behavioural models for simulation. The model of the
+register file gives unknown read data when a row is read and written at the
+same edge. A missed collision then shows up in any run that reads the
+reorder.
+
+Arithmetic
+----------
+
+Samples are 8-bit two's complement (-128 to 127) and taps 7-bit (-64 to 63).
+The largest product magnitude is (-128) x (-64) = 8192, which needs 15 bits
+signed. A sum of four products per tap lies within +-32,768 and is kept in
+17 bits. The full sum over 4 rails and 3 taps has 12 products, and lies
+between 12 x (-8064) = -96,768 and 12 x 8192 = 98,304, which needs 18 bits.
+After adding 32 and shifting right by 6, the extremes give -1512 and 1536,
+both within the 12-bit range of -2048 to 2047. The saturation to 12 bits is built as the
+Hoiho-DFE interface specifies, but it does not act. With ``TAPS`` = 2 the
+largest sum is 65,536, which still needs 18 bits.
+
+The multipliers set the tile's size: 48 of them with ``TAPS`` = 3, 32 with
+``TAPS`` = 2. The plan allowed 2 taps if a trial synthesis showed that 2 came
+nearer the estimate of 27,000 cells per tile. The run ``synth_taps``
+synthesized the tile both ways (``make synth-tile`` and
+``make synth-tile TAPS=2``) and gave 14,755 cells with 3 taps and 11,431
+with 2. Both fall well short of the estimate and 3 taps come nearer, so
+``TAPS`` stays 3. The throughput does not depend on it. In both runs the
+latest path is the multiplier stage, from a window or tap register through
+an 8 x 7 product, with about 1 ps of estimated slack at 3 taps.
+
+Throughput and latency
+----------------------
+
+Round and throughput
+~~~~~~~~~~~~~~~~~~~~
+
+A round is 256 cycles, in which each tile decides one block and the source
+at its full rate delivers 240 beats, one block for each tile. The output can
+send a beat in each cycle and is not the limit. The throughput is
+therefore 7.5 symbols per cycle (7500 per 1000 cycles) exactly when no tile
+ever issues a bubble in the steady state, which the row queue ensures.
+
+Latency
+~~~~~~~
+
+A tile's next block is written while it finishes the current one. The
+admission rule holds that burst back until the tile has fetched the last row
+of its current block, and the queued rows carry the tile through it. The
+tile cannot fetch the new block's rows while the burst holds the port. In
+the first round after a reset a tile starts its block at once, and the
+first time it needs a row during its next burst it issues bubbles until the
+burst is over. From then on it begins each block once the block's burst is
+nearly over, about 40 cycles after the block's opening beat was accepted,
+and issues no more bubbles. The last beat of block b then sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Cycles
+   * - Opening beat accepted before the last beat (31 beats at 30 in 32)
+     - -33
+   * - Opening beat to the block's first symbol issued
+     - about 40
+   * - First to last symbol of the block
+     - 255
+   * - Tile pipeline (Data flow)
+     - 7
+   * - Collector, reorder and output
+     - 7
+   * - Total
+     - about 280
+
+The first beat of block b+1 leaves right after the last beat of block b, and
+all beats see about the same latency. With the source always valid the
+opening beat waits a few cycles in the ingress, and the latency is a little
+higher. Either way it is about 280 to 290 cycles against the limit of 320.
+The 30 or so cycles to spare pay for a pipeline stage that the spine or the
+tile may still need. The reorder holds a block for about as long, which
+keeps about 9 of its 16 slots in use. The bench runs ``workload``
+and ``always_valid`` measure it, and the README's table of targets gives the
+latest figures.
+
+Admission rule
+~~~~~~~~~~~~~~
+
+The opening beat of a block is accepted only when the block's tile has
+started and completely read the last block written into it, or when nothing
+has been written into it since reset. Without the rule the input runs ahead.
+A tile gets a block every 240 beats but needs 256 cycles for it. With the
+source always valid the input would gain one block per round and latency
+would climb far past 320. With the rule, the input stops 2 cycles in 32 and
+latency stays where it is.
+
+An earlier form of the rule also admitted a block when the tile was idle. It
+failed under a long ``dec_ready`` stall. The reorder fills, the scheduler can
+start no block, and a tile holding a written but unstarted block is idle. The
+next block was then written into the other half, and the one after it over
+the unstarted block, so ``smp_ready`` never fell and symbols were lost.
+Counting the tile as busy from the opening write until ``blk_free`` closes
+this, because ``blk_free`` can only follow a start.
+
+Credit limit
+~~~~~~~~~~~~
+
+The input also stops while the count of accepted beats whose decisions have
+not been delivered has reached 300. At 30 beats in 32 cycles, 320 cycles of
+latency are 320 x 30 / 32 = 300 beats in flight. A beat accepted behind at
+most 299 others is therefore delivered within about 320 cycles once the
+output runs at the tiles' rate again. In normal operation the count stays
+near 280 x 30 / 32, about 260, and the limit does not act. It matters after a
+``dec_ready`` stall. The buffers and the reorder then hold far more than 300
+beats, and without the limit the input would refill them as fast as they
+drain, and latency would stay above 320 for about ten rounds. The run ``stall``
+checks both this and the admission rule.
+
+Coefficient path
+----------------
+
+Sets and transfer
+~~~~~~~~~~~~~~~~~
+
+Software writes the staged set through ``TAP`` and ``THR`` and writes
+``COMMIT``. The commit copies the staged set into the committed set, both in
+the ``cfg_clk`` domain, and raises the transfer request. The committed set
+then stays unchanged until the transfer is over, and the 528 wires that carry
+it into the ``clk`` domain are stable whenever the core reads them.
+
+In the core the request passes a two-flop synchronizer. In the cycle the
+synchronized request rises, the broadcast unit copies the whole set into the
+``clk`` shadow. The set has been stable since the request rose in the
+``cfg_clk`` domain at least two core cycles earlier, and its wires are
+bounded to one core period (see Clocking). The copy is therefore clean.
+
+Only a configuration reset can change the committed set during a request, and
+it drops the request at the same ``cfg_clk`` edge. The core acknowledges a
+transfer only if the synchronized request is still high eight cycles (two
+``cfg_clk`` periods) after the copy. A reset near the copy drops the request
+within three core cycles, inside the window, and the transfer is cancelled.
+The tiles keep their sets. A reset after the confirmation finds a clean
+shadow, and that broadcast runs in full. This is the boundary between a
+transfer "not yet acknowledged" and "already acknowledged" in the Hoiho-DFE
+interface, section Resets.
+
+The acknowledge returns through a synchronizer and drops the request. The
+core drops the acknowledge once the request has fallen and the broadcast is
+done, and the configuration side accepts the next commit only when the
+acknowledge has fallen too.
+
+Broadcast
+~~~~~~~~~
+
+The broadcast writes the pending sets of all tiles in parallel over a shared bus
+of 21 wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Step
+     - Cycles
+     - Reason
+   * - Disarm word (0x7F)
+     - 1
+     - A tile that has not yet taken the last armed set must not take a
+       mixture of two sets
+   * - Guard
+     - 16
+     - A block begun before the disarm still loads from the pending set
+   * - 64 words
+     - 64
+     - 48 taps and 16 thresholds
+   * - ``coef_commit``
+     - 1
+     - Arms the new set
+
+The guard is derived from the tile pipeline. The disarm reaches a tile's
+logic one cycle after its pin. A block whose first symbol issued up to that
+cycle took the set, and it loads the taps at the end of the issue cycle and
+the thresholds three cycles later, at most four cycles after the disarm was
+at the pin. The first new word reaches the pending set 18 cycles after the
+disarm was at the pin. The 16 idle cycles therefore leave 14 cycles to
+spare, which covers stages that a later timing fix may add to the FIR.
+
+A tile takes an armed set at the first symbol of the next block it begins,
+as described in tile_coef. ``commit_pending`` in the core rises with the
+confirmation. At ``coef_commit`` the core notes, for each tile, how many
+blocks were started there and not yet read, and ignores that many
+``blk_free`` pulses. The next ``blk_free`` of the tile marks it as having
+taken the set, and when all eight have, ``commit_pending`` falls. The
+``STATUS`` bit in the ``cfg_clk`` domain stays 1 while the transfer is in
+flight or the synchronized ``commit_pending`` is 1. With the source stopped
+no block starts, and it stays 1.
+
+The request rises with the commit's ``cfg_ack``. From then to the armed set
+in the tiles takes about 95 core cycles: two or three cycles of synchronizer,
+the 8-cycle window, the 82 cycles of the broadcast and the tile's pin
+register.
+
+Resets
+------
+
+Both resets enter through two-flop synchronizers in their own domains. Every
+flop resets synchronously, since the scan flops have no reset pin, and
+datapath registers without a reset are qualified by valid bits that have
+one. The tile registers the top's synchronized core reset once more at its
+pin, and the tiles leave reset one cycle after the top.
+
+A core reset alone clears the tiles' sets and pointers, the distributor's
+counters and busy flags, the scheduler, the collectors and the reorder's
+counts. Memory contents are not cleared, but no stale row or beat is read,
+because the pointers and counts that guard them are. When the reset ends the
+broadcast unit raises its refresh request and holds it until a transfer is
+confirmed, and the configuration side serves it as a transfer of the
+committed set without a commit. Any transfer confirmed after the reset
+carries the committed set and serves as the refresh, so a commit written
+during the core reset finds no transfer in flight and is served at once. The committed
+set changes only by a commit and stays stable during a transfer. A core
+reset in the middle of writing a new staged set therefore refreshes the tiles
+with the last committed set, not a half-written one. The distributor waits for the
+refresh's ``coef_commit``, writes the two zero warm-up rows and then lets
+``smp_ready`` rise. This takes about 100 core cycles after the reset ends,
+most of them the broadcast. If the configuration domain is in reset, the
+refresh waits for it. The refresh does not set the ``STATUS`` bit, which
+counts commits only, and a commit that arrives while the refresh is in
+flight waits for it like any other transfer.
+
+A configuration reset alone clears the staged and committed sets, the
+written flag, the transfer request, the ``STATUS`` bit and ``cfg_ack``. The
+core goes on with the sets that the tiles hold. A transfer still in its
+confirmation window is cancelled, and one already confirmed is broadcast in
+full (see Coefficient path). A ``cfg_req`` still high after the reset is
+registered again and served as a new access. A commit served so has no
+effect, because the written flag is clear. It can neither commit the
+cleared set nor leave the master waiting.
+
+Both resets together leave the refresh waiting for the configuration side.
+Once that side is out of reset it serves the refresh with the zero set.
+All taps and thresholds are then 0, y is 0, all comparisons are 1 and the
+decisions are 1111 until the first commit.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Clock
+     - Functional
+     - Shift
+     - Setup and hold uncertainty
+   * - ``clk``
+     - 1.0 GHz (1.0 ns)
+     - 100 MHz (10 ns)
+     - 30 ps and 8 ps
+   * - ``cfg_clk``
+     - 250 MHz (4.0 ns)
+     - 100 MHz (10 ns)
+     - 120 ps and 8 ps
+
+The two clocks are asynchronous in functional mode. The crossings are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - transfer request
+     - to ``clk``
+     - two-flop synchronizer
+   * - committed set (528 bits)
+     - to ``clk``
+     - held stable by the handshake, copied after the synchronized request
+   * - transfer acknowledge, refresh request, ``commit_pending``
+     - to ``cfg_clk``
+     - two-flop synchronizers
+   * - ``rst_n``, ``cfg_rst_n``
+     - from pins
+     - two-flop reset synchronizers
+
+The crossing wires and both raw resets are bounded to one core period
+(1.0 ns) with their hold checks dropped. One core period keeps the committed
+set's wires shorter than the two cycles that the request spends in its
+synchronizer. The refresh request falls at the confirmation, long before the
+acknowledge falls. The configuration side cannot see a stale refresh after
+a transfer ends.
+
+In shift mode both clocks run at 10 ns from the tester, in phase, and paths
+between them are timed as between any two registers. Each change of clock
+along a chain passes a lockup latch (see Test).
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``dfe_clock_gate``, with
+the test enable on ``scan_en``, so that gated registers shift too. Each
+datapath register of the tile and the top sits behind a gate that opens
+only when the register loads.
+
+The core clock enters at the middle of the top's north edge, above the
+middle channel, and its tree runs down that channel and along the spine to
+the eight tile clock pins and the top's leaf clusters. The tile's clock pin
+sits at the middle of its north edge, so the tree reaches every tile from
+the spine. In both levels the tree is routed on M4 and above, and the
+memories' clock pins hang on ungated leaves of the register tree, so that
+they are clocked with the registers that talk to them.
+
+Timing budgets
+--------------
+
+Top
+~~~
+
+The top's port budgets are locked. Each counts from the mean clock arrival at
+the port registers. Each input is driven by ``BUFx4_ASAP7_75t_R`` and each
+output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Ports
+     - Clock
+     - Budget outside
+     - Left inside the block
+   * - ``smp_valid``, ``smp_data`` (in)
+     - ``clk``
+     - 400 ps
+     - 570 ps to the ingress registers
+   * - ``smp_ready`` (out)
+     - ``clk``
+     - 400 ps
+     - 570 ps from its flop
+   * - ``dec_valid``, ``dec_data`` (out)
+     - ``clk``
+     - 500 ps
+     - 470 ps from the output flops
+   * - ``dec_ready`` (in)
+     - ``clk``
+     - 400 ps
+     - 570 ps into the reorder's output control
+   * - ``cfg_`` ports (in and out)
+     - ``cfg_clk``
+     - 1.8 ns
+     - 2.08 ns
+   * - every port, shift mode
+     - both
+     - 4 ns (40% of 10 ns)
+     - about 5.9 ns
+
+The inside figure is the period less the budget and the setup uncertainty.
+The block's targets give ``dec_ready`` no budget, and it takes the sample
+input's. The scan ports in functional mode carry no data, and are bounded to
+one core period instead.
+
+Tile
+~~~~
+
+The tile's budgets are derived from the top's timing and are not locked. A
+tile input comes from a top flop at the west column or the spine, and a tile
+output goes to a collector at the east end. Each tile input is registered at
+its pin and each output leaves a flop, which lets the spine take nearly the
+whole cycle. We give it 600 ps each way, counted from the mean clock arrival
+at the tile's registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part of the 600 ps
+     - ps
+   * - Clock-to-output of the top's flop at SS
+     - about 50
+   * - About 400 um of buffered spine to the farthest tile
+     - about 400
+   * - Skew between the top's and the tile's clock trees
+     - about 50
+   * - Spare
+     - about 100
+
+The tile keeps 1000 - 600 - 30 = 370 ps for its pin-to-flop and
+flop-to-pin paths, which need well under 100 ps. Minimum delays are 0, and
+the tile meets hold by itself. In shift mode each tile port has 4 ns, as
+at the top. If placement shows that the write bus misses, a register bank at
+mid-spine is added, which costs one cycle of latency from the 30 spare
+cycles.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is near square. Its 299 pins all sit on the north edge, which
+faces the spine. The plan sized it from the estimate of 27,000 cells. The
+tile has 4,100 flops with ``TAPS`` = 3 (1,536 in the row queue, 1,056 in the
+coefficient sets, about 980 in the FIR and 287 at the pins, and 4,101 in
+the run ``synth_taps``), each replaced by an ``SDFHx1`` of 0.36 um2. The
+other 23,000 cells of the estimate average about 0.10 um2. That gives about
+4,100 x 0.36 + 23,000 x 0.10 = 3,800 um2 of cells. The macro is
+33.25 x 46.8 um, or 1,556 um2. At 58% starting utilization (cell and macro
+area over core area, at placement with the scan flops in) the core is about
+9,200 um2, about 95 um on a side.
+
+The first synthesis has far fewer cells than the estimate, and the tile is
+smaller. The floorplan script computes the core from the synthesized netlist
+with each flop counted as its scan twin, so that the starting utilization is
+58% whatever the count, and the side shrinks. In the run ``place_first`` the
+tile's core is 86.4 um on a side (die 88.56 x 88.56 um) with 15,769 cells,
+at 59.2% placed utilization.
+
+The data flow sets the placement. The write data arrive from the north and
+go into the macro, the macro's read data go to the row queue and the
+multipliers, and the decisions leave again to the north. The macro stands
+against the west edge next to the north edge, mirrored so that its pins (all
+on M4, on one side) face east into the logic. A 2.16 um halo keeps cells off
+its edges. The row queue and the multipliers follow east of it, and the
+adder trees, slicer and loop lie south of the multipliers.
+
+.. list-table:: Tile pins on the north edge, west to east
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Group
+     - Place
+   * - ``wr_en``, ``wr_addr``
+     - west of the data
+   * - ``wr_data`` (256)
+     - in order, 0.144 um apart (36.9 um), centred on the macro's pin face
+   * - ``blk_start``, ``blk_half``, ``coef_*``
+     - between the data and the middle
+   * - ``clk``, ``rst_n``
+     - the middle
+   * - ``blk_free``, ``dec_*``, ``scan_*``
+     - east, towards the collectors
+
+Pins use M5 on the north edge. Signals route on M2 to M6. The grid has
+M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, and ends on M6, where
+the supply pins are. The macro's supply pins are M4 bars, and the M5 straps
+that cross it drop vias onto them.
+
+Top
+~~~
+
+The top is a rectangle, about 480 x 230 um with the plan's 95 um tiles, and
+416.0 x 213.3 um with the tiles of the run ``place_first``. Tiles 0 to 3 form
+the south
+row, west to east, placed R0. Tiles 4 to 7 form the north row, placed MX, so
+that their pins also face the spine. The channels between tiles are 5.2 um
+wide (at most 10 um) and hold no cells. The spine between the rows is 34 um
+high. It carries about 425 wires: the 256-bit write data, 14 wires for each
+tile (write enable and address, block start and free, decision valid and
+bits), the shared ``blk_half``, 21 broadcast wires, the reset and the scan
+wires. M4 (0.048 um pitch) and M6 (0.064 um) alone give about 1,240
+horizontal tracks over 34 um, three times what is needed.
+
+Height and width follow from the tiles. With the plan's tile, two rows of
+about 97 um dies and the spine give about 230 um. Four tiles and three
+channels take about 400 um,
+and the west and east columns, each about 30 to 40 um wide, make up the
+rest. The floorplan script sizes each column from the cell area of the
+logic placed in it.
+
+The west column holds the ingress, distributor, scheduler, register port and
+broadcast unit beside the ``smp_`` pins. The east column holds the
+collectors, the two reorder memories and the output flops beside the
+``dec_`` pins. The memories stand against the east edge, one on each side of
+the spine, with their pins facing west into the collectors, and the spine's
+east end stays free for the output flops.
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Pins
+     - Edge
+     - Place
+   * - ``smp_*`` (258)
+     - west
+     - level with the spine
+   * - ``dec_*`` (34)
+     - east
+     - level with the spine
+   * - ``cfg_*`` (45)
+     - north
+     - over the west column
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - north
+     - the middle channel
+   * - ``scan_in``, ``scan_out`` (32)
+     - north
+     - the channels next to their tiles
+
+Top signals use M1 to M7, and M8 and M9 carry only power. The top's grid
+has the same rails and M5 and M6 straps as the tile, M7 straps on a 10.8 um
+pitch that also cross the tiles' M6 supply pins, and M8 and M9 straps 1.6 um
+wide on a 25 um pitch, so that each net has a strap every 50 um, under the
+bumps. The supply pins are on M9.
+
+Power
+-----
+
+Static IR drop is limited to 3% per rail and shared out between the levels,
+since their drops add: 1.0% for the tile, measured from its own supply pins,
+and 2.0% for the top, measured from the bumps to the tile pins. The top is
+fed by VDD and VSS bumps on a 50 um pitch each, interleaved, modelled as the
+M9 strap points under a 16 um pad. The analysis takes 3 mW for each
+``fakeram7_64x256`` and 1.5 mW for each ``fakeregfile_128x64``. The memory
+models are abstract and typical only, and any figure that rests on them is
+an estimate. For timing, the constraints give the memories' own delays a
+derate of 10%, twice the 5% of the cells.
+
+Timing is closed with SLVT at most 32% of the cells in each level. A
+leakage-recovery ECO on the closed tile and top databases then swaps cells
+with slack to RVT until RVT is at least 30% of the cells, and both levels
+are signed off again after it. These limits serve the product's leakage
+budget across four instances.
+
+Idle power, with ``smp_valid`` low and the clock running at the block pin,
+must be at most 15% of the full-load standard-cell power. With the source
+stopped the tiles drain and stop, and each datapath register sits behind a
+gate. What remains is the clock tree up to the gates, the gates
+themselves, the control flops and leakage. The figure is taken from the
+activity of the bench run ``workload``, which marks a full-load window and
+an idle window, and is to be measured.
+
+Test
+----
+
+Scan is full. Every flop is an ``SDFH`` scan flop, swapped in after the
+floorplan. ``SDFH`` has no reset, which is why all resets are synchronous.
+Each tile has two chains, the west and east halves of its flops, stitched
+by location after a first global placement, about 2,050 flops each. The top
+has 16 chains, two for each tile, ordered west to east. Each runs through a
+share of the top's ``clk`` flops near its tile, then the tile's chain, then
+a lockup latch and a share of the ``cfg_clk`` flops. The top has about
+3,900 flops of its own, about 1,080 of them on ``cfg_clk`` (mostly the
+staged and committed sets). A chain holds about 2,300 flops and takes about
+23 us to load at 100 MHz.
+
+The lockup latch (``DLLx1``, on ``clk``) holds the last ``clk`` flop's bit
+through the high phase, so that a ``cfg_clk`` flop clocked a little later
+still captures it. The clock gates pass the clock while ``scan_en`` is
+high.
+
+Verification
+------------
+
+The reference model (``model/dfe_model.py``) is bit exact. It cuts a stream
+into blocks, decides each block with one coefficient set as the Hoiho-DFE
+interface specifies, and writes cases in ``tests/cases/``. The self-checking
+testbench (``tb/hoiho_dfe_tb.sv``) is written from the Hoiho-DFE interface.
+It predicts each output beat under each coefficient set that could apply to
+its block, and fails a beat that matches no complete set. A block that
+mixed two sets is caught.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Case
+   * - ``workload``
+     - Full-rate source, ``dec_ready`` high. Prints the figures, and marks a
+       full-load and an idle window for the power scripts.
+   * - ``stop``
+     - Source stopped at several points of a block, one of them with only
+       the block's first row written. Each accepted beat must leave within
+       320 cycles.
+   * - ``commit``
+     - Commits spread over a round while traffic runs
+   * - ``double_commit``
+     - Two commits less than one block apart
+   * - ``race``
+     - Broadcasts landing at each offset of the 32-cycle block-start pattern
+   * - ``always_valid``
+     - Source always valid. Throughput, latency and ``smp_ready`` low 2
+       cycles in 32.
+   * - ``stall``
+     - A 3,000-cycle ``dec_ready`` stall with the source always valid
+   * - ``gaps``
+     - Random short source gaps at the full average rate
+   * - ``output``
+     - Eight complete blocks sent in consecutive cycles, then random
+       ``dec_ready``
+   * - ``cfg_reset``
+     - Register map, configuration resets swept around a commit, a request
+       held across a reset, and both resets
+   * - ``core_reset``
+     - Core resets alone in mid-traffic, with a sample offered and a
+       register read in the first cycles after each
+   * - ``model``
+     - The reference model's workload case, compared beat for beat
+
+The run ``workload`` prints ``FIGURE symbols_per_kcycle N``, the decisions
+delivered per 1000 cycles over eight whole rounds, which must be at least
+7500, and ``FIGURE latency_cycles N``, the largest latency from the cycle a
+beat is accepted to the cycle its decisions are taken, which must be at most
+320. Both are sign-off goals of the top. The RTL adds assertions on its
+rules, such as no row read and written in one cycle in the reorder, and no
+bubble while the next row is written and the port is free.
+
+The project's own scripts cover what the sign-off command does not measure:
+the scan shift simulation through all chains, a short four-state simulation
+in which no control output is unknown after reset, flat timing across the
+hierarchy, the idle-power and Vt-mix limits, and the floorplan and scan
+targets of the placed levels (``scripts/check_floorplan.tcl``).
+
+Points left to the structure
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point
+     - Settled as
+   * - Tile, half and slot of block b
+     - tile b mod 8, half (b div 8) mod 2, slot b mod 16 (Blocks)
+   * - When a block starts
+     - once its row 0 is written, fewer than 16 slots are busy and its tile
+       has at most one unread block (dfe_scheduler)
+   * - When a block counts as completely read
+     - the cycle after its last row is granted at the buffer (tile_ctrl)
+   * - Time from acceptance to a tile's first issue of a row
+     - at least 6 cycles
+   * - Time from issue to a beat at ``dec_data``
+     - 14 cycles with no wait (Data flow)
+   * - ``cfg_ack`` after ``cfg_req``
+     - two ``cfg_clk`` cycles, except for a commit that waits for a transfer
+   * - A transfer "acknowledged" by the core
+     - the end of the 8-cycle confirmation window (Coefficient path)
+   * - When ``commit_pending`` clears
+     - after each tile's first ``blk_free`` for a block started after
+       ``coef_commit`` (Broadcast)
+   * - Reorder collision
+     - the read waits one cycle (dfe_reorder)
