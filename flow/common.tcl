@@ -27,17 +27,53 @@ proc read_lefs {} {
 }
 
 # Standard cells go first, since the first library sets the time unit (ps).
-proc read_libs {corner} {
+# The kit's fast SIMPLE_RVT file also stands under a second name, a link,
+# so we take one file a group.
+proc lib_files {corner} {
     global platform_dir corner_tag macro_libs
     set tag $corner_tag($corner)
+    set files {}
     foreach vt {RVT LVT SLVT} {
         foreach group {AO INVBUF OA SIMPLE SEQ} {
-            foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*] {
-                read_liberty $lib
-            }
+            lappend files [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*]] 0]
         }
     }
-    foreach lib [dict get $macro_libs $corner] { read_liberty $lib }
+    return [concat $files [dict get $macro_libs $corner]]
+}
+
+proc read_libs {corner} {
+    foreach lib [lib_files $corner] { read_liberty $lib }
+}
+
+# several corners in one session, for the repairs after the tree
+proc read_corner_libs {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [lib_files $corner] { read_liberty -corner $corner $lib }
+    }
+}
+
+# Settings of the place-and-route tool's own stand in a file of the tools'
+# folder (PNR_HOOKS), which each stage after placement sources once the
+# design is loaded.
+proc source_tool_settings {} {
+    if {![info exists ::env(PNR_HOOKS)]} return
+    set hook [file join $::env(PNR_HOOKS) layout.tcl]
+    if {[file exists $hook]} { uplevel #0 [list source $hook] }
+}
+
+# The buffer that placement put at each port stays: the repairs after the
+# tree may otherwise fold it into rebuilt logic (cfg_wdata[10] of the top
+# lost its own so), and sign-off wants one at every port that switches.
+proc keep_port_buffers {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} continue
+        set inst [[lindex $iterms 0] getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    }
 }
 
 proc stage_file {stage_name extension} {
@@ -74,8 +110,27 @@ proc run_strict {label script} {
     }
 }
 
+# Once the tree is built, the SDC times the design while it is read, and
+# the timer's first update warns of things that are no fault of the
+# constraints: XOR and XNOR arcs of the fast SIMPLE_RVT file, a later
+# release, that the slow corner's cells lack, and two tile inputs on one
+# net (a chain passes the flop that drives a write address bit). So the
+# timer is brought up to date first.
 proc read_constraints {sdc} {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        with_output_to_variable unused { report_worst_slack -max }
+    }
     run_strict read_sdc { read_sdc $sdc }
+}
+
+# Once its input delay refers to a register of the tree, an input port
+# that drives nothing (cfg_wdata[15:12] of the top) is listed as an
+# unconstrained endpoint here, though not by the sign-off timer.
+proc unloaded_input {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { return 0 }
+    set net [$bterm getNet]
+    return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
 }
 
 # check_setup, with one exception: an endpoint or port that it lists but
@@ -93,6 +148,7 @@ proc check_constraints {} {
 
     set faults {}
     set bounded 0
+    set unloaded 0
     set finding ""
     foreach line $lines {
         if {[regexp {^Warning: (.*)$} $line -> finding]} {
@@ -107,22 +163,38 @@ proc check_constraints {} {
         set slack [expr {[llength $object] ? [get_property $object slack_max] : "none"}]
         if {[string is double -strict $slack] && abs($slack) < 1e20} {
             incr bounded
+        } elseif {[unloaded_input $name]} {
+            incr unloaded
         } else {
             lappend faults "$name: $finding"
         }
     }
     puts "check_setup: $bounded listed endpoints and ports are bounded by set_max_delay"
+    puts "check_setup: $unloaded listed input ports drive nothing"
     if {[llength $faults]} {
         puts [join $faults \n]
         error "check_setup: [llength $faults] findings, see $log"
     }
 }
 
+# The platform gives M8 and M9 no resistance: we take the extraction
+# rules' values, which the drop analysis of the top's mesh needs.
 proc set_layer_settings {} {
-    global platform_dir min_routing_layer max_routing_layer
+    global platform_dir min_routing_layer max_routing_layer min_clock_layer
     source $platform_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
     set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-        -clock $min_routing_layer-$max_routing_layer
+        -clock $min_clock_layer-$max_routing_layer
+}
+
+# Each layer keeps a share of its tracks free of global routes, for the
+# detailed router's own detours.
+proc set_route_settings {} {
+    global route_adjustments
+    foreach {layers adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
 }
 
 proc set_cell_choice {} {
@@ -144,6 +216,27 @@ proc is_scan_flop {master_name} {
 
 proc is_plain_flop {master_name} {
     return [regexp {^(DFF|ASYNC_DFF|SDFL|DHL|DLL)} $master_name]
+}
+
+# A memory's y, at or below the one given (above with up), that puts its
+# M4 pins on M4 tracks. The kit's memories have their pins at
+# 0.060 + n x 0.048 um, which place_macro -exact leaves wherever they fall.
+proc on_m4_tracks {master y {up 0}} {
+    set pitch 0.048
+    set offset 0.012
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "M4"} continue
+                set center [expr {([um [$shape yMin]] + [um [$shape yMax]]) / 2}]
+                set steps [expr {($y + $center - $offset) / $pitch}]
+                set steps [expr {$up ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+                return [expr {$offset - $center + $steps * $pitch}]
+            }
+        }
+    }
+    return $y
 }
 
 proc um {dbu} {
@@ -182,11 +275,12 @@ proc make_layer_tracks {} {
     }
 }
 
-# cell and macro area over the core, taps included
+# cell and macro area over the core, taps included and fill left out
 proc utilization {} {
     set block [ord::get_db_block]
     set area 0.0
     foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
         set area [expr {$area + [master_area [$inst getMaster]]}]
     }
     set core [core_box]
@@ -203,14 +297,14 @@ proc report_stage_figures {} {
     puts $channel [format "core_um %.3f x %.3f" [um [$core dx]] [um [$core dy]]]
     puts $channel [format "utilization_pct %.2f" [expr {100.0 * [utilization]}]]
 
-    # cells by kind and threshold voltage, taps left out
+    # cells by kind and threshold voltage, taps and fill left out
     array set count {cells 0 macros 0 flops 0 latches 0 clock_gates 0 buffers 0 R 0 L 0 SL 0}
     set cell_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
         if {[$master isBlock]} { incr count(macros); continue }
-        if {[string match TAPCELL* $name]} continue
+        if {[string match TAPCELL* $name] || [$master getType] eq "CORE_SPACER"} continue
         incr count(cells)
         set cell_area [expr {$cell_area + [master_area $master]}]
         if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavor]} { incr count($flavor) }
@@ -303,4 +397,53 @@ proc check_macros {} {
         }
     }
     puts "[llength $macros] macros inside the core, apart and on the grid"
+}
+
+# Worst slack, failing ends and their sum, for setup and hold at each
+# corner, and the worst clock pin slew of all corners, into timing.txt with
+# the worst paths beside it
+proc report_timing_figures {corners} {
+    global stage_dir
+    set reports [file join $stage_dir reports]
+    file delete $reports/clock_skew.txt
+    set channel [open $reports/timing.txt w]
+    foreach corner $corners {
+        foreach side {max min} {
+            set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 \
+                -endpoint_path_count 1 -slack_max 1e9]
+            set worst 1e30
+            set total 0.0
+            set failing 0
+            foreach path $paths {
+                set slack [get_property $path slack]
+                set worst [expr {min($worst, $slack)}]
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                    incr failing
+                }
+            }
+            puts $channel [format "%s %s worst_ps %.1f tns_ps %.1f failing %d ends %d" \
+                $corner [dict get {max setup min hold} $side] $worst $total $failing [llength $paths]]
+        }
+        report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap fanout input_pins} -digits 1 > $reports/setup_paths_$corner.txt
+        report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap fanout input_pins} -digits 1 > $reports/hold_paths_$corner.txt
+        report_clock_skew -corner $corner -digits 1 >> $reports/clock_skew.txt
+    }
+    set clock_slew 0.0
+    foreach pin [all_registers -clock_pins] {
+        set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
+    }
+    puts $channel [format "clock_pin_slew_ps %.1f" $clock_slew]
+    close $channel
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
+    puts [read_file $reports/timing.txt]
+}
+
+proc read_file {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
 }

@@ -47,6 +47,27 @@ set place_padding 1
 # routing
 set min_routing_layer M2
 set max_routing_layer M6
+set route_adjustments {M2-M6 0.25}
+
+# clock tree
+set min_clock_layer M4
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_clock_pins {fakeram7_64x256 clk}
+
+# repair after the tree
+set repair_corners {slow fast}
+set setup_margin 5
+set hold_margin 10
+set shift_hold_margin 5
+
+# Fill comes in each threshold voltage, since a gap takes its neighbours' implant.
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # picture
 set picture_width 480

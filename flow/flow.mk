@@ -1,9 +1,10 @@
-# Layout of dfe_tile and hoiho_dfe through placement
+# Layout of dfe_tile and hoiho_dfe
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 BUILD ?= build
+PNR_HOOKS ?= tools/hooks
 TILE_DIR = $(BUILD)/dfe_tile
 TOP_DIR = $(BUILD)/hoiho_dfe
 TILE_CORNERS = slow typical fast
@@ -16,7 +17,7 @@ STAGE_TIME = /usr/bin/time -f "%e s, %M kB"
 define layout_stage
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set, see tools/tools.mk))
 	@mkdir -p $(@D)
-	DESIGN=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	DESIGN=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v PNR_HOOKS=$(PNR_HOOKS) \
 	SDC=constraints/$(1).func.sdc $(4) \
 	$(STAGE_TIME) -o $(basename $@).time $(PNR_RUN) flow/$(3) > $(basename $@).log 2>&1 \
 	    || { tail -n 40 $(basename $@).log; exit 1; }
@@ -68,13 +69,16 @@ $(call stage_db,dfe_tile,cts): $(call stage_db,dfe_tile,place) flow/cts.tcl
 $(call stage_db,dfe_tile,grt): $(call stage_db,dfe_tile,cts) flow/grt.tcl
 	$(call layout_stage,dfe_tile,grt,grt.tcl)
 
-$(call stage_db,dfe_tile,route): $(call stage_db,dfe_tile,grt) flow/route.tcl
+$(call stage_db,dfe_tile,shift_hold): $(call stage_db,dfe_tile,grt) flow/shift_hold.tcl constraints/dfe_tile.shift.sdc
+	$(call layout_stage,dfe_tile,shift_hold,shift_hold.tcl,SDC=constraints/dfe_tile.shift.sdc)
+
+$(call stage_db,dfe_tile,route): $(call stage_db,dfe_tile,shift_hold) flow/route.tcl
 	$(call layout_stage,dfe_tile,route,route.tcl)
 
 $(TILE_DIR)/final/dfe_tile.spef: $(call stage_db,dfe_tile,route) flow/final.tcl
 	$(call layout_stage,dfe_tile,final,final.tcl)
 
-$(TILE_DIR)/final/dfe_tile.def $(TILE_DIR)/final/dfe_tile.odb $(TILE_DIR)/final/dfe_tile.v: \
+$(TILE_DIR)/final/dfe_tile.def $(TILE_DIR)/final/dfe_tile.odb $(TILE_DIR)/final/dfe_tile.final.v: \
 	$(TILE_DIR)/final/dfe_tile.spef ;
 
 $(TILE_DIR)/final/dfe_tile.gds: $(TILE_DIR)/final/dfe_tile.def flow/gds_merge.py
@@ -109,6 +113,31 @@ $(call stage_db,hoiho_dfe,gplace): $(call stage_db,hoiho_dfe,pdn) flow/gplace.tc
 $(call stage_db,hoiho_dfe,place): $(call stage_db,hoiho_dfe,gplace) flow/place.tcl
 	$(call layout_stage,hoiho_dfe,place,place.tcl)
 
+$(call stage_db,hoiho_dfe,cts): $(call stage_db,hoiho_dfe,place) flow/cts.tcl
+	$(call layout_stage,hoiho_dfe,cts,cts.tcl)
+
+$(call stage_db,hoiho_dfe,grt): $(call stage_db,hoiho_dfe,cts) flow/grt.tcl
+	$(call layout_stage,hoiho_dfe,grt,grt.tcl)
+
+$(call stage_db,hoiho_dfe,shift_hold): $(call stage_db,hoiho_dfe,grt) flow/shift_hold.tcl constraints/hoiho_dfe.shift.sdc
+	$(call layout_stage,hoiho_dfe,shift_hold,shift_hold.tcl,SDC=constraints/hoiho_dfe.shift.sdc)
+
+$(call stage_db,hoiho_dfe,route): $(call stage_db,hoiho_dfe,shift_hold) flow/route.tcl
+	$(call layout_stage,hoiho_dfe,route,route.tcl)
+
+$(TOP_DIR)/final/hoiho_dfe.spef: $(call stage_db,hoiho_dfe,route) flow/final.tcl
+	$(call layout_stage,hoiho_dfe,final,final.tcl)
+
+$(TOP_DIR)/final/hoiho_dfe.def $(TOP_DIR)/final/hoiho_dfe.odb $(TOP_DIR)/final/hoiho_dfe.final.v: \
+	$(TOP_DIR)/final/hoiho_dfe.spef ;
+
+$(TOP_DIR)/final/hoiho_dfe.gds: $(TOP_DIR)/final/hoiho_dfe.def $(TILE_DIR)/final/dfe_tile.gds flow/gds_merge.py
+	$(call gds_merge,$(TOP_DIR)/final/hoiho_dfe.def,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	    $(TILE_DIR)/views/dfe_tile.lef,$(TILE_DIR)/final/dfe_tile.gds,fakeregfile_128x64|fakeram7_64x256)
+
+$(TOP_DIR)/timing_%/timing.txt: $(TOP_DIR)/final/hoiho_dfe.spef flow/timing.tcl constraints/hoiho_dfe.%.sdc
+	$(call layout_stage,hoiho_dfe,timing_$*,timing.tcl,SDC=constraints/hoiho_dfe.$*.sdc)
+
 # pictures of the placed levels
 define layout_picture
 	@mkdir -p $(@D)
@@ -140,10 +169,15 @@ tile-final: $(TILE_DIR)/final/dfe_tile.gds
 tile-timing: $(TILE_DIR)/timing_func/timing.txt $(TILE_DIR)/timing_shift/timing.txt
 tile-views: $(TILE_VIEWS)
 top-place: $(call stage_db,hoiho_dfe,place)
+top-cts: $(call stage_db,hoiho_dfe,cts)
+top-grt: $(call stage_db,hoiho_dfe,grt)
+top-route: $(call stage_db,hoiho_dfe,route)
+top-final: $(TOP_DIR)/final/hoiho_dfe.gds
+top-timing: $(TOP_DIR)/timing_func/timing.txt $(TOP_DIR)/timing_shift/timing.txt
 layout-pictures: doc/images/dfe_tile.place.png doc/images/hoiho_dfe.place.png
 
-.PHONY: check-floorplan check-floorplan-tile check-floorplan-top tile-place tile-views top-place \
-	layout-pictures
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-top tile-place tile-cts tile-grt tile-route \
+	tile-final tile-timing tile-views top-place top-cts top-grt top-route top-final top-timing layout-pictures
 
 # The floorplan check must fail on a tile whose first write-data pin is moved
 # to the south edge.

@@ -40,8 +40,8 @@ set rail_pitch 0.54
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.40 -offset 0.30}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513}
 set strap_m7 {-width 0.544 -spacing 0.256 -pitch 10.80 -offset 2.0}
-set strap_m8 {-width 1.60 -spacing 0.80 -pitch 25.0 -offset 5.0}
-set strap_m9 {-width 1.60 -spacing 0.80 -pitch 25.0 -offset 5.0}
+set strap_m8 {-width 1.60 -spacing 1.00 -pitch 25.0 -offset 5.0}
+set strap_m9 {-width 1.60 -spacing 1.00 -pitch 25.0 -offset 5.0}
 
 # scan
 set scan_chains 16
@@ -56,6 +56,27 @@ set place_padding 1
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+set route_adjustments {M2-M7 0.25}
+
+# clock tree
+set min_clock_layer M4
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_clock_pins {fakeregfile_128x64 {wclk rclk}}
+
+# repair after the tree
+set repair_corners {slow fast}
+set setup_margin 5
+set hold_margin 10
+set shift_hold_margin 5
+
+# Fill comes in each threshold voltage, since a gap takes its neighbours' implant.
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # picture
 set picture_width 720

@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
 if {[llength $buffer] != 1} { error "expected one $buffer_master, found [llength $buffer]" }
 set master [$buffer getMaster]
 set buffer_x [um [$core xMin]]
-set buffer_y [expr {[um [$core yMax]] - [um [$master getHeight]]}]
+set buffer_y [on_m4_tracks $master [expr {[um [$core yMax]] - [um [$master getHeight]]}]]
 place_macro -macro_name [$buffer getName] -location [list $buffer_x $buffer_y] -orientation $buffer_orient -exact
 $buffer setPlacementStatus FIRM
 

@@ -110,7 +110,8 @@ foreach inst [$block getInsts] {
 set regfiles [lmap name [lsort -dictionary $regfile_names] {$block findInst $name}]
 if {[llength $regfiles] != 2} { error "expected two $regfile_master, found [llength $regfiles]" }
 set regfile_x [expr {[um [$core xMax]] - [um [$regfile getWidth]]}]
-set regfile_y [list $spine_top [expr {$spine_bottom - [um [$regfile getHeight]]}]]
+set regfile_y [list [on_m4_tracks $regfile $spine_top 1] \
+    [on_m4_tracks $regfile [expr {$spine_bottom - [um [$regfile getHeight]]}]]]
 foreach inst $regfiles y $regfile_y {
     place_macro -macro_name [$inst getName] -location [list $regfile_x $y] -orientation $regfile_orient -exact
     $inst setPlacementStatus FIRM

@@ -1,10 +1,11 @@
-# Abstract and timing views of the placed tile, one corner a session
+# Abstract and timing views of the routed tile, one corner a session
 
 source [file join [file dirname [info script]] common.tcl]
 
 set view $::env(VIEW)
 set views_dir [file join $build_dir views]
-load_stage place
+set final [file join $build_dir final $design]
+read_db $final.odb
 
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers [file join $views_dir $design.lef]
@@ -12,7 +13,7 @@ if {$view eq "lef"} {
     # The views are written without set_driving_cell, which would put the
     # clock port's driver into every arc of the model.
     set source [open $::env(SDC)]
-    set sdc [file join $views_dir $design.views.sdc]
+    set sdc [file join $views_dir ${design}_$view.sdc]
     set target [open $sdc w]
     foreach line [split [read $source] \n] {
         if {![string match set_driving_cell* [string trim $line]]} { puts $target $line }
@@ -20,9 +21,11 @@ if {$view eq "lef"} {
     close $source
     close $target
 
+    # With one corner loaded, the model gets that corner's clock-to-output,
+    # not the slow one's.
     read_libs $view
+    set ::clock_tree_built 1
     read_constraints $sdc
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
+    read_spef $final.spef
     write_timing_model -library_name ${design}_$view [file join $views_dir ${design}_$view.lib]
 }

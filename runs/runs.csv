@@ -4,3 +4,13 @@ synth_taps,2026-12-20 4100fdc,dfe_tile,synth,5,0,,,,11431,3473.6,TAPS=2 trial; e
 synth_top,2026-12-20 4100fdc,hoiho_dfe,synth,4,0,,,,10404,2257.1,tile as black box; estimated slack; uncommitted RTL
 place_first,2026-12-20 f7e8c09,dfe_tile,place,44.6,0,,,,15769,2836.3,ideal clocks; slow corner
 place_first,2026-12-20 f7e8c09,hoiho_dfe,place,211.6,0,,,,13984,2347.1,ideal clocks; slow corner; tiles as placed views
+tile_route_first,2026-12-20 95584b9,dfe_tile,grt,17.4,0,10.7,0,,,,estimated on global routes; detailed route stopped: 521 memory pins off M4 tracks; uncommitted flow
+tile_route_first,2026-12-20 95584b9,dfe_tile,final,37.4,0,10.1,0,0,,,memory on M4 tracks; extracted; shift hold +10.1; uncommitted flow
+tile_clock_slew,2026-12-20 95584b9,dfe_tile,final,45.2,0,9.4,0,0,,,sign-off figures; clock slew 71.3 ps at typical on the memory's leaf; clocks FAIL
+tile_clock_slew,2026-12-20 95584b9,dfe_tile,final,45.1,0,9.2,0,0,18292,3073.5,sign-off figures; memory on its own clock buffer; clock slew 29.7 ps; slack electrical clocks PASS
+top_grt_first,2026-12-20 95584b9,hoiho_dfe,grt,-255.0,-7322.3,-2.5,0,,,,noise buffering on: 3878 buffers at repair; worst setup during repair; check_setup lists unused cfg_wdata[15:12]
+top_grt_first,2026-12-20 95584b9,hoiho_dfe,grt,31.6,0,-0.8,0,,,,noise buffering off: 2 buffers; before repair; on placed-tile views of that time
+top_route_first,2026-12-20 95584b9,hoiho_dfe,final,118.2,0,10.0,0,26,,,26 VDD-VSS spacing markers on M8 M9; shift hold -37.1 slow -22.6 fast
+top_route_first,2026-12-20 95584b9,hoiho_dfe,final,117.0,0,10.3,0,0,16345,2536.9,1.0 um strap spacing; shift_hold stage; shift hold +8.1 fast; sign-off electrical FAIL on cfg_wdata[10]
+top_port_buffers,2026-12-20 95584b9,dfe_tile,final,33.6,0,10.1,0,0,18244,3076.9,port buffers kept; sign-off setup +42.4 hold +9.7; slack electrical clocks PASS; routed netlist equivalent
+top_port_buffers,2026-12-20 95584b9,hoiho_dfe,final,86.2,0,9.3,0,0,16603,2558.6,port buffers kept; shift hold +8.5; sign-off setup +97.7 hold +9.1; slack electrical clocks PASS
