@@ -149,6 +149,15 @@ mutants-tile:
 mutants-top:
 	$(SIGNOFF) signoff/hoiho_dfe.toml --only mutants --out $(SIGNOFF_OUT)/mutants_top
 
+# bench, coverage and mutants in one call, as CI runs them
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+function-tile:
+	$(SIGNOFF) signoff/dfe_tile.toml --only $(FUNCTION_CHECKS) -j 6 --out $(SIGNOFF_OUT)/function_tile
+
+function-top:
+	$(SIGNOFF) signoff/hoiho_dfe.toml --only $(FUNCTION_CHECKS) -j 6 --out $(SIGNOFF_OUT)/function_top
+
 early-tile: $(BUILD)/dfe_tile/place/dfe_tile.place.odb
 	$(SIGNOFF) signoff/dfe_tile.toml --early $(BUILD)/dfe_tile/place/dfe_tile.place.def --out $(SIGNOFF_OUT)/early_tile
 
@@ -179,12 +188,11 @@ FORCE:
 # early sign-off of every level and the floorplan targets
 ci:
 	$(MAKE) model-test
-	$(MAKE) bench-tile bench-top
-	$(MAKE) mutants-tile mutants-top
+	$(MAKE) function-tile function-top
 	$(MAKE) tile-place top-place
 	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-negative
 	$(MAKE) equiv-tile
 	$(MAKE) early-tile early-top
 
 .PHONY: synth synth-tile synth-top equiv-tile bench model check signoff FORCE ci model-test \
-	bench-tile bench-top mutants-tile mutants-top early-tile early-top
+	bench-tile bench-top mutants-tile mutants-top early-tile early-top function-tile function-top

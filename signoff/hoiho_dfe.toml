@@ -1,4 +1,4 @@
-include = "signoff/hoiho_dfe.limits.toml"
+include = ["signoff/hoiho_dfe.limits.toml", "signoff/hoiho_dfe.bumps.toml"]
 design = "designs/hoiho_dfe.json"
 patience = 4
 
