@@ -168,7 +168,15 @@ early-top: $(TOP_SYNTH)/hoiho_dfe.v
 BENCH_TARGETS ?= bench-tile bench-top
 MODEL_TARGETS ?= model-test
 CHECK_TARGETS ?= equiv-tile check-floorplan-tile check-floorplan-top
-SIGNOFF_TARGETS ?=
+SIGNOFF_TARGETS ?= signoff-tile signoff-top
+
+# Whole sign-off of each level, the tile first: the top's check of its
+# hardened blocks reads the tile's report from build/signoff/dfe_tile.
+signoff-tile: tile-final
+	$(SIGNOFF) signoff/dfe_tile.toml -j 4 --out $(SIGNOFF_OUT)/dfe_tile
+
+signoff-top: signoff-tile top-final
+	$(SIGNOFF) signoff/hoiho_dfe.toml -j 4 --out $(SIGNOFF_OUT)/hoiho_dfe
 
 bench: $(BENCH_TARGETS)
 	@test -n "$^" || { echo "bench: no testbench run is listed in BENCH_TARGETS"; exit 1; }
@@ -195,4 +203,5 @@ ci:
 	$(MAKE) early-tile early-top
 
 .PHONY: synth synth-tile synth-top equiv-tile bench model check signoff FORCE ci model-test \
-	bench-tile bench-top mutants-tile mutants-top early-tile early-top function-tile function-top
+	bench-tile bench-top mutants-tile mutants-top early-tile early-top function-tile function-top \
+	signoff-tile signoff-top

@@ -28,6 +28,7 @@ name = "dfe_tile"
 lef = "build/dfe_tile/views/dfe_tile.lef"
 gds = "build/dfe_tile/final/dfe_tile.gds"
 lib = { slow = "build/dfe_tile/views/dfe_tile_slow.lib", typical = "build/dfe_tile/views/dfe_tile_typical.lib", fast = "build/dfe_tile/views/dfe_tile_fast.lib" }
+report = "build/signoff/dfe_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -74,7 +74,17 @@ module tile_ctrl
   assign issue_first = issue_count == 8'd0;
   assign issue_keep = issue_count >= 8'(WARMUP_SYMBOLS);
 
+  // Checks begin once this module's registers have been reset, because a
+  // simulation may start from random register values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the top queues at most one started block behind the one being fetched
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) block_start |-> !queued_valid || fetch_done);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) block_start |-> !queued_valid || fetch_done);
 
 endmodule

@@ -198,11 +198,21 @@ module tile_row_queue
     end
   end
 
+  // Checks begin once this module's registers have been reset, because a
+  // simulation may start from random register values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A read granted in cycle c fills its slot at the end of c+1, so whenever the port is free and the next
   // row to fetch is written, a symbol must leave two cycles later.
   property no_bubble_two_cycles_after_free_port_with_next_fetch_row_written;
     @(posedge clk)
-    $past(rst_n, 2) && $past(rst_n) && rst_n && $past(fetch_active && row_written && !write_enable, 2)
+    $past(reset_seen, 2) && $past(rst_n, 2) && $past(rst_n) && rst_n && $past(fetch_active && row_written && !write_enable, 2)
       |-> issue_valid;
   endproperty
 

@@ -251,7 +251,17 @@ module dfe_coef_bcast
     end
   end
 
-  a_set_word_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks begin once this module's registers have been reset, because a
+  // simulation may start from random register values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_set_word_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (state == COMMIT) |-> (word_addr == 7'h40 + 7'(THRESHOLDS)));
 
 endmodule

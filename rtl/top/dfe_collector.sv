@@ -173,16 +173,26 @@ module dfe_collector
   assign request_beat = head_beat;
   assign request_data = head_data;
 
-  a_no_buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks begin once this module's registers have been reset, because a
+  // simulation may start from random register values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (complete && entry_valid[1]) |-> grant);
 
-  a_grant_only_on_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_grant_only_on_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     grant |-> entry_valid[0]);
 
-  a_decision_of_started_block: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_decision_of_started_block: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     dec_valid |-> (half_count != 2'd0));
 
-  a_half_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_half_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     block_start |-> ((half_count != 2'd2) || block_done));
 
 endmodule

@@ -193,19 +193,29 @@ module dfe_distributor
     end
   end
 
-  a_hold_only_free_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks begin once this module's registers have been reset, because a
+  // simulation may start from random register values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_hold_only_free_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (hold_tile & busy) == '0);
 
-  a_free_only_busy_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_free_only_busy_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (tile_free & ~busy) == '0);
 
-  a_credit_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_credit_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     credit <= CREDIT_BITS'(CREDIT_BEATS));
 
-  a_delivery_has_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_delivery_has_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     beat_delivered |-> ((credit != '0) || sample_taken));
 
-  a_no_beat_before_warmup: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_beat_before_warmup: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (phase != STREAM) |-> !beat_valid);
 
 endmodule

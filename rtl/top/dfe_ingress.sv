@@ -71,10 +71,20 @@ module dfe_ingress
     skid_data <= smp_data;
   end
 
-  a_skid_free_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks begin once this module's registers have been reset, because a
+  // simulation may start from random register values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_skid_free_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     sample_taken |-> !skid_valid);
 
-  a_skid_only_behind_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_skid_only_behind_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     skid_valid |-> beat_valid);
 
 endmodule

@@ -82,6 +82,16 @@ module dfe_reorder
   logic             skid0_clk;
   logic             skid1_clk;
 
+  // Checks begin once this module's registers have been reset, because a
+  // simulation may start from random register values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // round-robin arbiter and write register of each memory
   generate
     for (genvar memory = 0; memory < MEMORIES; memory++) begin : g_write
@@ -166,7 +176,7 @@ module dfe_reorder
         .write_mask   (write_mask[memory])
       );
 
-      a_beats_written_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_beats_written_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         write_enable[memory] |-> (write_beat[memory] == written[{1'(memory), write_tile[memory]}]));
     end
   endgenerate
@@ -331,13 +341,13 @@ module dfe_reorder
     skid1_last <= pending_last;
   end
 
-  a_no_skid_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_skid_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (pending_valid && skid_valid[1]) |-> output_free);
 
-  a_skid_behind_output: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_skid_behind_output: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     skid_valid[0] |-> dec_valid);
 
-  a_no_write_to_cleared_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_write_to_cleared_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (fire && stage_last) |-> !(write_enable[stage_slot[3]] && (write_tile[stage_slot[3]] == stage_slot[2:0])));
 
 endmodule

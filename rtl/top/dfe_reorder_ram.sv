@@ -24,8 +24,18 @@ module dfe_reorder_ram (
     .wmask_in  (write_mask)
   );
 
+  // Checks begin once this module's registers have been reset, because a
+  // simulation may start from random register values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the macro gives unknown data for a row read and written at one edge
-  a_no_read_of_written_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_read_of_written_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(read_enable && write_enable && (read_row == write_row)));
 
 endmodule

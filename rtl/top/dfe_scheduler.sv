@@ -88,15 +88,25 @@ module dfe_scheduler
     end
   end
 
-  a_open_count_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks begin once this module's registers have been reset, because a
+  // simulation may start from random register values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_open_count_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     block_open |-> (open_pending != 4'hF));
 
-  a_release_of_busy_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_release_of_busy_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     slot_release |-> (slots_busy != '0));
 
   generate
     for (genvar tile = 0; tile < TILES; tile++) begin : g_tile_check
-      a_free_after_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_free_after_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         tile_free[tile] |-> (tile_live[tile] != 2'd0));
     end
   endgenerate
