@@ -1,0 +1,19 @@
+name,figure,value
+dfe_tile,bench_idle_end_ns,5597
+dfe_tile,bench_idle_start_ns,5085
+dfe_tile,bench_latency_cycles,283
+dfe_tile,bench_load_end_ns,4498
+dfe_tile,bench_load_start_ns,2448
+dfe_tile,bench_symbols_per_kcycle,7500
+dfe_tile,cell_area_um2,3076.89
+dfe_tile,core_area_um2,7464.96
+dfe_tile,die_area_um2,7842.87
+dfe_tile,excepted_endpoints,0
+dfe_tile,exceptions,2
+dfe_tile,hold_slack_ns,0.009733
+dfe_tile,period_ns,1
+dfe_tile,power_mw,11.2322
+dfe_tile,setup_slack_ns,0.042372
+dfe_tile,synth_cells,14822
+dfe_tile,timed_endpoints,17134
+dfe_tile,wire_length_um,95959.6
