@@ -4,11 +4,58 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Flop whose D pin the output of inst reaches, through buffers and inverters
+proc next_flop {inst} {
+    set net [[$inst findITerm QN] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            set load [$iterm getInst]
+            if {[is_scan_flop [[$load getMaster] getName]] && [$iterm getMTerm] ne "NULL" \
+                    && [[$iterm getMTerm] getName] eq "D"} {
+                return $load
+            }
+            if {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+                foreach out [$load getITerms] {
+                    if {[$out isOutputSignal]} { set next [$out getNet] }
+                }
+            }
+        }
+        if {$next eq ""} break
+        set net $next
+    }
+    error "no flop follows synchronizer stage [$inst getName]"
+}
+
+# A synchronizer's first stage may feed only its second stage, so each
+# second stage leaves the location order and follows its first stage in
+# the chain.
+set second_stages [dict create]
+foreach inst [scan_flops] {
+    if {[string match *first_stage* [$inst getName]]} {
+        dict set second_stages [$inst getName] [next_flop $inst]
+    }
+}
+set followers [dict values $second_stages]
+
 set domain_flops [dict create clk {} cfg_clk {}]
 foreach inst [scan_flops] {
+    if {$inst in $followers} continue
     set root [clock_root [$inst findITerm CLK]]
     if {![dict exists $domain_flops $root]} { error "flop [$inst getName] is clocked from '$root'" }
     dict lappend domain_flops $root $inst
+}
+
+proc with_second_stages {order second_stages} {
+    set result {}
+    foreach inst $order {
+        lappend result $inst
+        if {[dict exists $second_stages [$inst getName]]} {
+            lappend result [dict get $second_stages [$inst getName]]
+        }
+    }
+    return $result
 }
 
 # chains by the x of their tile's scan input, west to east
@@ -40,7 +87,8 @@ set lockup_cell [$db findMaster $lockup_master]
 set report {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set stages {}
-    foreach inst [serpentine [dict get $core_shares $chain] $scan_columns_per_chain] {
+    set core [with_second_stages [serpentine [dict get $core_shares $chain] $scan_columns_per_chain] $second_stages]
+    foreach inst $core {
         lappend stages [flop_stage $inst]
     }
 
@@ -50,20 +98,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
     # The latch holds the clk flop's bit through the high phase, so that a
     # cfg_clk flop that is clocked later still captures it in shift.
-    set config [serpentine [dict get $config_shares $chain] $scan_columns_per_chain]
+    set config [with_second_stages [serpentine [dict get $config_shares $chain] $scan_columns_per_chain] $second_stages]
     if {[llength $config]} {
         set lockup [odb::dbInst_create $block $lockup_cell scan_lockup$chain]
         [$lockup findITerm CLK] connect $clock_net
         lappend stages [list [$lockup findITerm D] [$lockup findITerm Q]]
-
-        # no chain ends on a synchronizer's first stage
-        if {[string match *first_stage* [[lindex $config end] getName]] && [llength $config] > 1} {
-            set config [linsert [lrange $config 0 end-2] end [lindex $config end] [lindex $config end-1]]
-        }
     }
     foreach inst $config { lappend stages [flop_stage $inst] }
 
     connect_chain scan_chain$chain scan_in\[$chain\] $stages scan_out\[$chain\]
-    lappend report chain$chain "[llength [dict get $core_shares $chain]] + tile + [llength $config]"
+    lappend report chain$chain "[llength $core] + tile + [llength $config]"
 }
 write_chain_report $report

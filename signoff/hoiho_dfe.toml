@@ -32,9 +32,9 @@ report = "build/signoff/dfe_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and their chains stitched after the floorplan"
+reason = "scan flops are swapped in and their chains stitched after the floorplan, through the top's flops ahead of each tile chain"
 
 [[crossing]]
 scheme = "reset"
@@ -46,3 +46,19 @@ reason = "raw resets enter through two-flop synchronizers in their own domains"
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latches between each chain's core-clock flops and its configuration-clock flops"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "the widest register field is the 12-bit threshold, so the upper write-data bits are ignored, as the register map states"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.transfer_request", "u_coef_bcast.commit_pending", "u_coef_bcast.refresh_request", "u_coef_bcast.transfer_ack"]
+reason = "handshake levels of the coefficient transfer and the commit status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.committed_taps", "u_cfg_port.committed_thresholds"]
+to = ["u_coef_bcast.shadow_taps", "u_coef_bcast.shadow_thresholds"]
+reason = "the committed set is held stable while the transfer request is high, and the shadow loads only on the synchronized request's rise"
