@@ -14,3 +14,5 @@ top_route_first,2026-12-20 95584b9,hoiho_dfe,final,118.2,0,10.0,0,26,,,26 VDD-VS
 top_route_first,2026-12-20 95584b9,hoiho_dfe,final,117.0,0,10.3,0,0,16345,2536.9,1.0 um strap spacing; shift_hold stage; shift hold +8.1 fast; sign-off electrical FAIL on cfg_wdata[10]
 top_port_buffers,2026-12-20 95584b9,dfe_tile,final,33.6,0,10.1,0,0,18244,3076.9,port buffers kept; sign-off setup +42.4 hold +9.7; slack electrical clocks PASS; routed netlist equivalent
 top_port_buffers,2026-12-20 95584b9,hoiho_dfe,final,86.2,0,9.3,0,0,16603,2558.6,port buffers kept; shift hold +8.5; sign-off setup +97.7 hold +9.1; slack electrical clocks PASS
+mutants_first,2026-12-20 197a389,hoiho_dfe,mutants,,,,,,,,29 of 30 and 16 of 20 caught; survivors 28 97 99 104 109 not reachable at the ports; uncommitted bench
+mutants_first,2026-12-20 197a389,dfe_tile,mutants,,,,,,,,27 of 30 and 20 of 20 caught; survivors 5 20 27 not reachable through the top; uncommitted bench

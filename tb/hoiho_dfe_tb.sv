@@ -32,9 +32,11 @@ module hoiho_dfe_tb;
   localparam int SRC_LINE = 1;
   localparam int SRC_ALWAYS = 2;
   localparam int SRC_GAPS = 3;
+  localparam int SRC_PATTERN = 4;
   localparam int SINK_HIGH = 0;
   localparam int SINK_LOW = 1;
   localparam int SINK_RANDOM = 2;
+  localparam int SINK_PULSE = 3;
   localparam int GAP_PERIOD = 1024;
 
   // ports
@@ -115,6 +117,7 @@ module hoiho_dfe_tb;
   int src_skip = 0;
   bit src_pending = 1'b0;
   bit src_from_file = 1'b0;
+  bit src_lsb = 1'b0;
   int credit_lost = 0;
   bit gap_pattern [GAP_PERIOD];
 
@@ -124,6 +127,9 @@ module hoiho_dfe_tb;
   bit hold_armed = 1'b0;
   logic [31:0] hold_data = '0;
   int last_ready_low = 0;
+  int pulse_gap = 8;
+  int pulse_left = 0;
+  int pulse_count = 0;
 
   // latency
   int max_latency = 0;
@@ -208,6 +214,14 @@ module hoiho_dfe_tb;
   int closed_set [CLOSED];
   int closed_last_edge [CLOSED];
   int closed_count = 0;
+
+  // LSB phase: the set in use, and the product bits whose error would flip a kept decision
+  int lsb_set = -1;
+  int lsb_threshold = 0;
+  int lsb_symbols = 0;
+  int lsb_missed = 0;
+  bit lsb_down [8][4][4][TAPS];
+  bit lsb_up [8][4][4][TAPS];
 
   // reference model files
   int model_epoch = -1;
@@ -356,6 +370,116 @@ module hoiho_dfe_tb;
   // A main tap far from its old value, of the other sign.
   function automatic logic [15:0] flipped_tap(logic [15:0] value);
     return ($signed(value[6:0]) >= 0) ? 16'h0044 : 16'h003c;
+  endfunction
+
+  // Odd taps everywhere, a main tap of +1 or -1 for the symbol generator to solve with, and one
+  // threshold in all sixteen places, so that the decision loop's select does not matter.
+  function automatic void make_lsb_set(int threshold);
+    for (int a = 0; a < REGISTERS; a++) begin
+      if (a >= 64) begin
+        set_scratch[a] = register_value(a, 16'(threshold));
+      end else if (a % 4 == 0 && a / 16 == (a / 4) % 4) begin
+        set_scratch[a] = register_value(a, ctl_random(2) ? 16'h0001 : 16'hffff);
+      end else begin
+        set_scratch[a] = register_value(a, 16'(2 * ctl_between(-3, 2) + 1));
+      end
+    end
+  endfunction
+
+  function automatic int data_between(int low, int high);
+    longint unsigned value;
+    value = next_random(data_seed);
+    return low + int'(value % longint'(high - low + 1));
+  endfunction
+
+  // Symbol k tests output rail k mod 4. Its full sum is solved to 64T-32 or 64T-33 through the
+  // rail's own sample, so y sits at T or one below: a product or rounding one LSB low then turns
+  // a 1 into 0, one LSB high a 0 into 1. Whether each product was odd or even at such a symbol is
+  // recorded per tile, rail, input rail and tap, because only an odd product can lose bit 0.
+  function automatic logic [255:0] lsb_beat();
+    logic [255:0] beat;
+    logic [255:0] last;
+    int history [TAPS][4];
+    int o;
+    int k;
+    int tile;
+    int target;
+    int rest;
+    int value;
+    int free;
+    bit solved;
+    bit low;
+    last = (stream_count > 0) ? stream_beat[(stream_count - 1) % RING] : '0;
+    for (int t = 1; t < TAPS; t++) begin
+      for (int i = 0; i < 4; i++) begin
+        history[t][i] = int'($signed(last[32 * (8 - t) + 8 * i +: 8]));
+      end
+    end
+    tile = (stream_count / NEW_BEATS) % 8;
+    for (int j = 0; j < 8; j++) begin
+      k = 8 * stream_count + j;
+      o = k % 4;
+      low = ((k / 4) % 2 == 0);
+      target = 64 * lsb_threshold - (low ? 32 : 33);
+      // Two free rails are drawn, the third is aimed so that the tested rail's own sample lands
+      // near a random value, and that sample is then solved exactly.
+      solved = 1'b0;
+      for (int attempt = 0; attempt < 8 && !solved; attempt++) begin
+        free = (o + 1 + data_between(0, 2)) % 4;
+        rest = 0;
+        for (int i = 0; i < 4; i++) begin
+          if (i != o && i != free) history[0][i] = data_between(-64, 63);
+          for (int t = 0; t < TAPS; t++) begin
+            if ((i != o && i != free) || t != 0) rest += reference.tap[lsb_set][o][i][t] * history[t][i];
+          end
+        end
+        value = target - rest - reference.tap[lsb_set][o][o][0] * data_between(-64, 63);
+        history[0][free] = value / reference.tap[lsb_set][o][free][0];
+        if (history[0][free] > 127) history[0][free] = 127;
+        if (history[0][free] < -128) history[0][free] = -128;
+        rest += reference.tap[lsb_set][o][free][0] * history[0][free];
+        value = reference.tap[lsb_set][o][o][0] * (target - rest);
+        if (value >= -128 && value <= 127) begin
+          history[0][o] = value;
+          solved = 1'b1;
+        end
+      end
+      if (solved) begin
+        lsb_symbols++;
+        for (int i = 0; i < 4; i++) begin
+          for (int t = 0; t < TAPS; t++) begin
+            if (low && history[t][i] % 2 != 0) lsb_down[tile][o][i][t] = 1'b1;
+            if (!low && history[t][i] % 2 == 0) lsb_up[tile][o][i][t] = 1'b1;
+          end
+        end
+      end else begin
+        lsb_missed++;
+      end
+      for (int i = 0; i < 4; i++) begin
+        beat[32 * j + 8 * i +: 8] = 8'(history[0][i]);
+      end
+      for (int t = TAPS - 1; t > 0; t--) begin
+        for (int i = 0; i < 4; i++) begin
+          history[t][i] = history[t - 1][i];
+        end
+      end
+    end
+    return beat;
+  endfunction
+
+  function automatic int lsb_reached();
+    int count;
+    count = 0;
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int o = 0; o < 4; o++) begin
+        for (int i = 0; i < 4; i++) begin
+          for (int t = 0; t < TAPS; t++) begin
+            count += lsb_down[tile][o][i][t] + lsb_up[tile][o][i][t];
+          end
+        end
+      end
+    end
+    return count;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -517,6 +641,7 @@ module hoiho_dfe_tb;
       SRC_LINE: return (phase % 32) < 30;
       SRC_ALWAYS: return 1'b1;
       SRC_GAPS: return gap_pattern[phase % GAP_PERIOD];
+      SRC_PATTERN: return (phase < GAP_PERIOD) ? gap_pattern[phase] : (phase % 32) < 30;
       default: return 1'b0;
     endcase
   endfunction
@@ -546,6 +671,11 @@ module hoiho_dfe_tb;
     case (sink_mode)
       SINK_HIGH: dec_ready = 1'b1;
       SINK_LOW: dec_ready = 1'b0;
+      SINK_PULSE: begin
+        pulse_count++;
+        dec_ready = (pulse_left == 0) || (pulse_count % pulse_gap == 0);
+        if (dec_ready && pulse_left > 0) pulse_left--;
+      end
       default: dec_ready = (ctl_random(100) < sink_percent);
     endcase
     if (!dec_ready) last_ready_low = e;
@@ -603,6 +733,8 @@ module hoiho_dfe_tb;
         smp_valid = 1'b1;
         if (src_from_file) begin
           smp_data = model_sample[stream_count];
+        end else if (src_lsb) begin
+          smp_data = lsb_beat();
         end else begin
           smp_data = random_beat();
         end
@@ -1010,6 +1142,20 @@ module hoiho_dfe_tb;
     clk_wait(rounds * ROUND);
   endtask
 
+  // Blocks opened and not yet delivered whole. Block b opens with beat 30b-2, block 0 with beat 0.
+  function automatic int blocks_in_flight();
+    int opened;
+    opened = (stream_count == 0) ? 0 : (stream_count + 1) / NEW_BEATS + 1;
+    return opened - out_next / NEW_BEATS;
+  endfunction
+
+  task automatic restart_from_empty(int mode);
+    src_mode = SRC_OFF;
+    drain(2 * LATENCY_LIMIT);
+    clk_wait(20);
+    src_mode = mode;
+  endtask
+
   // Throughput over whole rounds, starting right away.
   task automatic measure_window(int rounds, output int per_kcycle);
     window_takes = 0;
@@ -1102,9 +1248,33 @@ module hoiho_dfe_tb;
     end
   endtask
 
+  // With the reorder full, dec_ready is high one cycle in eight, so that each beat passes the
+  // skid behind the output register. Starting at beat 2 of a block keeps the 21 beats that pass
+  // it clear of a block's last beat, which releases the slot. After a drain and a restart every
+  // slot must be free again, which the throughput and latency that follow show.
+  task automatic slow_sink_phase();
+    int rate;
+    while (!(dec_valid === 1'b1 && out_next % NEW_BEATS == 2)) @(negedge clk);
+    sink_mode = SINK_LOW;
+    clk_wait(40);
+    pulse_gap = 8;
+    pulse_count = 0;
+    pulse_left = 20;
+    sink_mode = SINK_PULSE;
+    wait (pulse_left == 0);
+    sink_mode = SINK_HIGH;
+    restart_from_empty(SRC_LINE);
+    run_rounds(2);
+    measure_window(2, rate);
+    $display("slow sink: %0d symbols per 1000 cycles after the restart", rate);
+    if (rate < MIN_SYMBOLS_PER_KCYCLE) begin
+      fail($sformatf("throughput %0d symbols per 1000 cycles after a slow sink and a restart", rate));
+    end
+  endtask
+
   // The source stops at several points of a block, each time for longer than the latency limit,
   // and every accepted beat must come out in that time. A stream of 30b-1 beats leaves block b
-  // with its first row only, and one of 30b+1 leaves it one new beat.
+  // with its first row only, and one of 30b+1 leaves it one new beat. Then the slow sink.
   task automatic test_stop();
     int stops [8] = '{1, 30 * 4 - 1, 30 * 5 + 15, 30 * 7 + 29, 30 * 9 + 28, 30 * 11, 30 * 12 + 2, 30 * 14 + 1};
     int k;
@@ -1134,10 +1304,50 @@ module hoiho_dfe_tb;
     src_limit = -1;
     wait_status_clear(6 * ROUND);
     run_rounds(2);
+    slow_sink_phase();
+  endtask
+
+  // LSB set taken by every tile, then solved symbols until each product bit is met both ways
+  task automatic lsb_phase();
+    int k;
+    int rounds;
+    int goal;
+    int first;
+    lsb_threshold = ctl_between(-4, 4);
+    make_lsb_set(lsb_threshold);
+    program_scratch(1'b0);
+    commit_and_check(k, "LSB");
+    wait_status_clear(6 * ROUND);
+    lsb_set = k;
+    lsb_symbols = 0;
+    lsb_missed = 0;
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int o = 0; o < 4; o++) begin
+        for (int i = 0; i < 4; i++) begin
+          for (int t = 0; t < TAPS; t++) begin
+            lsb_down[tile][o][i][t] = 1'b0;
+            lsb_up[tile][o][i][t] = 1'b0;
+          end
+        end
+      end
+    end
+    goal = 2 * 8 * 4 * 4 * TAPS;
+    src_lsb = 1'b1;
+    first = cycle;
+    rounds = 0;
+    while (lsb_reached() < goal && rounds < 8) begin
+      run_rounds(1);
+      rounds++;
+    end
+    run_rounds(1);
+    src_lsb = 1'b0;
+    $display("LSB phase: cycles %0d to %0d, threshold %0d, %0d symbols solved, %0d not, %0d of %0d product bits met",
+             first, cycle, lsb_threshold, lsb_symbols, lsb_missed, lsb_reached(), goal);
+    if (lsb_reached() < goal) fail($sformatf("bench: the LSB phase met only %0d of %0d product bits", lsb_reached(), goal));
   endtask
 
   // Commits spread over a round, each of a new random set, the next set being written while the
-  // tiles take the last one.
+  // tiles take the last one. Then the LSB phase.
   task automatic test_commit();
     int k;
     int phase;
@@ -1155,6 +1365,7 @@ module hoiho_dfe_tb;
       program_scratch(1'b0);
       wait_status_clear(6 * ROUND);
     end
+    lsb_phase();
     run_rounds(2);
   endtask
 
@@ -1207,7 +1418,28 @@ module hoiho_dfe_tb;
     end
   endtask
 
-  // A dec_ready stall far longer than the reorder can absorb, with the source always valid.
+  // The stream restarts from empty and the source pauses as soon as nine blocks are in flight.
+  // When the next block has left, dec_ready stalls for 800 cycles with the source always valid,
+  // and the blocks opened meanwhile must start on the free slots, so that beats accepted after
+  // the stall meet the latency limit. Done twice in a row, because a wrong slot count can depend
+  // on the restarts that came before.
+  task automatic stall_in_flight_phase();
+    for (int n = 0; n < 2; n++) begin
+      restart_from_empty(SRC_LINE);
+      while (blocks_in_flight() < 9) @(negedge clk);
+      src_mode = SRC_OFF;
+      while (blocks_in_flight() > 8) @(negedge clk);
+      sink_mode = SINK_LOW;
+      src_mode = SRC_ALWAYS;
+      clk_wait(800);
+      sink_mode = SINK_HIGH;
+      src_mode = SRC_LINE;
+      run_rounds(3);
+    end
+  endtask
+
+  // A dec_ready stall far longer than the reorder can absorb, with the source always valid, then
+  // stalls that begin with eight blocks in flight.
   task automatic test_stall();
     int stall;
     int accepted_before;
@@ -1226,10 +1458,51 @@ module hoiho_dfe_tb;
       fail($sformatf("smp_ready low in only %0d cycles of a %0d-cycle output stall", ready_low_in_stall, stall));
     end
     run_rounds(5);
+    stall_in_flight_phase();
+  endtask
+
+  // After a drain to a 16-block boundary the stream restarts at the line rate, with two extra
+  // gaps (3 cycles before restart beat 215 and 1 before beat 237) while the eighth block is
+  // written. They move tile 7 against the others while all eight tiles write the first reorder
+  // memory, so that collector 6 waits a whole arbiter round and uses its second buffer entry.
+  // The gaps were found by a search over gap patterns.
+  task automatic collector_phase();
+    int gap_before [2] = '{215, 237};
+    int gap_length [2] = '{3, 1};
+    int beats;
+    int line;
+    int n;
+    n = 0;
+    beats = 0;
+    line = 0;
+    while (n < GAP_PERIOD) begin
+      for (int g = 0; g < 2; g++) begin
+        if (beats == gap_before[g]) begin
+          for (int z = 0; z < gap_length[g] && n < GAP_PERIOD; z++) begin
+            gap_pattern[n] = 1'b0;
+            n++;
+          end
+          gap_length[g] = 0;
+        end
+      end
+      if (n < GAP_PERIOD) begin
+        gap_pattern[n] = (line % 32) < 30;
+        beats += gap_pattern[n];
+        line++;
+        n++;
+      end
+    end
+    src_limit = (stream_count / (16 * NEW_BEATS) + 1) * 16 * NEW_BEATS - 2;
+    wait_accepted(src_limit, 4 * ROUND);
+    clk_wait(600);
+    src_limit = -1;
+    src_phase = 0;
+    src_mode = SRC_PATTERN;
+    run_rounds(5);
   endtask
 
   // Random short gaps, repeated every 1024 cycles with 960 beats in each, so that the source
-  // keeps the line rate on average and whole periods can be measured.
+  // keeps the line rate on average and whole periods can be measured. Then the collector phase.
   task automatic test_gaps();
     int rate;
     int zeros;
@@ -1258,6 +1531,7 @@ module hoiho_dfe_tb;
     if (rate < MIN_SYMBOLS_PER_KCYCLE) begin
       fail($sformatf("throughput %0d symbols per 1000 cycles with short source gaps", rate));
     end
+    collector_phase();
   endtask
 
   // A commit request and a configuration reset close together. Either the core took the
