@@ -887,9 +887,12 @@ Scan is full. Every flop is an ``SDFH`` scan flop, swapped in after the
 floorplan. ``SDFH`` has no reset, which is why all resets are synchronous.
 Each tile has two chains, the west and east halves of its flops, stitched
 by location after a first global placement, about 2,050 flops each. The top
-has 16 chains, two for each tile, ordered west to east. Each runs through a
-share of the top's ``clk`` flops near its tile, then the tile's chain, then
-a lockup latch and a share of the ``cfg_clk`` flops. The top has about
+has 16 chains, two for each tile, ordered west to east. Each runs through
+the tile's chain first, so that the tile's scan input stays on the top's
+port as in the RTL, then a share of the top's ``clk`` flops near its tile,
+then a lockup latch and a share of the ``cfg_clk`` flops. A synchronizer's
+second stage always follows its first stage, which may feed nothing else.
+The top has about
 3,900 flops of its own, about 1,080 of them on ``cfg_clk`` (mostly the
 staged and committed sets). A chain holds about 2,300 flops and takes about
 23 us to load at 100 MHz.

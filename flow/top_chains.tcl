@@ -1,5 +1,5 @@
-# hoiho_dfe scan chains: each runs through the top's core flops near its
-# tile, the tile's own chain, a lockup latch, and a share of the cfg_clk flops
+# hoiho_dfe scan chains: each runs through its tile's own chain, the top's
+# core flops near the tile, a lockup latch, and a share of the cfg_clk flops
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -86,15 +86,17 @@ set clock_net [[$block findBTerm clk] getNet]
 set lockup_cell [$db findMaster $lockup_master]
 set report {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    # The tile's chain comes first, so that its scan input stays on the
+    # top's port as in the RTL, and equivalence compares it unchanged.
     set stages {}
+    set tile [$block findInst u_tile[expr {$chain / 2}]]
+    set port [expr {$chain % 2}]
+    lappend stages [list [$tile findITerm scan_in\[$port\]] [$tile findITerm scan_out\[$port\]]]
+
     set core [with_second_stages [serpentine [dict get $core_shares $chain] $scan_columns_per_chain] $second_stages]
     foreach inst $core {
         lappend stages [flop_stage $inst]
     }
-
-    set tile [$block findInst u_tile[expr {$chain / 2}]]
-    set port [expr {$chain % 2}]
-    lappend stages [list [$tile findITerm scan_in\[$port\]] [$tile findITerm scan_out\[$port\]]]
 
     # The latch holds the clk flop's bit through the high phase, so that a
     # cfg_clk flop that is clocked later still captures it in shift.
@@ -107,6 +109,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach inst $config { lappend stages [flop_stage $inst] }
 
     connect_chain scan_chain$chain scan_in\[$chain\] $stages scan_out\[$chain\]
-    lappend report chain$chain "[llength $core] + tile + [llength $config]"
+    lappend report chain$chain "tile + [llength $core] + [llength $config]"
 }
 write_chain_report $report

@@ -32,9 +32,9 @@ report = "build/signoff/dfe_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and their chains stitched after the floorplan, through the top's flops ahead of each tile chain"
+reason = "scan flops are swapped in and their chains stitched after the floorplan"
 
 [[crossing]]
 scheme = "reset"
