@@ -167,8 +167,8 @@ early-top: $(TOP_SYNTH)/hoiho_dfe.v
 # Other groups list their targets in these variables.
 BENCH_TARGETS ?= bench-tile bench-top
 MODEL_TARGETS ?= model-test
-CHECK_TARGETS ?= equiv-tile check-floorplan-tile check-floorplan-top
-SIGNOFF_TARGETS ?= signoff-tile signoff-top
+CHECK_TARGETS ?= equiv-tile check-floorplan-tile check-floorplan-top check-xcheck check-vt-mix check-scan-tile
+SIGNOFF_TARGETS ?= signoff-tile signoff-top signoff-checks
 
 # Whole sign-off of each level, the tile first: the top's check of its
 # hardened blocks reads the tile's report from build/signoff/dfe_tile.
@@ -177,6 +177,11 @@ signoff-tile: tile-final
 
 signoff-top: signoff-tile top-final
 	$(SIGNOFF) signoff/hoiho_dfe.toml -j 4 --out $(SIGNOFF_OUT)/hoiho_dfe
+
+# the project's own checks on the routed levels: scan shift, unknowns after
+# reset, Vt mix, idle power, flat timing and the figures across the levels
+signoff-checks: top-final
+	$(MAKE) project-checks CHECK_STAGE=final
 
 bench: $(BENCH_TARGETS)
 	@test -n "$^" || { echo "bench: no testbench run is listed in BENCH_TARGETS"; exit 1; }
@@ -199,9 +204,13 @@ ci:
 	$(MAKE) function-tile function-top
 	$(MAKE) tile-place top-place
 	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-negative
+	$(MAKE) check-xcheck check-xcheck-negative check-vt-mix check-vt-mix-negative
+	$(MAKE) check-scan-tile check-scan-negative
 	$(MAKE) equiv-tile
 	$(MAKE) early-tile early-top
 
 .PHONY: synth synth-tile synth-top equiv-tile bench model check signoff FORCE ci model-test \
 	bench-tile bench-top mutants-tile mutants-top early-tile early-top function-tile function-top \
-	signoff-tile signoff-top
+	signoff-tile signoff-top signoff-checks
+
+include scripts/checks.mk

@@ -39,6 +39,7 @@ set tap_distance 25
 set rail_pitch 0.54
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.40 -offset 0.30}
 set regfile_strap_m5 {-width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.30}
+set regfile_strap_m6 {-width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.513}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513}
 set strap_m7 {-width 0.544 -spacing 0.256 -pitch 10.80 -offset 2.0}
 set strap_m8 {-width 1.60 -spacing 1.00 -pitch 25.0 -offset 5.0}
@@ -73,7 +74,8 @@ set memory_clock_pins {fakeregfile_128x64 {wclk rclk}}
 set repair_corners {slow fast}
 set setup_margin 5
 set hold_margin 10
-set shift_hold_margin 5
+set shift_hold_margin 15
+set reset_hold_buffer BUFx2_ASAP7_75t_R
 
 # Fill comes in each threshold voltage, since a gap takes its neighbours' implant.
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

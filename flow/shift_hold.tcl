@@ -23,6 +23,15 @@ estimate_parasitics -global_routing
 report_timing_figures $repair_corners
 file rename -force $reports/timing.txt $reports/timing_before.txt
 
+# The raw core reset reaches its synchronizer's first stage straight from
+# its kept port buffer, and hold repair left that path 1 to 3 ps short in
+# shift mode at sign-off's typical and fast corners. One buffer in front of
+# the first stage gives it the margin.
+foreach pin [get_pins -quiet u_core_reset.first_stage*/D] {
+    insert_buffer -buffer_cell $reset_hold_buffer -load_pins [list $pin] \
+        -buffer_name reset_hold -net_name reset_hold
+}
+
 # The repair pads ends that already meet the margin too, so it runs only
 # where some end misses it.
 if {[sta::worst_slack -min] < $shift_hold_margin} {

@@ -163,8 +163,12 @@ if {$design eq "dfe_tile"} {
         set box [$inst getBBox]
         verdict orientation/[$inst getName] [expr {[$inst getOrient] eq $buffer_orient}] \
             "[$inst getOrient], planned $buffer_orient"
+        # The floorplan lowers the memory by less than one M4 pitch to put
+        # its pins on the M4 tracks.
+        set north_gap [expr {[$core yMax] - [$box yMax]}]
+        set track_pitch [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
         verdict macro_place/[$inst getName] \
-            [expr {[$box xMin] == [$core xMin] && [$box yMax] == [$core yMax]}] \
+            [expr {[$box xMin] == [$core xMin] && $north_gap >= 0 && $north_gap < $track_pitch}] \
             "[box_um $box] against the west and north core edges"
         verdict pin_face/[$inst getName] [pins_face $inst east] "signal pins face east"
         check_halo $inst $buffer_halo

@@ -2,10 +2,13 @@ include = ["signoff/hoiho_dfe.limits.toml", "signoff/hoiho_dfe.bumps.toml"]
 design = "designs/hoiho_dfe.json"
 patience = 4
 
+[vars]
+layout = "build"                # another build folder for a trial layout, by -D layout=...
+
 [files]
-synth = "build/hoiho_dfe/synth/hoiho_dfe.v"
-def = "build/hoiho_dfe/final/hoiho_dfe.def"
-gds = "build/hoiho_dfe/final/hoiho_dfe.gds"
+synth = "$layout/hoiho_dfe/synth/hoiho_dfe.v"
+def = "$layout/hoiho_dfe/final/hoiho_dfe.def"
+gds = "$layout/hoiho_dfe/final/hoiho_dfe.gds"
 
 [[mode]]
 name = "func"
@@ -62,3 +65,9 @@ scheme = "qualified"
 from = ["u_cfg_port.committed_taps", "u_cfg_port.committed_thresholds"]
 to = ["u_coef_bcast.shadow_taps", "u_coef_bcast.shadow_thresholds"]
 reason = "the committed set is held stable while the transfer request is high, and the shadow loads only on the synchronized request's rise"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs feed only the scan chains, which begin at the tiles' scan inputs; scan_en holds every chain off in functional mode"
