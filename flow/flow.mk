@@ -146,6 +146,20 @@ define layout_picture
 	    || { tail -n 20 $(BUILD)/$(1)/place/picture.log; exit 1; }
 endef
 
+# pictures of the routed levels
+define routed_picture
+	@mkdir -p $(@D)
+	DESIGN=$(1) DEF=$(BUILD)/$(1)/final/$(1).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(LAYOUT_VIEWER) flow/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/$(1)/final/picture.log; exit 1; }
+endef
+
+doc/images/dfe_tile.final.png: $(TILE_DIR)/final/dfe_tile.gds flow/picture.tcl $(TILE_COMMON)
+	$(call routed_picture,dfe_tile)
+
+doc/images/hoiho_dfe.final.png: $(TOP_DIR)/final/hoiho_dfe.gds flow/picture.tcl $(TOP_COMMON)
+	$(call routed_picture,hoiho_dfe)
+
 doc/images/dfe_tile.place.png: $(call stage_db,dfe_tile,place) flow/picture.tcl $(TILE_COMMON)
 	$(call layout_picture,dfe_tile)
 
@@ -174,7 +188,8 @@ top-grt: $(call stage_db,hoiho_dfe,grt)
 top-route: $(call stage_db,hoiho_dfe,route)
 top-final: $(TOP_DIR)/final/hoiho_dfe.gds
 top-timing: $(TOP_DIR)/timing_func/timing.txt $(TOP_DIR)/timing_shift/timing.txt
-layout-pictures: doc/images/dfe_tile.place.png doc/images/hoiho_dfe.place.png
+layout-pictures: doc/images/dfe_tile.place.png doc/images/hoiho_dfe.place.png \
+	doc/images/dfe_tile.final.png doc/images/hoiho_dfe.final.png
 
 .PHONY: check-floorplan check-floorplan-tile check-floorplan-top tile-place tile-cts tile-grt tile-route \
 	tile-final tile-timing tile-views top-place top-cts top-grt top-route top-final top-timing layout-pictures

@@ -37,17 +37,16 @@ add_pdn_stripe -grid tiles -layer M7 {*}$strap_m7
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid tiles -layers {M7 M8}
 
-# Reorder macros: dense M5 and M6 straps over their M4 supply bars, tied
-# to the M7 straps above. With only the core's M5 straps, one or two of
-# each net crossed a macro, and its 2 mA dropped 2.7% (first top sign-off);
-# dense M5 alone left 2.04%.
+# Reorder macros: dense, wide M5 straps over their M4 supply bars, tied to
+# the core's M6 straps above. With only the core's M5 straps, one or two of
+# each net crossed a macro, and its 2 mA dropped 2.7% at sign-off; dense
+# 0.12 um straps left 2.04%. Dense M6 straps of the macro's own replaced
+# the core's there and made it worse (2.33%).
 define_pdn_grid -name regfiles -macro -cells $regfile_master -voltage_domains CORE \
     -halo [lrepeat 4 $regfile_halo]
 add_pdn_stripe -grid regfiles -layer M5 {*}$regfile_strap_m5
-add_pdn_stripe -grid regfiles -layer M6 {*}$regfile_strap_m6
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
-add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
