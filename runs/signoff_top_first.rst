@@ -60,3 +60,58 @@ Not judged
 Flat timing across the levels is not a sign-off check; the project's own
 script covers it. The memories' power is the specification's estimate
 (1.5 mW each), so the drop figures at them are estimates.
+
+Trials between runs
+-------------------
+
+Two trials ran only ``slack``, ``ir`` and ``crossings`` on a layout in a
+second build folder (``-D layout=...``). With the tile chains first and the
+static entry for the scan inputs, crossings passed. With M6 straps in the
+memories' own grid, the drop rose to 2.33% (VDD) and 2.12% (VSS), because
+those straps replaced the core's M6 straps over the memories; they were
+dropped. The shift-mode hold of the raw reset stayed at -1.4 ps (typical)
+and -2.8 ps (fast) with a 15 ps repair margin, because repair leaves the
+kept port net alone, so the flow now puts a buffer in front of the
+synchronizer's first stage.
+
+Run 3 (layout of commit 30ee82c)
+--------------------------------
+
+0.216 um M5 straps of the memories' own, the reset buffer and the crossing
+entries. Every check that had reported when this record was written passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+
+DRC and mutants were still running, and their verdict is not part of this
+record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``hoiho_dfe``
+     - Run 1
+     - Run 2
+     - Run 3
+   * - Drop at the first memory, VDD
+     - 2.75%
+     - 2.04%
+     - passed (at most 2%)
+   * - Drop at the second memory, VSS
+     - 2.59%
+     - passed
+     - passed
+   * - Shift hold, fast corner
+     - passed
+     - -2.7 ps
+     - passed
+   * - Failing checks
+     - 4
+     - 3
+     - 0 of 25 reported

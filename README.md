@@ -9,7 +9,7 @@ a one-cycle cross-rail decision loop), and returns the 4-bit decisions in
 stream order at up to eight per clock. A register port on its own 250 MHz
 clock loads the coefficients, which every tile takes at a block boundary.
 
-![Placed top level: eight tiles in two rows around the spine](doc/images/hoiho_dfe.place.png)
+![Routed top level: eight tiles in two rows around the spine, the reorder memories at the east edge](doc/images/hoiho_dfe.final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -20,37 +20,48 @@ the flow, their versions and the step each one runs are listed in
 
 ## Status
 
-Both levels are routed at full size at 1.0 GHz. The tile (`dfe_tile`) has
+Both levels are routed at full size at 1.0 GHz. The tile (`dfe_tile`)
 passed a whole sign-off run (SIGNOFF PASS, 27 checks, both modes, every
-corner) on the routed tile of commit 1427302 with the RTL of commit dc9c900;
-the excerpt is in `runs/excerpts/signoff_dfe_tile.txt`. The top's whole run
-follows. What is not met stands in `signoff/pending`.
+corner) on its routed layout of commit 1427302 with the RTL of commit
+dc9c900 (excerpt in `runs/excerpts/signoff_dfe_tile.txt`). The top
+(`hoiho_dfe`) was then judged whole on its layout of commit 30ee82c. When this
+README was written, 25 of its checks had reported and all passed, among them
+slack, clocks, electrical, ir, equiv, rtl, crossings, lvs, gatesim, bench and
+coverage; drc and mutants were still running, so the top is not yet signed
+off (`runs/excerpts/signoff_hoiho_dfe.txt`, runs/signoff_top_first.rst). The project's
+own checks pass on both routed levels. No check that has reported fails, so
+`signoff/pending` holds no row yet. The leakage-recovery ECO, with its own
+sign-off configuration, and the hand-off release are not done yet.
 
-RTL freeze: the RTL is frozen at commit dc9c900. From here on an RTL change
+RTL freeze: the RTL is frozen at commit dc9c900. From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 7500 symbols per 1000 cycles | 7500 | sign-off bench, `test=workload`, commit dc9c900 |
-| Latency, accepted to delivered | at most 320 cycles | 283 | sign-off bench, `test=workload`, commit dc9c900 |
-| Latency, source always valid | at most 320 cycles | at most 320 (checked per symbol) | bench `test=always_valid`, commit dc9c900 |
-| Latency after a `dec_ready` stall | at most 320 cycles | at most 320 (checked per symbol) | bench `test=stall`, commit dc9c900 |
-| Tile setup, every mode and corner, extracted | no negative slack | +42.4 ps | tile sign-off, runs/signoff.csv |
-| Tile hold, every mode and corner, extracted | no negative slack | +9.7 ps | tile sign-off, runs/signoff.csv |
-| Top setup and hold, extracted | no negative slack | +97.7 ps and +9.1 ps (sign-off's slack check alone) | runs/top_port_buffers.rst |
-| Tile cells | estimate 27,000 | 14,822 synthesized, 18,244 routed | tile sign-off; runs/top_port_buffers.rst |
-| Top cells of its own | estimate 12,000 | 10,422 synthesized, 16,603 routed | runs/top_port_buffers.rst |
+| Throughput | at least 7500 symbols per 1000 cycles | 7500 | sign-off bench `test=workload`, both levels |
+| Latency, accepted to delivered | at most 320 cycles | 283 | sign-off bench `test=workload`, both levels |
+| Latency, source always valid, and after a `dec_ready` stall | at most 320 cycles | met for every symbol | bench `test=always_valid`, `test=stall` |
+| Setup, every mode and corner, extracted | no negative slack | tile +42.4 ps; top met (slack check passed), +114.0 ps in the flow's extracted timing | whole sign-off of each level |
+| Hold, every mode and corner, extracted | no negative slack | tile +9.7 ps; top met (slack check passed), +9.6 ps in the flow's extracted timing | whole sign-off of each level |
+| Flat timing across the levels | no negative slack | setup +38.2 ps, hold +6.5 ps (func, fast) | `make project-checks CHECK_STAGE=final`, commit 30ee82c |
+| Static IR drop | tile 1.0%, top 2.0% | passed at both levels | whole sign-off of each level |
+| Idle power | at most 15% of full-load cell power | 7.3% | `check-idle-power`, routed levels |
+| SLVT share | at most 32% of cells | tile 4.0%, top 0.1% | `check-vt-mix`, routed levels |
+| RVT share | at least 30% of cells | tile 80.9%, top 96.7% | `check-vt-mix`, routed levels |
+| Coverage | 90% of lines and branches | passed at both levels | whole sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | passed at both levels | whole sign-off, runs/mutants_first.rst |
+| Scan | every flop, 2 chains a tile, 16 at the top | 4,102 tile flops in 2 chains; 16 top chains | `check-scan`, routed levels |
+| Tile cells | estimate 27,000 | 14,822 synthesized, 18,244 routed | tile sign-off, runs/top_port_buffers.rst |
+| Top cells of its own | estimate 12,000 | 10,423 synthesized, 16,140 routed | top sign-off, `check-vt-mix` |
 | Tile starting utilization | 58% | 59.2% | runs/place_first.rst |
-| Tile outline | near square | 88.56 x 88.56 um | runs/place_first.rst |
-| Top outline | about 480 x 230 um | 416.0 x 213.3 um | runs/place_first.rst |
-| Tile static IR drop | at most 1.0% | passed | tile sign-off |
-| Tile coverage | 90% lines and branches | passed | tile sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | passed at both levels | tile sign-off; runs/mutants_first.rst |
-| SLVT share | at most 32% of cells | tile 5.4%, top 0% (placed) | runs/place_first.rst |
-| RVT share | at least 30% of cells | tile 78.9%, top 99.7% (placed) | runs/place_first.rst |
-| Idle power | at most 15% of full load | not measured yet | |
-| Top static IR drop | at most 2.0% | not measured yet | |
+| Outlines | tile near square, top about 480 x 230 um | tile 88.56 x 88.56 um, top 416.0 x 213.3 um | runs/place_first.rst |
+| Clock skew at the registers | | tile 25.0 ps, top 50.8 ps (clk) and 21.8 ps (cfg_clk) | `check-level-figures` |
+
+The tile came out at 55% of the estimated size (runs/synth_taps.rst), so
+both outlines are smaller than the plan's. Figures of the memories rest on
+their typical-only views and on the specification's power estimates, so
+the memories' timing and drop figures are estimates.
 
 ## Building
 
@@ -77,8 +88,11 @@ The test command, which continuous integration runs on every landing, is
 
     bash .ci/run
 
-It runs `make ci`: the reference model's tests, the testbench, coverage and
-mutants through sign-off at both levels, the flow through placement of both levels,
+It runs `make ci` (about 20 minutes): the reference model's tests, the
+testbench, coverage and mutants through sign-off at both levels, the flow through placement of both levels,
 the floorplan and scan checks (with one run that must fail), equivalence of
-the placed tile with its RTL, and early sign-off of the tile's placed DEF
-and the top's synthesized netlist.
+the placed tile with its RTL, the four-state check, the Vt mix and the scan
+shift of the tile (each with a run that must fail), and early sign-off of
+the tile's placed DEF and the top's synthesized netlist. `make signoff`
+rebuilds both levels, runs the whole sign-off of the tile and then of the
+top, and the project's own checks on the routed levels; it runs outside CI.
