@@ -18,4 +18,4 @@ mutants_first,2026-12-20 197a389,hoiho_dfe,mutants,,,,,,,,29 of 30 and 16 of 20 
 mutants_first,2026-12-20 197a389,dfe_tile,mutants,,,,,,,,27 of 30 and 20 of 20 caught; survivors 5 20 27 not reachable through the top; uncommitted bench
 signoff_top_first,2026-12-20 1427302,hoiho_dfe,signoff,97.7,0,9.1,0,0,16603,2558.6,run 1: structure crossings equiv ir FAIL
 signoff_top_first,2026-12-20 1c7efc4,hoiho_dfe,signoff,,0,-2.7,0,0,,,run 2: shift hold -2.7 ps at FF; ir VDD 2.04%; crossings unlisted
-signoff_top_first,2026-12-20 30ee82c,hoiho_dfe,signoff,114.0,0,9.6,0,0,16140,,run 3: 25 checks reported all PASS; drc and mutants still running; slack from flow
+signoff_top_first,2026-12-20 30ee82c,hoiho_dfe,signoff,124.4,0,8.6,0,0,16140,2530.1,run 3: SIGNOFF PASS, 29 checks

@@ -17,3 +17,22 @@ dfe_tile,setup_slack_ns,0.042372
 dfe_tile,synth_cells,14822
 dfe_tile,timed_endpoints,17134
 dfe_tile,wire_length_um,95959.6
+hoiho_dfe,bench_idle_end_ns,5597
+hoiho_dfe,bench_idle_start_ns,5085
+hoiho_dfe,bench_latency_cycles,283
+hoiho_dfe,bench_load_end_ns,4498
+hoiho_dfe,bench_load_start_ns,2448
+hoiho_dfe,bench_symbols_per_kcycle,7500
+hoiho_dfe,cell_area_um2,2530.13
+hoiho_dfe,core_area_um2,87381.6
+hoiho_dfe,die_area_um2,88736.2
+hoiho_dfe,excepted_endpoints,1664
+hoiho_dfe,exceptions,12
+hoiho_dfe,hold_slack_ns,0.008598
+hoiho_dfe,max_delays_ns,1
+hoiho_dfe,period_ns,1
+hoiho_dfe,power_mw,110.172
+hoiho_dfe,setup_slack_ns,0.124358
+hoiho_dfe,synth_cells,10413
+hoiho_dfe,timed_endpoints,21138
+hoiho_dfe,wire_length_um,232916

@@ -78,18 +78,18 @@ Run 3 (layout of commit 30ee82c)
 --------------------------------
 
 0.216 um M5 straps of the memories' own, the reset buffer and the crossing
-entries. Every check that had reported when this record was written passed:
+entries. The run gave SIGNOFF PASS with 29 checks in 67 minutes on four
+cores, DRC on all 185 windows the longest part:
 
 .. code-block:: text
 
    PASS  slack        36 of 36 items passed
    PASS  ir           2 of 2 items passed
-   PASS  crossings    6 of 6 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  gatesim      24 of 24 items passed
-
-DRC and mutants were still running, and their verdict is not part of this
-record.
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   figures: setup_slack_ns=0.12436 hold_slack_ns=0.008598 power_mw=110.17
+   SIGNOFF PASS hoiho_dfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -114,4 +114,4 @@ record.
    * - Failing checks
      - 4
      - 3
-     - 0 of 25 reported
+     - 0 (SIGNOFF PASS)

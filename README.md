@@ -20,18 +20,15 @@ the flow, their versions and the step each one runs are listed in
 
 ## Status
 
-Both levels are routed at full size at 1.0 GHz. The tile (`dfe_tile`)
-passed a whole sign-off run (SIGNOFF PASS, 27 checks, both modes, every
-corner) on its routed layout of commit 1427302 with the RTL of commit
-dc9c900 (excerpt in `runs/excerpts/signoff_dfe_tile.txt`). The top
-(`hoiho_dfe`) was then judged whole on its layout of commit 30ee82c. When this
-README was written, 25 of its checks had reported and all passed, among them
-slack, clocks, electrical, ir, equiv, rtl, crossings, lvs, gatesim, bench and
-coverage; drc and mutants were still running, so the top is not yet signed
-off (`runs/excerpts/signoff_hoiho_dfe.txt`, runs/signoff_top_first.rst). The project's
-own checks pass on both routed levels. No check that has reported fails, so
-`signoff/pending` holds no row yet. The leakage-recovery ECO, with its own
-sign-off configuration, and the hand-off release are not done yet.
+Both levels are routed at full size at 1.0 GHz and both pass a whole
+sign-off run (SIGNOFF PASS, both modes, every corner). The tile
+(`dfe_tile`, 27 checks) passed on its routed layout of commit 1427302 with
+the RTL of commit dc9c900; the top (`hoiho_dfe`, 29 checks, the tile's
+views and report included) passed on its layout of commit 30ee82c. The
+excerpts are in `runs/excerpts/`, the records in runs/. The project's own
+checks pass on both routed levels, so `signoff/pending` holds no row. Not
+done yet: the leakage-recovery ECO with its own sign-off configuration, and
+the hand-off release.
 
 RTL freeze: the RTL is frozen at commit dc9c900. From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its
@@ -42,8 +39,8 @@ commit.
 | Throughput | at least 7500 symbols per 1000 cycles | 7500 | sign-off bench `test=workload`, both levels |
 | Latency, accepted to delivered | at most 320 cycles | 283 | sign-off bench `test=workload`, both levels |
 | Latency, source always valid, and after a `dec_ready` stall | at most 320 cycles | met for every symbol | bench `test=always_valid`, `test=stall` |
-| Setup, every mode and corner, extracted | no negative slack | tile +42.4 ps; top met (slack check passed), +114.0 ps in the flow's extracted timing | whole sign-off of each level |
-| Hold, every mode and corner, extracted | no negative slack | tile +9.7 ps; top met (slack check passed), +9.6 ps in the flow's extracted timing | whole sign-off of each level |
+| Setup, every mode and corner, extracted | no negative slack | tile +42.4 ps, top +124.4 ps | whole sign-off of each level |
+| Hold, every mode and corner, extracted | no negative slack | tile +9.7 ps, top +8.6 ps | whole sign-off of each level |
 | Flat timing across the levels | no negative slack | setup +38.2 ps, hold +6.5 ps (func, fast) | `make project-checks CHECK_STAGE=final`, commit 30ee82c |
 | Static IR drop | tile 1.0%, top 2.0% | passed at both levels | whole sign-off of each level |
 | Idle power | at most 15% of full-load cell power | 7.3% | `check-idle-power`, routed levels |
