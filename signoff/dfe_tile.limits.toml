@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x256 = 3.0
+
+# outline at RTL freeze: 88.56 x 88.56 um, from 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7843

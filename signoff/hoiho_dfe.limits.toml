@@ -83,3 +83,8 @@ min = 7500
 [[goal]]
 figure = "bench_latency_cycles"
 max = 320
+
+# outline at RTL freeze: 416.016 x 213.3 um, eight tiles around the spine
+[[goal]]
+figure = "die_area_um2"
+max = 88737
