@@ -136,6 +136,9 @@ model-test:
 # sign-off, which reads signoff/NAME.toml; each call gets its own folder
 SIGNOFF := signoff run
 SIGNOFF_OUT := $(BUILD)/signoff
+# A whole run's checks run eight at a time; the top's DRC windows take most
+# of its time.
+SIGNOFF_JOBS := 8
 
 bench-tile:
 	$(SIGNOFF) signoff/dfe_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_tile
@@ -173,10 +176,21 @@ SIGNOFF_TARGETS ?= signoff-tile signoff-top signoff-checks
 # Whole sign-off of each level, the tile first: the top's check of its
 # hardened blocks reads the tile's report from build/signoff/dfe_tile.
 signoff-tile: tile-final
-	$(SIGNOFF) signoff/dfe_tile.toml -j 4 --out $(SIGNOFF_OUT)/dfe_tile
+	$(SIGNOFF) signoff/dfe_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dfe_tile
 
-signoff-top: signoff-tile top-final
-	$(SIGNOFF) signoff/hoiho_dfe.toml -j 4 --out $(SIGNOFF_OUT)/hoiho_dfe
+signoff-top: signoff-tile top-final check-bumps
+	$(SIGNOFF) signoff/hoiho_dfe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/hoiho_dfe
+
+# The top's drop analysis is fed at the bumps' points on its M9 straps. The
+# committed map must be the one that the routed top gives.
+TOP_BUMPS := $(BUILD)/hoiho_dfe/final/hoiho_dfe.bumps.toml
+
+$(TOP_BUMPS): $(BUILD)/hoiho_dfe/final/hoiho_dfe.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< --out $@
+
+check-bumps: $(TOP_BUMPS)
+	@cmp $< signoff/hoiho_dfe.bumps.toml || { echo "FAIL check-bumps: signoff/hoiho_dfe.bumps.toml differs from $<"; exit 1; }
+	@echo "PASS check-bumps: the committed bump map is the routed top's"
 
 # the project's own checks on the routed levels: scan shift, unknowns after
 # reset, Vt mix, idle power, flat timing and the figures across the levels
@@ -211,6 +225,6 @@ ci:
 
 .PHONY: synth synth-tile synth-top equiv-tile bench model check signoff FORCE ci model-test \
 	bench-tile bench-top mutants-tile mutants-top early-tile early-top function-tile function-top \
-	signoff-tile signoff-top signoff-checks
+	signoff-tile signoff-top signoff-checks check-bumps
 
 include scripts/checks.mk
