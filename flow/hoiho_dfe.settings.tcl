@@ -41,8 +41,8 @@ set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.40 -offset 0.30}
 set regfile_strap_m5 {-width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.30}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513}
 set strap_m7 {-width 0.544 -spacing 0.256 -pitch 10.80 -offset 2.0}
-set strap_m8 {-width 1.60 -spacing 1.00 -pitch 25.0 -offset 5.0}
-set strap_m9 {-width 1.60 -spacing 1.00 -pitch 25.0 -offset 5.0}
+set strap_m8 {-width 1.60 -spacing 1.00 -pitch 12.5 -offset 5.0}
+set strap_m9 {-width 1.60 -spacing 1.00 -pitch 12.5 -offset 5.0}
 
 # scan
 set scan_chains 16

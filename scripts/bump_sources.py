@@ -43,19 +43,24 @@ def m9_stripes(def_path):
 
 
 def bumps(stripes, offset_um):
-    """Every other stripe of the net, so its bumps stand 50 um apart, with rows 50 um apart."""
+    """Bumps on a 50 um grid from the net's first stripe, rows 50 um apart; each
+    bump is fed at every stripe of the net that lies under its pad."""
     columns = sorted(stripes)
+    first = columns[0][0]
+    last = columns[-1][0]
     points = []
-    for index, (x, bottom, top) in enumerate(columns):
-        if index % 2:
-            continue
-        y = bottom + offset_um
-        while y + PAD_UM / 2 <= top:
-            step = -PAD_UM / 2
-            while step <= PAD_UM / 2:
-                points.append((round(x, 3), round(y + step, 3)))
-                step += POINT_STEP_UM
-            y += PITCH_UM
+    centre = first
+    while centre <= last + PAD_UM / 2:
+        under = [stripe for stripe in columns if abs(stripe[0] - centre) <= PAD_UM / 2]
+        for x, bottom, top in under:
+            y = bottom + offset_um
+            while y + PAD_UM / 2 <= top:
+                step = -PAD_UM / 2
+                while step <= PAD_UM / 2:
+                    points.append((round(x, 3), round(y + step, 3)))
+                    step += POINT_STEP_UM
+                y += PITCH_UM
+        centre += PITCH_UM
     return points
 
 
