@@ -375,3 +375,15 @@ symbol per cycle into its pipeline, and issues an empty cycle (a bubble) only
 when the row it needs has not been written. Bubbles do not advance the FIR
 history or the decision loop. A block follows the previous one with no gap if
 its rows are written in time.
+
+A start may also come while the tile is still reading the previous block,
+before that block's ``blk_free``. The tile holds it and reads the new
+block's rows as soon as the last row of the previous block has been read.
+If the start comes at least two cycles before ``blk_free``, the first read of
+the new block can follow that last row with no idle cycle. Each block still
+gets its own ``blk_free``, and only one start can be held, as the rules
+above require. The top never starts a tile this way: it opens a tile's next
+block only after the tile's ``blk_free`` (Admission rule in the Hoiho-DFE
+specification), and its earliest ``blk_start`` comes four cycles after
+``blk_free``. The held start is still part of the tile's interface, so that
+the tile on its own takes a start whenever these rules allow one.

@@ -180,6 +180,17 @@ decided. An 8-bit issue count wraps every 256 symbols. Count 0 marks a block's
 first symbol, and counts 16 and above mark the 240 decisions that leave the
 tile.
 
+The top never uses the queue. The admission rule opens a tile's next block
+only after the tile's ``blk_free`` for the block before, so every start finds
+the tile idle, at the earliest four cycles after ``blk_free``. We keep the
+queue all the same, as a specified part of the tile's interface. A tile used
+on its own should take a start whenever the Hoiho-DFE interface allows one,
+and that interface lets one start wait behind the block being read. The
+queue is sound and costs two flops, and the RTL is frozen. Its logic
+(``queued_valid``, ``queued_half`` and the load of ``fetch_half`` at a start)
+cannot be reached from the top's ports, so mutants in it survive the bench,
+and only a bench at the tile's own pins could catch them.
+
 tile_fir
 ~~~~~~~~
 
@@ -270,6 +281,9 @@ b mod 8 once the block has been opened (its row 0 written), fewer than 16
 reorder slots are busy, and the tile has at most one block that it has not
 finished reading. Slots are taken and released in stream order, and a
 count of busy slots below 16 therefore means that slot b mod 16 is free.
+Neither of the last two conditions ever holds a start back. The admission
+rule leaves the tile with no unread block when its next block opens, and the
+credit limit keeps at most 12 slots busy (Credit limit).
 ``blk_start`` is a one-cycle pulse per tile, and ``blk_half`` is shared,
 since only one block starts in a cycle. The same pulse tells the tile's
 collector which reorder memory the block uses.
@@ -469,6 +483,24 @@ near 280 x 30 / 32, about 260, and the limit does not act. It matters after a
 beats, and without the limit the input would refill them as fast as they
 drain, and latency would stay above 320 for about ten rounds. The run ``stall``
 checks both this and the admission rule.
+
+The credit limit also bounds the busy reorder slots. A slot is taken when its
+block starts and released in the cycle after the block's last beat is taken,
+which is the cycle in which that beat's credit returns. A block starts only
+after its opening beat, position 28 of the block before, has been accepted.
+With n slots busy (n of 3 or more), the oldest busy block still has at least
+one beat undelivered, the n-3 blocks after it have all 30 undelivered, and
+the block before the newest has at least 29 accepted. The busy slots
+therefore hold at least 30n-60 beats of credit, and 300 beats allow at most
+12 busy slots. The scheduler's limit of 16 never acts.
+
+We keep the limit as a defended invariant. The RTL is frozen, and the limit
+is what makes slot b mod 16 free when block b starts. Without it the reorder
+would stay correct only while the credit limit is below 450 beats, the
+credit that 17 busy slots need, and nothing in the RTL states that tie. The
+testbench counts the blocks in flight at the ports, from the acceptance of a
+block's opening beat to the delivery of its last beat, and fails a run in
+which more than 12 are in flight. The run ``output`` reaches 12.
 
 Coefficient path
 ----------------
@@ -958,6 +990,13 @@ beat is accepted to the cycle its decisions are taken, which must be at most
 320. Both are sign-off goals of the top. The RTL adds assertions on its
 rules, such as no row read and written in one cycle in the reorder, and no
 bubble while the next row is written and the port is free.
+
+Beside the credit limit, the bench checks the bound of 12 blocks in flight
+(Credit limit) and prints the largest count of each run. A start that meets
+a tile still reading its block (tile_ctrl) cannot be seen at the ports, and
+the sign-off does not let the bench look inside the design. A checker bound
+to every tile and built with the bench outside the project found no such
+start in the twelve runs (run record Mutant survivors kept by decision).
 
 The project's own scripts cover what the sign-off command does not measure:
 the scan shift simulation through all chains, a short four-state simulation

@@ -19,3 +19,4 @@ mutants_first,2026-12-20 197a389,dfe_tile,mutants,,,,,,,,27 of 30 and 20 of 20 c
 signoff_top_first,2026-12-20 1427302,hoiho_dfe,signoff,97.7,0,9.1,0,0,16603,2558.6,run 1: structure crossings equiv ir FAIL
 signoff_top_first,2026-12-20 1c7efc4,hoiho_dfe,signoff,,0,-2.7,0,0,,,run 2: shift hold -2.7 ps at FF; ir VDD 2.04%; crossings unlisted
 signoff_top_first,2026-12-20 30ee82c,hoiho_dfe,signoff,124.4,0,8.6,0,0,16140,2530.1,run 3: SIGNOFF PASS, 29 checks
+mutants_kept,2026-12-20 b8d6e82,hoiho_dfe,bench,,,,,,,,16 of 16 bench items; at most 12 blocks in flight (run output); 0 of 3566 tile starts during a fetch (checker outside the project)

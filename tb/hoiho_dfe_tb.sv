@@ -11,6 +11,7 @@ module hoiho_dfe_tb;
   localparam int ROUND = 256;
   localparam int LATENCY_LIMIT = 320;
   localparam int CREDIT_LIMIT = 300;
+  localparam int FLIGHT_LIMIT = 12;
   localparam int MIN_SYMBOLS_PER_KCYCLE = 7500;
 
   // A refresh or broadcast is at least 82 cycles long (the disarm word, 16 idle cycles, 64 words
@@ -135,6 +136,7 @@ module hoiho_dfe_tb;
   int max_latency = 0;
   int max_latency_beat = -1;
   int late_reported = -1;
+  int most_in_flight = 0;
 
   // counters and measurement windows
   int taken_total = 0;
@@ -789,6 +791,7 @@ module hoiho_dfe_tb;
 
   always @(negedge clk) begin
     int e;
+    int flight;
     e = cycle + 1;
     if (!finished) begin
       if (e == core_fall_edge + 4) core_epoch_flush();
@@ -798,6 +801,14 @@ module hoiho_dfe_tb;
         if (stream_count - out_next > CREDIT_LIMIT) begin
           fail($sformatf("%0d accepted beats undelivered, above the credit limit of %0d", stream_count - out_next, CREDIT_LIMIT));
         end
+
+        // At most 12 blocks in flight keep the scheduler from ever meeting its limit of 16 busy slots.
+        flight = blocks_in_flight();
+        if (flight > most_in_flight) most_in_flight = flight;
+        if (flight > FLIGHT_LIMIT) begin
+          fail($sformatf("%0d blocks in flight, above the %0d that the credit limit allows", flight, FLIGHT_LIMIT));
+        end
+
         if (out_next < stream_count && late_reported < out_next && accept_edge[out_next % RING] > last_ready_low
             && e - accept_edge[out_next % RING] > LATENCY_LIMIT) begin
           fail($sformatf("beat %0d accepted at cycle %0d still undelivered after %0d cycles",
@@ -1189,8 +1200,8 @@ module hoiho_dfe_tb;
 
   task automatic finish_now();
     finished = 1'b1;
-    $display("run %s: %0d cycles, %0d beats accepted, %0d delivered, %0d blocks checked (%0d matched more than one set), largest latency %0d",
-             test_name, cycle, accepted_total, taken_total, blocks_checked, blocks_ambiguous, max_latency);
+    $display("run %s: %0d cycles, %0d beats accepted, %0d delivered, %0d blocks checked (%0d matched more than one set), largest latency %0d, at most %0d blocks in flight",
+             test_name, cycle, accepted_total, taken_total, blocks_checked, blocks_ambiguous, max_latency, most_in_flight);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
