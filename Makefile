@@ -193,7 +193,8 @@ check-bumps: $(TOP_BUMPS)
 	@echo "PASS check-bumps: the committed bump map is the routed top's"
 
 # the project's own checks on the routed levels: scan shift, unknowns after
-# reset, Vt mix, idle power, flat timing and the figures across the levels
+# reset, Vt mix, idle power, flat timing, the figures across the levels and
+# the top's Liberty views against flat timing
 signoff-checks: top-final
 	$(MAKE) project-checks CHECK_STAGE=final
 

@@ -13,7 +13,7 @@ Deliverables
 
 Everything is built from a clean checkout by the Makefile into ``build/``,
 one folder for each level. Nothing in ``build/`` is kept in the repository.
-The README lists the views whose make target is not yet in place.
+``make top-final`` and ``make top-views`` build the views of the routed top.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +50,26 @@ them. The GDS of ``hoiho_dfe`` has the tiles' GDS merged in. The corners are
 SS at 0.63 V and 100 C (slow), TT (typical) and FF (fast). The memory
 models are abstract and typical only, and timing through the memories is an
 estimate at each corner.
+
+Timing views
+------------
+
+The Liberty views of ``hoiho_dfe`` are written from the routed top, one corner
+at a time, from the functional constraints without their driving cells. Each
+tile is seen through its own Liberty view of the same corner. The setup and
+hold values of the inputs carry the block's on-chip variation derates. The
+clock-to-output delays carry none, because the chip's derates apply to them as
+to any cell delay. An output pin's capacitance is that of its net inside the
+block, which the chip's timer adds to the load outside. For example,
+``scan_out[10]`` with 10 fF outside is timed at 25.7 fF.
+
+Every output has clock-to-output arcs, and every input but the clocks has setup
+and hold arcs against ``clk`` or ``cfg_clk``, with three exceptions. ``scan_en``
+has no arc, since the functional constraints hold it at 0, and neither has
+``cfg_wdata[15:12]``, which drives nothing. ``rst_n`` and ``cfg_rst_n`` have
+setup arcs only, because the synchronizers that they enter need no hold check.
+The project check ``check-liberty-arcs`` compares every port arc of the three
+views with flat timing of both routed levels.
 
 Instantiation
 -------------

@@ -87,13 +87,19 @@ $(TILE_DIR)/final/dfe_tile.gds: $(TILE_DIR)/final/dfe_tile.def flow/gds_merge.py
 $(TILE_DIR)/timing_%/timing.txt: $(TILE_DIR)/final/dfe_tile.spef flow/timing.tcl constraints/dfe_tile.%.sdc
 	$(call layout_stage,dfe_tile,timing_$*,timing.tcl,SDC=constraints/dfe_tile.$*.sdc)
 
-$(TILE_DIR)/views/dfe_tile.lef: $(TILE_DIR)/final/dfe_tile.odb flow/views.tcl
-	$(call layout_stage,dfe_tile,views,views.tcl,VIEW=lef)
+# Views are written from the final stage unless another database folder is
+# named, such as that of an ECO.
+TILE_VIEW_SOURCE ?= $(TILE_DIR)/final
+TILE_VIEWS_DIR ?= $(TILE_DIR)/views
+TILE_VIEW_ENV = VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS_DIR)
 
-$(TILE_DIR)/views/dfe_tile_%.lib: $(TILE_DIR)/final/dfe_tile.spef flow/views.tcl
-	$(call layout_stage,dfe_tile,views,views.tcl,VIEW=$*)
+$(TILE_VIEWS_DIR)/dfe_tile.lef: $(TILE_VIEW_SOURCE)/dfe_tile.odb flow/views.tcl
+	$(call layout_stage,dfe_tile,views,views.tcl,VIEW=lef $(TILE_VIEW_ENV))
 
-TILE_VIEWS = $(TILE_DIR)/views/dfe_tile.lef $(TILE_CORNERS:%=$(TILE_DIR)/views/dfe_tile_%.lib)
+$(TILE_VIEWS_DIR)/dfe_tile_%.lib: $(TILE_VIEW_SOURCE)/dfe_tile.spef flow/views.tcl
+	$(call layout_stage,dfe_tile,views,views.tcl,VIEW=$* $(TILE_VIEW_ENV))
+
+TILE_VIEWS = $(TILE_VIEWS_DIR)/dfe_tile.lef $(TILE_CORNERS:%=$(TILE_VIEWS_DIR)/dfe_tile_%.lib)
 
 # top
 $(call stage_db,hoiho_dfe,floorplan): $(TOP_DIR)/synth/hoiho_dfe.v constraints/hoiho_dfe.func.sdc \
@@ -137,6 +143,20 @@ $(TOP_DIR)/final/hoiho_dfe.gds: $(TOP_DIR)/final/hoiho_dfe.def $(TILE_DIR)/final
 
 $(TOP_DIR)/timing_%/timing.txt: $(TOP_DIR)/final/hoiho_dfe.spef flow/timing.tcl constraints/hoiho_dfe.%.sdc
 	$(call layout_stage,hoiho_dfe,timing_$*,timing.tcl,SDC=constraints/hoiho_dfe.$*.sdc)
+
+# The top's Liberty sees each tile through the tile's Liberty of the same corner.
+TOP_VIEW_SOURCE ?= $(TOP_DIR)/final
+TOP_VIEWS_DIR ?= $(TOP_DIR)/views
+TOP_VIEW_ENV = VIEW_SOURCE=$(TOP_VIEW_SOURCE) VIEWS_DIR=$(TOP_VIEWS_DIR) TILE_VIEWS_DIR=$(TILE_VIEWS_DIR)
+
+$(TOP_VIEWS_DIR)/hoiho_dfe.lef: $(TOP_VIEW_SOURCE)/hoiho_dfe.odb flow/views.tcl
+	$(call layout_stage,hoiho_dfe,views,views.tcl,VIEW=lef $(TOP_VIEW_ENV))
+
+$(TOP_VIEWS_DIR)/hoiho_dfe_%.lib: $(TOP_VIEW_SOURCE)/hoiho_dfe.spef $(TILE_VIEWS_DIR)/dfe_tile_%.lib flow/views.tcl \
+		constraints/hoiho_dfe.func.sdc
+	$(call layout_stage,hoiho_dfe,views,views.tcl,VIEW=$* $(TOP_VIEW_ENV))
+
+TOP_VIEWS = $(TOP_VIEWS_DIR)/hoiho_dfe.lef $(TILE_CORNERS:%=$(TOP_VIEWS_DIR)/hoiho_dfe_%.lib)
 
 # pictures of the placed levels
 define layout_picture
@@ -188,11 +208,12 @@ top-grt: $(call stage_db,hoiho_dfe,grt)
 top-route: $(call stage_db,hoiho_dfe,route)
 top-final: $(TOP_DIR)/final/hoiho_dfe.gds
 top-timing: $(TOP_DIR)/timing_func/timing.txt $(TOP_DIR)/timing_shift/timing.txt
+top-views: $(TOP_VIEWS)
 layout-pictures: doc/images/dfe_tile.place.png doc/images/hoiho_dfe.place.png \
 	doc/images/dfe_tile.final.png doc/images/hoiho_dfe.final.png
 
 .PHONY: check-floorplan check-floorplan-tile check-floorplan-top tile-place tile-cts tile-grt tile-route \
-	tile-final tile-timing tile-views top-place top-cts top-grt top-route top-final top-timing layout-pictures
+	tile-final tile-timing tile-views top-place top-cts top-grt top-route top-final top-timing top-views layout-pictures
 
 # The floorplan check must fail on a tile whose first write-data pin is moved
 # to the south edge.

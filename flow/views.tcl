@@ -1,10 +1,15 @@
-# Abstract and timing views of the routed tile, one corner a session
+# Abstract and timing views of a routed level, one corner a session
 
 source [file join [file dirname [info script]] common.tcl]
 
+# The database may come from another folder than the final stage's, such as
+# that of an ECO, so source and views folder come from the environment.
 set view $::env(VIEW)
-set views_dir [file join $build_dir views]
-set final [file join $build_dir final $design]
+set source_dir $::env(VIEW_SOURCE)
+set views_dir $::env(VIEWS_DIR)
+set stage_dir $views_dir
+file mkdir [file join $stage_dir reports]
+set final [file join $source_dir $design]
 read_db $final.odb
 
 if {$view eq "lef"} {

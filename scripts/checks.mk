@@ -176,6 +176,45 @@ check-flat-timing-negative: $(CHECK_LIBS_SS) $(CHECK_LIBS_FF) $(call check_layou
 	grep -q '^FAIL flat_timing hoiho_dfe: missing input .*dfe_tile.spef' $(CHECKS)/flat_timing_negative/check.log
 	@echo "PASS check-flat-timing-negative: a missing tile SPEF fails the check"
 
+# port arcs of the top's Liberty views against flat timing of both levels
+LIBERTY_ARCS_VIEWS ?= $(TOP_VIEWS_DIR)
+LIBERTY_ARCS_TOP_NETLIST ?= $(call check_netlist,hoiho_dfe)
+LIBERTY_ARCS_TILE_NETLIST ?= $(call check_netlist,dfe_tile)
+LIBERTY_ARCS_TOP_SPEF ?= $(call check_spef,hoiho_dfe)
+LIBERTY_ARCS_TILE_SPEF ?= $(call check_spef,dfe_tile)
+LIBERTY_ARCS_SDC ?= constraints/hoiho_dfe.func.sdc
+LIBERTY_ARCS_INPUTS = $(LIBERTY_ARCS_TOP_NETLIST) $(LIBERTY_ARCS_TILE_NETLIST) $(LIBERTY_ARCS_TOP_SPEF) \
+    $(LIBERTY_ARCS_TILE_SPEF) $(CHECK_LIBS_SS) $(CHECK_LIBS_TT) $(CHECK_LIBS_FF) \
+    $(foreach corner,slow typical fast,$(LIBERTY_ARCS_VIEWS)/hoiho_dfe_$(corner).lib)
+
+liberty_arcs = $(CHECK_PYTHON) scripts/liberty_arcs.py --timer "$(PNR_RUN)" \
+    --top-netlist $(LIBERTY_ARCS_TOP_NETLIST) --tile-netlist $(LIBERTY_ARCS_TILE_NETLIST) \
+    --top-spef $(LIBERTY_ARCS_TOP_SPEF) --tile-spef $(LIBERTY_ARCS_TILE_SPEF) --sdc $(LIBERTY_ARCS_SDC) \
+    --corner slow=$(call comma_list,$(CHECK_LIBS_SS) $(CHECK_MACRO_LIBS)) \
+    --corner typical=$(call comma_list,$(CHECK_LIBS_TT) $(CHECK_MACRO_LIBS)) \
+    --corner fast=$(call comma_list,$(CHECK_LIBS_FF) $(CHECK_MACRO_LIBS))
+liberty_arcs_views = $(foreach corner,slow typical fast,--view $(corner)=$(1)/hoiho_dfe_$(corner).lib)
+
+check-liberty-arcs: $(LIBERTY_ARCS_INPUTS)
+	$(liberty_arcs) $(call liberty_arcs_views,$(LIBERTY_ARCS_VIEWS)) --work $(CHECKS)/liberty_arcs
+
+# The fast view's late rising clock-to-output of dec_valid is made 20% slower,
+# and a set of views without the typical one must fail before any timing.
+check-liberty-arcs-negative: $(LIBERTY_ARCS_INPUTS)
+	rm -rf $(CHECKS)/liberty_arcs_negative
+	mkdir -p $(CHECKS)/liberty_arcs_negative/views
+	cp $(LIBERTY_ARCS_VIEWS)/hoiho_dfe_slow.lib $(LIBERTY_ARCS_VIEWS)/hoiho_dfe_typical.lib $(CHECKS)/liberty_arcs_negative/views/
+	$(CHECK_PYTHON) scripts/scale_arc.py --pin dec_valid --table cell_rise --factor 1.2 \
+	    $(LIBERTY_ARCS_VIEWS)/hoiho_dfe_fast.lib $(CHECKS)/liberty_arcs_negative/views/hoiho_dfe_fast.lib
+	! $(liberty_arcs) $(call liberty_arcs_views,$(CHECKS)/liberty_arcs_negative/views) \
+	    --work $(CHECKS)/liberty_arcs_negative/work | tee $(CHECKS)/liberty_arcs_negative/check.log
+	grep -q '^FAIL liberty_arcs hoiho_dfe: fast dec_valid late rise view' $(CHECKS)/liberty_arcs_negative/check.log
+	rm $(CHECKS)/liberty_arcs_negative/views/hoiho_dfe_typical.lib
+	! $(liberty_arcs) $(call liberty_arcs_views,$(CHECKS)/liberty_arcs_negative/views) \
+	    --work $(CHECKS)/liberty_arcs_negative/work | tee $(CHECKS)/liberty_arcs_negative/missing.log
+	grep -q '^FAIL liberty_arcs hoiho_dfe: missing input .*hoiho_dfe_typical.lib' $(CHECKS)/liberty_arcs_negative/missing.log
+	@echo "PASS check-liberty-arcs-negative: a slowed clock-to-output arc and a missing view both fail the check"
+
 # utilization, skew and insertion delay of each level
 level_figures = $(CHECK_PYTHON) scripts/level_figures.py
 TILE_FIGURE_INPUTS := $(call comma_list,$(TILE_CHECK_LEFS)):$(call comma_list,$(CHECK_LIBS_SS) $(RAM_LIB)):constraints/dfe_tile.func.sdc
@@ -197,9 +236,10 @@ check-level-figures-negative: $(CHECK_LIBS_SS) $(call check_layout,dfe_tile)
 	grep -q '^FAIL level_figures: dfe_tile place' $(CHECKS)/level_figures_negative/check.log
 	@echo "PASS check-level-figures-negative: a cut placed DEF fails the measurement"
 
-PROJECT_CHECKS := check-scan check-xcheck check-vt-mix check-idle-power check-flat-timing check-level-figures
+PROJECT_CHECKS := check-scan check-xcheck check-vt-mix check-idle-power check-flat-timing check-level-figures \
+    check-liberty-arcs
 PROJECT_CHECK_NEGATIVES := $(addsuffix -negative,check-scan check-xcheck check-vt-mix check-idle-power \
-    check-flat-timing check-level-figures)
+    check-flat-timing check-level-figures check-liberty-arcs)
 
 project-checks: $(PROJECT_CHECKS)
 project-check-negatives: $(PROJECT_CHECK_NEGATIVES)

@@ -1,4 +1,4 @@
-"""Cell functions from Liberty files, and Verilog models built from them."""
+"""Liberty files read into groups, and cell functions and Verilog models built from them."""
 
 import gzip
 import re
@@ -7,7 +7,7 @@ TOKEN = re.compile(r'''
     (?P<open>[A-Za-z_][\w.]*\s*\((?P<args>[^)]*)\)\s*\{)
   | (?P<close>\})
   | (?P<simple>(?P<key>[A-Za-z_]\w*)\s*:\s*(?P<value>"[^"]*"|[^;{}\n]*?)[ \t]*(?:;|(?=\n)))
-  | (?P<complex>[A-Za-z_]\w*\s*\([^)]*\)[ \t]*(?:;|(?=\n)))
+  | (?P<complex>(?P<name>[A-Za-z_]\w*)\s*\((?P<list>[^)]*)\)[ \t]*(?:;|(?=\n)))
   | (?P<space>\s+)
 ''', re.VERBOSE)
 
@@ -17,6 +17,7 @@ class Group:
         self.kind = kind
         self.args = args
         self.attributes = {}
+        self.lists = {}
         self.children = []
 
     def find(self, kind):
@@ -56,6 +57,8 @@ def parse(path):
                 raise ValueError(f"{path}: unbalanced braces")
         elif match.group("simple"):
             stack[-1].attributes[match.group("key")] = match.group("value").strip().strip('"')
+        elif match.group("complex"):
+            stack[-1].lists[match.group("name")] = match.group("list")
     if len(stack) != 1:
         raise ValueError(f"{path}: {len(stack) - 1} groups are not closed")
     return root

@@ -53,6 +53,7 @@ commit.
 | Top cells of its own | estimate 12,000 | 10,423 synthesized, 16,140 routed | top sign-off, `check-vt-mix` |
 | Tile starting utilization | 58% | 59.2% | runs/place_first.rst |
 | Outlines | tile near square, top about 480 x 230 um | tile 88.56 x 88.56 um, top 416.0 x 213.3 um | runs/place_first.rst |
+| Top's Liberty views against flat timing | within 2 ps + 0.5% on every port arc | worst 0.9 ps, all three corners | `check-liberty-arcs`, routed levels |
 | Clock skew at the registers | | tile 25.0 ps, top 50.8 ps (clk) and 21.8 ps (cfg_clk) | `check-level-figures` |
 
 The tile came out at 55% of the estimated size (runs/synth_taps.rst), so
@@ -71,6 +72,7 @@ project writes no check of its own that it makes.
     make synth                 # both levels, synthesized
     make tile-place top-place  # floorplan, scan, grid and placement
     make tile-final top-final  # clock trees, routing, fill, GDS and views
+    make top-views             # LEF and Liberty views of the routed top
     make bench                 # the testbench at both levels, through sign-off
     make check                 # equivalence and the floorplan targets
     make signoff               # whole sign-off, the tile first, then the top
