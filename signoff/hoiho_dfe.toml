@@ -1,6 +1,4 @@
-include = ["signoff/hoiho_dfe.limits.toml", "signoff/hoiho_dfe.bumps.toml"]
-design = "designs/hoiho_dfe.json"
-patience = 4
+include = ["signoff/hoiho_dfe.limits.toml", "signoff/hoiho_dfe.bumps.toml", "signoff/hoiho_dfe.common.toml"]
 
 [vars]
 layout = "build"                # another build folder for a trial layout, by -D layout=...
@@ -10,64 +8,9 @@ synth = "$layout/hoiho_dfe/synth/hoiho_dfe.v"
 def = "$layout/hoiho_dfe/final/hoiho_dfe.def"
 gds = "$layout/hoiho_dfe/final/hoiho_dfe.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/hoiho_dfe.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hoiho_dfe.shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/macros/fakeram7_64x256.sv"]
-
 [[macro]]
 name = "dfe_tile"
 lef = "build/dfe_tile/views/dfe_tile.lef"
 gds = "build/dfe_tile/final/dfe_tile.gds"
 lib = { slow = "build/dfe_tile/views/dfe_tile_slow.lib", typical = "build/dfe_tile/views/dfe_tile_typical.lib", fast = "build/dfe_tile/views/dfe_tile_fast.lib" }
 report = "build/signoff/dfe_tile/report.json"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and their chains stitched after the floorplan"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "raw resets enter through two-flop synchronizers in their own domains"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup*"]
-reason = "lockup latches between each chain's core-clock flops and its configuration-clock flops"
-
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
-reason = "the widest register field is the 12-bit threshold, so the upper write-data bits are ignored, as the register map states"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_port.transfer_request", "u_coef_bcast.commit_pending", "u_coef_bcast.refresh_request", "u_coef_bcast.transfer_ack"]
-reason = "handshake levels of the coefficient transfer and the commit status, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_port.committed_taps", "u_cfg_port.committed_thresholds"]
-to = ["u_coef_bcast.shadow_taps", "u_coef_bcast.shadow_thresholds"]
-reason = "the committed set is held stable while the transfer request is high, and the shadow loads only on the synchronized request's rise"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan inputs feed only the scan chains, which begin at the tiles' scan inputs; scan_en holds every chain off in functional mode"
