@@ -16,6 +16,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 -include flow/flow.mk
+include eco/eco.mk
 
 # kit: ASAP7 at the slow corner (SS, 0.63 V, 100 C), unpacked at run time
 KIT := $(BUILD)/kit
@@ -171,15 +172,26 @@ early-top: $(TOP_SYNTH)/hoiho_dfe.v
 BENCH_TARGETS ?= bench-tile bench-top
 MODEL_TARGETS ?= model-test
 CHECK_TARGETS ?= equiv-tile check-floorplan-tile check-floorplan-top check-xcheck check-vt-mix check-scan-tile
-SIGNOFF_TARGETS ?= signoff-tile signoff-top signoff-checks
+SIGNOFF_TARGETS ?= signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-checks signoff-checks-eco handoff
 
 # Whole sign-off of each level, the tile first: the top's check of its
-# hardened blocks reads the tile's report from build/signoff/dfe_tile.
-signoff-tile: tile-final
-	$(SIGNOFF) signoff/dfe_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dfe_tile
+# hardened blocks reads the tile's report from build/signoff/dfe_tile. The
+# leakage ECO of each level has a configuration of its own, run at the
+# release bars. One whole run goes at a time, in the order tile, tile ECO,
+# top, top ECO. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
-signoff-top: signoff-tile top-final check-bumps
-	$(SIGNOFF) signoff/hoiho_dfe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/hoiho_dfe
+signoff-tile: tile-final
+	$(SIGNOFF) signoff/dfe_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dfe_tile
+
+signoff-tile-eco: signoff-tile tile-eco
+	$(SIGNOFF) signoff/dfe_tile_eco.toml -j $(SIGNOFF_JOBS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dfe_tile_eco
+
+signoff-top: signoff-tile-eco top-final check-bumps
+	$(SIGNOFF) signoff/hoiho_dfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hoiho_dfe
+
+signoff-top-eco: signoff-top top-eco
+	$(SIGNOFF) signoff/hoiho_dfe_eco.toml -j $(SIGNOFF_JOBS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hoiho_dfe_eco
 
 # The top's drop analysis is fed at the bumps' points on its M9 straps. The
 # committed map must be the one that the routed top gives.
@@ -195,8 +207,11 @@ check-bumps: $(TOP_BUMPS)
 # the project's own checks on the routed levels: scan shift, unknowns after
 # reset, Vt mix, idle power, flat timing, the figures across the levels and
 # the top's Liberty views against flat timing
-signoff-checks: top-final
+signoff-checks: top-final top-views
 	$(MAKE) project-checks CHECK_STAGE=final
+
+signoff-checks-eco: top-eco
+	$(MAKE) project-checks CHECK_STAGE=eco
 
 bench: $(BENCH_TARGETS)
 	@test -n "$^" || { echo "bench: no testbench run is listed in BENCH_TARGETS"; exit 1; }
@@ -226,6 +241,6 @@ ci:
 
 .PHONY: synth synth-tile synth-top equiv-tile bench model check signoff FORCE ci model-test \
 	bench-tile bench-top mutants-tile mutants-top early-tile early-top function-tile function-top \
-	signoff-tile signoff-top signoff-checks check-bumps
+	signoff-tile signoff-top signoff-checks check-bumps signoff-tile-eco signoff-top-eco signoff-checks-eco
 
 include scripts/checks.mk

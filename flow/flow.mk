@@ -87,19 +87,19 @@ $(TILE_DIR)/final/dfe_tile.gds: $(TILE_DIR)/final/dfe_tile.def flow/gds_merge.py
 $(TILE_DIR)/timing_%/timing.txt: $(TILE_DIR)/final/dfe_tile.spef flow/timing.tcl constraints/dfe_tile.%.sdc
 	$(call layout_stage,dfe_tile,timing_$*,timing.tcl,SDC=constraints/dfe_tile.$*.sdc)
 
-# Views are written from the final stage unless another database folder is
-# named, such as that of an ECO.
-TILE_VIEW_SOURCE ?= $(TILE_DIR)/final
-TILE_VIEWS_DIR ?= $(TILE_DIR)/views
-TILE_VIEW_ENV = VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS_DIR)
+# Views of a routed level, from the database in SOURCE into VIEWS. The
+# final stage's go to views/, an ECO's beside its database.
+# $(call tile_view_rules,SOURCE,VIEWS)
+define tile_view_rules
+$(2)/dfe_tile.lef: $(1)/dfe_tile.odb flow/views.tcl
+	$$(call layout_stage,dfe_tile,views,views.tcl,VIEW=lef VIEW_SOURCE=$(1) VIEWS_DIR=$(2))
 
-$(TILE_VIEWS_DIR)/dfe_tile.lef: $(TILE_VIEW_SOURCE)/dfe_tile.odb flow/views.tcl
-	$(call layout_stage,dfe_tile,views,views.tcl,VIEW=lef $(TILE_VIEW_ENV))
+$(2)/dfe_tile_%.lib: $(1)/dfe_tile.spef flow/views.tcl
+	$$(call layout_stage,dfe_tile,views,views.tcl,VIEW=$$* VIEW_SOURCE=$(1) VIEWS_DIR=$(2))
+endef
 
-$(TILE_VIEWS_DIR)/dfe_tile_%.lib: $(TILE_VIEW_SOURCE)/dfe_tile.spef flow/views.tcl
-	$(call layout_stage,dfe_tile,views,views.tcl,VIEW=$* $(TILE_VIEW_ENV))
-
-TILE_VIEWS = $(TILE_VIEWS_DIR)/dfe_tile.lef $(TILE_CORNERS:%=$(TILE_VIEWS_DIR)/dfe_tile_%.lib)
+$(eval $(call tile_view_rules,$(TILE_DIR)/final,$(TILE_DIR)/views))
+TILE_VIEWS = $(TILE_DIR)/views/dfe_tile.lef $(TILE_CORNERS:%=$(TILE_DIR)/views/dfe_tile_%.lib)
 
 # top
 $(call stage_db,hoiho_dfe,floorplan): $(TOP_DIR)/synth/hoiho_dfe.v constraints/hoiho_dfe.func.sdc \
@@ -144,19 +144,19 @@ $(TOP_DIR)/final/hoiho_dfe.gds: $(TOP_DIR)/final/hoiho_dfe.def $(TILE_DIR)/final
 $(TOP_DIR)/timing_%/timing.txt: $(TOP_DIR)/final/hoiho_dfe.spef flow/timing.tcl constraints/hoiho_dfe.%.sdc
 	$(call layout_stage,hoiho_dfe,timing_$*,timing.tcl,SDC=constraints/hoiho_dfe.$*.sdc)
 
-# The top's Liberty sees each tile through the tile's Liberty of the same corner.
-TOP_VIEW_SOURCE ?= $(TOP_DIR)/final
-TOP_VIEWS_DIR ?= $(TOP_DIR)/views
-TOP_VIEW_ENV = VIEW_SOURCE=$(TOP_VIEW_SOURCE) VIEWS_DIR=$(TOP_VIEWS_DIR) TILE_VIEWS_DIR=$(TILE_VIEWS_DIR)
+# The top's Liberty sees each tile through the tile's Liberty of the same
+# corner, from TILE_VIEWS.
+# $(call top_view_rules,SOURCE,VIEWS,TILE_VIEWS)
+define top_view_rules
+$(2)/hoiho_dfe.lef: $(1)/hoiho_dfe.odb flow/views.tcl
+	$$(call layout_stage,hoiho_dfe,views,views.tcl,VIEW=lef VIEW_SOURCE=$(1) VIEWS_DIR=$(2) TILE_VIEWS_DIR=$(3))
 
-$(TOP_VIEWS_DIR)/hoiho_dfe.lef: $(TOP_VIEW_SOURCE)/hoiho_dfe.odb flow/views.tcl
-	$(call layout_stage,hoiho_dfe,views,views.tcl,VIEW=lef $(TOP_VIEW_ENV))
+$(2)/hoiho_dfe_%.lib: $(1)/hoiho_dfe.spef $(3)/dfe_tile_%.lib flow/views.tcl constraints/hoiho_dfe.func.sdc
+	$$(call layout_stage,hoiho_dfe,views,views.tcl,VIEW=$$* VIEW_SOURCE=$(1) VIEWS_DIR=$(2) TILE_VIEWS_DIR=$(3))
+endef
 
-$(TOP_VIEWS_DIR)/hoiho_dfe_%.lib: $(TOP_VIEW_SOURCE)/hoiho_dfe.spef $(TILE_VIEWS_DIR)/dfe_tile_%.lib flow/views.tcl \
-		constraints/hoiho_dfe.func.sdc
-	$(call layout_stage,hoiho_dfe,views,views.tcl,VIEW=$* $(TOP_VIEW_ENV))
-
-TOP_VIEWS = $(TOP_VIEWS_DIR)/hoiho_dfe.lef $(TILE_CORNERS:%=$(TOP_VIEWS_DIR)/hoiho_dfe_%.lib)
+$(eval $(call top_view_rules,$(TOP_DIR)/final,$(TOP_DIR)/views,$(TILE_DIR)/views))
+TOP_VIEWS = $(TOP_DIR)/views/hoiho_dfe.lef $(TILE_CORNERS:%=$(TOP_DIR)/views/hoiho_dfe_%.lib)
 
 # pictures of the placed levels
 define layout_picture

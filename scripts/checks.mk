@@ -6,29 +6,47 @@
 
 include tools/sim_xcheck.mk
 
-CHECKS := $(BUILD)/checks
+# An ECO's layouts are checked in a folder of their own.
+CHECKS := $(BUILD)/checks$(if $(filter eco,$(CHECK_STAGE)),/eco)
 CHECK_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 comma := ,
 empty :=
 space := $(empty) $(empty)
 comma_list = $(subst $(space),$(comma),$(strip $(1)))
 
-# The placed levels are checked unless CHECK_STAGE=final names the final ones.
+# The placed levels are checked unless CHECK_STAGE names the final ones or
+# those of the leakage ECO (final, eco).
 CHECK_STAGE ?= place
 ifeq ($(CHECK_STAGE),final)
 check_netlist = $(BUILD)/$(1)/final/$(1).final.v
 check_def = $(BUILD)/$(1)/final/$(1).def
 check_layout = $(call check_netlist,$(1)) $(call check_def,$(1))
 check_spef = $(BUILD)/$(1)/final/$(1).spef
+CHECK_TILE_VIEWS := $(BUILD)/dfe_tile/views
+CHECK_TOP_VIEWS := $(BUILD)/hoiho_dfe/views
 PARASITICS := extracted parasitics of the routed levels
 CLOCK_TREE := --clock-tree
+TREE_STAGE := --tree-stage final
+else ifeq ($(CHECK_STAGE),eco)
+check_netlist = $(BUILD)/$(1)/eco/$(1).v
+check_def = $(BUILD)/$(1)/eco/$(1).def
+check_layout = $(call check_netlist,$(1)) $(call check_def,$(1))
+check_spef = $(BUILD)/$(1)/eco/$(1).spef
+CHECK_TILE_VIEWS := $(BUILD)/dfe_tile/eco/views
+CHECK_TOP_VIEWS := $(BUILD)/hoiho_dfe/eco/views
+PARASITICS := extracted parasitics of the routed levels after the leakage ECO
+CLOCK_TREE := --clock-tree
+TREE_STAGE := --tree-stage eco
 else
 check_netlist = $(BUILD)/$(1)/place/$(1).place.v
 check_def = $(BUILD)/$(1)/place/$(1).place.def
 check_layout = $(call stage_db,$(1),place)
 check_spef = $(CHECKS)/parasitics/$(1).place.spef
+CHECK_TILE_VIEWS := $(BUILD)/dfe_tile/views
+CHECK_TOP_VIEWS := $(BUILD)/hoiho_dfe/views
 PARASITICS := placement-estimated parasitics, no routed SPEF yet
 CLOCK_TREE :=
+TREE_STAGE :=
 endif
 
 # kit Liberty, unpacked at run time
@@ -41,7 +59,7 @@ CHECK_MACRO_LIBS := $(RAM_LIB) $(REGFILE_LIB)
 CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 TILE_CHECK_LEFS := $(CHECK_LEFS) $(RAM_LEF)
-TOP_CHECK_LEFS := $(CHECK_LEFS) $(REGFILE_LEF) $(BUILD)/dfe_tile/views/dfe_tile.lef
+TOP_CHECK_LEFS := $(CHECK_LEFS) $(REGFILE_LEF) $(CHECK_TILE_VIEWS)/dfe_tile.lef
 
 $(CHECKS)/lib/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 	mkdir -p $(@D)
@@ -64,7 +82,7 @@ $(CHECKS)/parasitics/dfe_tile.place.spef: $(call stage_db,dfe_tile,place) $(CHEC
 $(CHECKS)/parasitics/hoiho_dfe.place.spef: $(call stage_db,hoiho_dfe,place) $(CHECK_LIBS_SS) scripts/estimate_spef.tcl
 	mkdir -p $(@D)
 	DEF=$(BUILD)/hoiho_dfe/place/hoiho_dfe.place.def SPEF=$@ LEFS="$(TOP_CHECK_LEFS)" \
-	    LIBS="$(CHECK_LIBS_SS) $(REGFILE_LIB) $(BUILD)/dfe_tile/views/dfe_tile_slow.lib" \
+	    LIBS="$(CHECK_LIBS_SS) $(REGFILE_LIB) $(CHECK_TILE_VIEWS)/dfe_tile_slow.lib" \
 	    openroad -no_init -exit -threads $(THREADS) scripts/estimate_spef.tcl \
 	    > $(@:.spef=.log) 2>&1 || { tail -n 20 $(@:.spef=.log); exit 1; }
 
@@ -177,7 +195,7 @@ check-flat-timing-negative: $(CHECK_LIBS_SS) $(CHECK_LIBS_FF) $(call check_layou
 	@echo "PASS check-flat-timing-negative: a missing tile SPEF fails the check"
 
 # port arcs of the top's Liberty views against flat timing of both levels
-LIBERTY_ARCS_VIEWS ?= $(TOP_VIEWS_DIR)
+LIBERTY_ARCS_VIEWS ?= $(CHECK_TOP_VIEWS)
 LIBERTY_ARCS_TOP_NETLIST ?= $(call check_netlist,hoiho_dfe)
 LIBERTY_ARCS_TILE_NETLIST ?= $(call check_netlist,dfe_tile)
 LIBERTY_ARCS_TOP_SPEF ?= $(call check_spef,hoiho_dfe)
@@ -219,10 +237,10 @@ check-liberty-arcs-negative: $(LIBERTY_ARCS_INPUTS)
 level_figures = $(CHECK_PYTHON) scripts/level_figures.py
 TILE_FIGURE_INPUTS := $(call comma_list,$(TILE_CHECK_LEFS)):$(call comma_list,$(CHECK_LIBS_SS) $(RAM_LIB)):constraints/dfe_tile.func.sdc
 TOP_FIGURE_INPUTS := $(call comma_list,$(TOP_CHECK_LEFS)):$(call comma_list,$(CHECK_LIBS_SS) $(REGFILE_LIB) \
-    $(BUILD)/dfe_tile/views/dfe_tile_slow.lib):constraints/hoiho_dfe.func.sdc
+    $(CHECK_TILE_VIEWS)/dfe_tile_slow.lib):constraints/hoiho_dfe.func.sdc
 
 check-level-figures: $(CHECK_LIBS_SS) $(call check_layout,dfe_tile) $(call check_layout,hoiho_dfe)
-	$(level_figures) --build $(BUILD) --work $(CHECKS)/level_figures \
+	$(level_figures) --build $(BUILD) --work $(CHECKS)/level_figures $(TREE_STAGE) \
 	    --level dfe_tile:$(TILE_FIGURE_INPUTS) --level hoiho_dfe:$(TOP_FIGURE_INPUTS)
 
 # The placed tile is cut off after its first thousand lines.

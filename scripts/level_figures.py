@@ -9,12 +9,12 @@ import sys
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 
-# stages after the clock tree, latest first
+# stages after the clock tree, latest first; an ECO's is taken only when named
 TREE_STAGES = ("final", "route", "cts")
 
 
 def stage_def(build, level, stage):
-    name = f"{level}.def" if stage == "final" else f"{level}.{stage}.def"
+    name = f"{level}.def" if stage in ("final", "eco") else f"{level}.{stage}.def"
     return os.path.join(build, level, stage, name)
 
 
@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="NAME:LEFS:LIBS:SDC, lists split by commas")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--tree-stage", help="the stage after the clock tree to measure, such as final or eco")
     options = parser.parse_args()
     os.makedirs(options.work, exist_ok=True)
 
@@ -38,7 +39,10 @@ def main():
 
         # utilization of the placed level
         runs = [("place", stage_def(options.build, level, "place"), False)]
-        tree = next((stage for stage in TREE_STAGES if os.path.isfile(stage_def(options.build, level, stage))), None)
+        if options.tree_stage:
+            tree = options.tree_stage
+        else:
+            tree = next((stage for stage in TREE_STAGES if os.path.isfile(stage_def(options.build, level, stage))), None)
         if tree:
             runs.append((tree, stage_def(options.build, level, tree), True))
         for stage, def_file, with_tree in runs:

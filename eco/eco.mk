@@ -1,0 +1,78 @@
+# Leakage recovery on the closed levels, their views and the hand-off set
+
+# Setup margin of every path through a swapped cell, in the ECO's own timing
+# (derived in the specification, Leakage recovery)
+ECO_SETUP_MARGIN_PS := 20
+ECO_HOLD_MARGIN_PS := 10
+
+# $(call eco_stage,level,extra environment)
+define eco_stage
+	$(if $(PNR_RUN),,$(error PNR_RUN is not set, see tools/tools.mk))
+	@mkdir -p $(@D)
+	DESIGN=$(1) STAGE=eco BUILD_DIR=$(BUILD)/$(1) PNR_HOOKS=$(PNR_HOOKS) START=$(BUILD)/$(1)/final/$(1) \
+	OUT_DIR=$(BUILD)/$(1)/eco SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(2) \
+	$(STAGE_TIME) -o $(BUILD)/$(1)/eco/$(1).time $(PNR_RUN) eco/leakage.tcl > $(BUILD)/$(1)/eco/$(1).log 2>&1 \
+	    || { tail -n 40 $(BUILD)/$(1)/eco/$(1).log; exit 1; }
+	@grep -E '^(before|after|swapped|clean-up|cells)' $(BUILD)/$(1)/eco/$(1).log
+	@echo "$(1) eco: `cat $(BUILD)/$(1)/eco/$(1).time`"
+endef
+
+# tile
+$(TILE_DIR)/eco/dfe_tile.spef: $(TILE_DIR)/final/dfe_tile.spef $(TILE_DIR)/final/dfe_tile.odb eco/leakage.tcl \
+		$(TILE_COMMON) constraints/dfe_tile.func.sdc constraints/dfe_tile.shift.sdc
+	$(call eco_stage,dfe_tile)
+
+$(TILE_DIR)/eco/dfe_tile.def $(TILE_DIR)/eco/dfe_tile.odb $(TILE_DIR)/eco/dfe_tile.v: $(TILE_DIR)/eco/dfe_tile.spef ;
+
+$(TILE_DIR)/eco/dfe_tile.gds: $(TILE_DIR)/eco/dfe_tile.def flow/gds_merge.py
+	$(call gds_merge,$(TILE_DIR)/eco/dfe_tile.def,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef,,fakeram7_64x256)
+
+$(eval $(call tile_view_rules,$(TILE_DIR)/eco,$(TILE_DIR)/eco/views))
+TILE_ECO_VIEWS = $(TILE_DIR)/eco/views/dfe_tile.lef $(TILE_CORNERS:%=$(TILE_DIR)/eco/views/dfe_tile_%.lib)
+
+# top, timed with the tile's views from the tile's ECO
+$(TOP_DIR)/eco/hoiho_dfe.spef: $(TOP_DIR)/final/hoiho_dfe.spef $(TOP_DIR)/final/hoiho_dfe.odb $(TILE_ECO_VIEWS) \
+		eco/leakage.tcl $(TOP_COMMON) constraints/hoiho_dfe.func.sdc constraints/hoiho_dfe.shift.sdc
+	$(call eco_stage,hoiho_dfe,TILE_VIEWS_DIR=$(TILE_DIR)/eco/views)
+
+$(TOP_DIR)/eco/hoiho_dfe.def $(TOP_DIR)/eco/hoiho_dfe.odb $(TOP_DIR)/eco/hoiho_dfe.v: $(TOP_DIR)/eco/hoiho_dfe.spef ;
+
+$(TOP_DIR)/eco/hoiho_dfe.gds: $(TOP_DIR)/eco/hoiho_dfe.def $(TILE_DIR)/eco/dfe_tile.gds $(TILE_DIR)/eco/views/dfe_tile.lef \
+		flow/gds_merge.py
+	$(call gds_merge,$(TOP_DIR)/eco/hoiho_dfe.def,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	    $(TILE_DIR)/eco/views/dfe_tile.lef,$(TILE_DIR)/eco/dfe_tile.gds,fakeregfile_128x64|fakeram7_64x256)
+
+$(eval $(call top_view_rules,$(TOP_DIR)/eco,$(TOP_DIR)/eco/views,$(TILE_DIR)/eco/views))
+TOP_ECO_VIEWS = $(TOP_DIR)/eco/views/hoiho_dfe.lef $(TILE_CORNERS:%=$(TOP_DIR)/eco/views/hoiho_dfe_%.lib)
+
+tile-eco: $(TILE_DIR)/eco/dfe_tile.gds $(TILE_ECO_VIEWS)
+top-eco: $(TOP_DIR)/eco/hoiho_dfe.gds $(TOP_ECO_VIEWS)
+
+# Committed views, which the ECO configurations hold equal to the rebuilt ones
+VIEW_FILES = dfe_tile/dfe_tile.lef $(TILE_CORNERS:%=dfe_tile/dfe_tile_%.lib) \
+    hoiho_dfe/hoiho_dfe.lef $(TILE_CORNERS:%=hoiho_dfe/hoiho_dfe_%.lib)
+
+update-views: tile-eco top-eco
+	mkdir -p views/dfe_tile views/hoiho_dfe
+	for file in $(VIEW_FILES); do level=$${file%%/*}; cp $(BUILD)/$$level/eco/views/$${file#*/} views/$$file; done
+
+# Hand-off set for chip integration: GDS, LEF, Liberty and SPEF per corner,
+# the final netlist and the constraints of each mode, with their checksums.
+# The kit has one extraction corner, so the three SPEF files are equal.
+HANDOFF := $(BUILD)/handoff
+
+handoff: tile-eco top-eco
+	rm -rf $(HANDOFF)
+	for level in dfe_tile hoiho_dfe; do \
+	    out=$(HANDOFF)/$$level; eco=$(BUILD)/$$level/eco; mkdir -p $$out; \
+	    cp $$eco/$$level.gds $$eco/$$level.v $$eco/views/$$level.lef $$out/ || exit 1; \
+	    for corner in $(TILE_CORNERS); do \
+	        cp $$eco/views/$${level}_$$corner.lib $$out/ && cp $$eco/$$level.spef $$out/$${level}_$$corner.spef || exit 1; \
+	    done; \
+	    for mode in func shift; do cp constraints/$$level.$$mode.sdc $$out/ || exit 1; done; \
+	done
+	cd $(HANDOFF) && { echo "commit $$(git -C $(CURDIR) rev-parse HEAD)$$(git -C $(CURDIR) diff --quiet HEAD || echo ' with local changes')"; \
+	    find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > MANIFEST
+	@cat $(HANDOFF)/MANIFEST
+
+.PHONY: tile-eco top-eco update-views handoff
