@@ -58,7 +58,9 @@ update-views: tile-eco top-eco
 
 # Hand-off set for chip integration: GDS, LEF, Liberty and SPEF per corner,
 # the final netlist and the constraints of each mode, with their checksums.
-# The kit has one extraction corner, so the three SPEF files are equal.
+# The kit has one extraction corner, so the three SPEF files are equal. A
+# sign-off run with --record rewrites runs/signoff.csv, which does not count
+# as a local change.
 HANDOFF := $(BUILD)/handoff
 
 handoff: tile-eco top-eco
@@ -71,7 +73,8 @@ handoff: tile-eco top-eco
 	    done; \
 	    for mode in func shift; do cp constraints/$$level.$$mode.sdc $$out/ || exit 1; done; \
 	done
-	cd $(HANDOFF) && { echo "commit $$(git -C $(CURDIR) rev-parse HEAD)$$(git -C $(CURDIR) diff --quiet HEAD || echo ' with local changes')"; \
+	cd $(HANDOFF) && { echo "commit $$(git -C $(CURDIR) rev-parse HEAD)$$(git -C $(CURDIR) diff --quiet HEAD -- . \
+	    ':!runs/signoff.csv' || echo ' with local changes')"; \
 	    find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > MANIFEST
 	@cat $(HANDOFF)/MANIFEST
 
