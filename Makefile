@@ -137,9 +137,9 @@ model-test:
 # sign-off, which reads signoff/NAME.toml; each call gets its own folder
 SIGNOFF := signoff run
 SIGNOFF_OUT := $(BUILD)/signoff
-# A whole run's checks run eight at a time; the top's DRC windows take most
-# of its time.
-SIGNOFF_JOBS := 8
+# A whole run's checks run twelve at a time; the top's DRC windows take
+# most of its time.
+SIGNOFF_JOBS := 12
 
 bench-tile:
 	$(SIGNOFF) signoff/dfe_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_tile
@@ -176,22 +176,30 @@ SIGNOFF_TARGETS ?= signoff-tile signoff-tile-eco signoff-top signoff-top-eco sig
 
 # Whole sign-off of each level, the tile first: the top's check of its
 # hardened blocks reads the tile's report from build/signoff/dfe_tile. The
-# leakage ECO of each level has a configuration of its own, run at the
-# release bars. One whole run goes at a time, in the order tile, tile ECO,
-# top, top ECO. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# leakage ECO of each level has a configuration of its own. One whole run
+# goes at a time, in the order tile, tile ECO, top, top ECO.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the release bars
+# (make release) then compare with.
 SIGNOFF_FLAGS ?=
 
 signoff-tile: tile-final
 	$(SIGNOFF) signoff/dfe_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dfe_tile
 
 signoff-tile-eco: signoff-tile tile-eco
-	$(SIGNOFF) signoff/dfe_tile_eco.toml -j $(SIGNOFF_JOBS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dfe_tile_eco
+	$(SIGNOFF) signoff/dfe_tile_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dfe_tile_eco
 
 signoff-top: signoff-tile-eco top-final check-bumps
 	$(SIGNOFF) signoff/hoiho_dfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hoiho_dfe
 
 signoff-top-eco: signoff-top top-eco
-	$(SIGNOFF) signoff/hoiho_dfe_eco.toml -j $(SIGNOFF_JOBS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hoiho_dfe_eco
+	$(SIGNOFF) signoff/hoiho_dfe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hoiho_dfe_eco
+
+# The release bars on both ECO configurations, after make signoff: nothing
+# may be open, and the figures must match runs/signoff.csv. The top's run
+# reads the tile's ECO report of make signoff.
+release:
+	$(SIGNOFF) signoff/dfe_tile_eco.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_dfe_tile_eco
+	$(SIGNOFF) signoff/hoiho_dfe_eco.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_hoiho_dfe_eco
 
 # The top's drop analysis is fed at the bumps' points on its M9 straps. The
 # committed map must be the one that the routed top gives.
@@ -241,6 +249,6 @@ ci:
 
 .PHONY: synth synth-tile synth-top equiv-tile bench model check signoff FORCE ci model-test \
 	bench-tile bench-top mutants-tile mutants-top early-tile early-top function-tile function-top \
-	signoff-tile signoff-top signoff-checks check-bumps signoff-tile-eco signoff-top-eco signoff-checks-eco
+	signoff-tile signoff-top signoff-checks check-bumps signoff-tile-eco signoff-top-eco signoff-checks-eco release
 
 include scripts/checks.mk

@@ -78,4 +78,11 @@ handoff: tile-eco top-eco
 	    find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > MANIFEST
 	@cat $(HANDOFF)/MANIFEST
 
+# Picture of the released top, from the ECO's DEF
+doc/images/hoiho_dfe.release.png: $(TOP_DIR)/eco/hoiho_dfe.gds flow/picture.tcl $(TOP_COMMON)
+	@mkdir -p $(@D)
+	DESIGN=hoiho_dfe DEF=$(TOP_DIR)/eco/hoiho_dfe.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(LAYOUT_VIEWER) flow/picture.tcl > $(TOP_DIR)/eco/picture.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/eco/picture.log; exit 1; }
+
 .PHONY: tile-eco top-eco update-views handoff
