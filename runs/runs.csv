@@ -18,5 +18,12 @@ mutants_first,2026-12-20 197a389,hoiho_dfe,mutants,,,,,,,,29 of 30 and 16 of 20 
 mutants_first,2026-12-20 197a389,dfe_tile,mutants,,,,,,,,27 of 30 and 20 of 20 caught; survivors 5 20 27 not reachable through the top; uncommitted bench
 signoff_top_first,2026-12-20 1427302,hoiho_dfe,signoff,97.7,0,9.1,0,0,16603,2558.6,run 1: structure crossings equiv ir FAIL
 signoff_top_first,2026-12-20 1c7efc4,hoiho_dfe,signoff,,0,-2.7,0,0,,,run 2: shift hold -2.7 ps at FF; ir VDD 2.04%; crossings unlisted
-signoff_top_first,2026-12-20 30ee82c,hoiho_dfe,signoff,124.4,0,8.6,0,0,16140,2530.1,run 3: SIGNOFF PASS, 29 checks
+signoff_top_first,2026-12-20 30ee82c,hoiho_dfe,signoff,124.4,0,8.6,0,0,16140,2530.1,run 3: SIGNOFF PASS with 29 checks
 mutants_kept,2026-12-20 b8d6e82,hoiho_dfe,bench,,,,,,,,16 of 16 bench items; at most 12 blocks in flight (run output); 0 of 3566 tile starts during a fetch (checker outside the project)
+clean_signoff,2026-12-20 b8d6e82,dfe_tile,signoff,42.4,0,9.7,0,0,18244,3076.9,make signoff from an empty build folder: SIGNOFF PASS (29 checks); same layout as before
+clean_signoff,2026-12-20 b8d6e82,hoiho_dfe,signoff,124.4,0,8.6,0,0,16140,2530.1,make signoff from an empty build folder: SIGNOFF PASS (30 checks); project checks pass; drop 1.979%
+top_drop_margin,2026-12-20 b8d6e82,hoiho_dfe,ir,,,,,,,,M8 and M9 every 12.5 um a net: drop VDD 1.98% to 1.44% and VSS 1.74% to 1.25%; trial layout
+release_1_0,2026-12-21 f70a82a,dfe_tile,signoff,42.4,0,9.7,0,0,18244,3076.9,make signoff from an empty build folder: SIGNOFF PASS (28 checks); leakage 0.1411 mW
+release_1_0,2026-12-21 f70a82a,dfe_tile_eco,signoff,24.7,0,9.7,0,0,18244,3076.9,SIGNOFF PASS (30 checks); 2015 cells swapped; leakage 0.1342 mW; RVT 91.8%
+release_1_0,2026-12-21 f70a82a,hoiho_dfe,signoff,124.6,0,8.9,0,0,16117,2534.4,SIGNOFF PASS (29 checks); drop VDD 1.441% VSS 1.251%; leakage 0.2626 mW
+release_1_0,2026-12-21 f70a82a,hoiho_dfe_eco,signoff,85.1,0,8.9,0,0,16117,2534.4,SIGNOFF PASS (31 checks); 196 cells swapped; leakage 0.2619 mW; flat setup +20.0 hold +7.4

@@ -54,13 +54,14 @@ A halves the spread along M8 and M9 and gains 0.54 points on VDD, which
 sets the margin. B adds nothing on VDD and takes M7 tracks, so we kept A
 alone. The bump map did not change: each 16 um pad still covers one strap
 of its net, and ``scripts/bump_sources.py`` now feeds every strap under a
-pad, so a denser grid would be fed right too. With A, the routing, grid and
-LVS checks passed on the same trial layout::
+pad, so a denser grid would be fed right too. With A, the grid, routing, LVS
+and DRC checks passed on the same trial layout (``--only drc,grid,routing,lvs``
+on four cores)::
 
    PASS  grid         7 of 7 items passed, 216 s
    PASS  routing      6 of 6 items passed, 400 s
    PASS  lvs          7 of 7 items passed, 574 s
+   PASS  drc          3 of 3 items passed, 3487 s
 
-The DRC of the trial was not run to its end, since the release run takes
-the whole sign-off of the same grid. The drop that the release run
-measured is in its record (Release 1.0).
+The drop that the release run measured on the same grid is in its record
+(Release 1.0).
