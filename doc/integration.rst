@@ -3,73 +3,77 @@ Hoiho-DFE integration notes
 
 Hoiho-DFE is delivered as one hard macro, ``hoiho_dfe``, which contains eight
 hardened ``dfe_tile`` instances, two ``fakeregfile_128x64`` memories and its
-own logic. The chip places it like any other macro. Its ports, registers and
-resets are given in the Hoiho-DFE interface, and its structure, floorplan
-and clocking in the Hoiho-DFE specification. These notes give what the chip
-team needs around them.
+own logic. The chip places it four times, once for each quarter of the line.
+Its ports, registers and resets are given in the Hoiho-DFE interface, and its
+structure, floorplan and clocking in the Hoiho-DFE specification. These notes
+give what the chip team needs around them, for release 1.0.
 
 Deliverables
 ------------
 
-Everything is built from a clean checkout by the Makefile into ``build/``,
-one folder for each level. Nothing in ``build/`` is kept in the repository.
-``make top-final`` and ``make top-views`` build the views of the routed top.
+Release 1.0 hands over one set of files for each level, built by
+``make handoff`` into ``build/handoff/hoiho_dfe/`` and
+``build/handoff/dfe_tile/``. Both sets come from the databases of the leakage
+ECO (stage ``eco``, ``eco/leakage.tcl``). The ECO starts from the routed and
+signed-off levels in ``build/LEVEL/final/``, swaps cells for cells of the
+same footprint and a higher threshold voltage wherever the setup slack stays
+at 20 ps or more, and places the fill again. It changes no wire, pin or
+outline, and the ECO's sign-off configurations check that against the routed
+level.
 
-.. list-table::
+.. list-table:: Hand-off set of ``hoiho_dfe``
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 32 43 25
 
-   * - View
-     - ``hoiho_dfe``
-     - ``dfe_tile``
-   * - Synthesized netlist
-     - ``build/hoiho_dfe/synth/hoiho_dfe.v``
-     - ``build/dfe_tile/synth/dfe_tile.v``
-   * - Placed netlist and DEF
-     - ``build/hoiho_dfe/place/``
-     - ``build/dfe_tile/place/``
-   * - Final DEF and GDS
-     - ``build/hoiho_dfe/final/``
-     - ``build/dfe_tile/final/``
-   * - Abstract (LEF)
-     - ``build/hoiho_dfe/views/``
-     - ``build/dfe_tile/views/dfe_tile.lef``
-   * - Timing models (Liberty), slow, typical and fast
-     - ``build/hoiho_dfe/views/``
-     - ``build/dfe_tile/views/dfe_tile_{slow,typical,fast}.lib``
-   * - Parasitics (SPEF)
-     - ``build/hoiho_dfe/final/``
-     - ``build/dfe_tile/final/``
-   * - Constraints, functional and shift
-     - ``constraints/hoiho_dfe.func.sdc``, ``constraints/hoiho_dfe.shift.sdc``
-     - ``constraints/dfe_tile.func.sdc``, ``constraints/dfe_tile.shift.sdc``
+   * - File
+     - Contents
+     - Copied from
+   * - ``hoiho_dfe.gds``
+     - Layout with the tiles merged in. The memories are empty cells,
+       because the kit has no layout for them.
+     - ``build/hoiho_dfe/eco/``
+   * - ``hoiho_dfe.lef``
+     - Abstract (see Placing the block)
+     - ``build/hoiho_dfe/eco/views/``
+   * - ``hoiho_dfe_slow.lib``, ``hoiho_dfe_typical.lib``,
+       ``hoiho_dfe_fast.lib``
+     - Timing models (see Timing views)
+     - ``build/hoiho_dfe/eco/views/``
+   * - ``hoiho_dfe.v``
+     - Final netlist, which instantiates ``dfe_tile``
+     - ``build/hoiho_dfe/eco/``
+   * - ``hoiho_dfe_slow.spef``, ``hoiho_dfe_typical.spef``,
+       ``hoiho_dfe_fast.spef``
+     - Parasitics. The kit has one extraction corner, so the three files
+       are equal.
+     - ``build/hoiho_dfe/eco/hoiho_dfe.spef``
+   * - ``hoiho_dfe.func.sdc``, ``hoiho_dfe.shift.sdc``
+     - Constraints of the functional and the shift mode
+     - ``constraints/``
 
-The chip needs only the ``hoiho_dfe`` column. The tile's views are used
-inside the block and are listed because the block's GDS and netlist refer to
-them. The GDS of ``hoiho_dfe`` has the tiles' GDS merged in. The corners are
-SS at 0.63 V and 100 C (slow), TT (typical) and FF (fast). The memory
-models are abstract and typical only, and timing through the memories is an
-estimate at each corner.
+The tile's set holds the same files for ``dfe_tile``. The chip needs only the
+``hoiho_dfe`` set to place the block. The tile's netlist and parasitics are
+needed as well for flat timing or simulation of the netlist, since the top's
+netlist refers to the tile. The corners are SS at 0.63 V and 100 C (slow), TT
+at 0.70 V and 25 C (typical) and FF at 0.77 V and 0 C (fast).
 
-Timing views
-------------
+``build/handoff/MANIFEST`` covers both levels. Its first line names the commit
+that the set was built from, followed by "with local changes" when the work
+tree differed from it in more than ``runs/signoff.csv``. Every further line
+gives the sha256 of one file and its path below ``build/handoff``, so a
+received set can be checked in that folder with
+``tail -n +2 MANIFEST | sha256sum -c``.
 
-The Liberty views of ``hoiho_dfe`` are written from the routed top, one corner
-at a time, from the functional constraints without their driving cells. Each
-tile is seen through its own Liberty view of the same corner. The setup and
-hold values of the inputs carry the block's on-chip variation derates. The
-clock-to-output delays carry none, because the chip's derates apply to them as
-to any cell delay. An output pin's capacitance is that of its net inside the
-block, which the chip's timer adds to the load outside. For example,
-``scan_out[10]`` with 10 fF outside is timed at 25.7 fF.
+The LEF and Liberty files of both levels are also committed in
+``views/dfe_tile/`` and ``views/hoiho_dfe/``. ``make update-views`` copies them
+from the ECO's build folders, and the ``[[rebuilt]]`` entries of
+``signoff/dfe_tile_eco.toml`` and ``signoff/hoiho_dfe_eco.toml`` fail the
+sign-off when a committed view differs from the rebuilt one. The views in the
+repository are therefore the ones of the hand-off set of the same commit.
 
-Every output has clock-to-output arcs, and every input but the clocks has setup
-and hold arcs against ``clk`` or ``cfg_clk``, with three exceptions. ``scan_en``
-has no arc, since the functional constraints hold it at 0, and neither has
-``cfg_wdata[15:12]``, which drives nothing. ``rst_n`` and ``cfg_rst_n`` have
-setup arcs only, because the synchronizers that they enter need no hold check.
-The project check ``check-liberty-arcs`` compares every port arc of the three
-views with flat timing of both routed levels.
+Both SDC files source ``/opt/signoff/sdc.tcl``, which defines
+``at_mean_arrival`` for the port budgets (see Port budgets). A flow that reads
+them elsewhere needs that file or its own definition of the procedure.
 
 Instantiation
 -------------
@@ -102,117 +106,501 @@ The netlist has no parameters. The shared sizes, ``TAPS`` among them, are
 fixed in the hardened block. A line of four blocks takes four instances with
 their own sample streams and register ports.
 
-Clocks and resets
+Placing the block
 -----------------
+
+.. list-table:: Outline and placement, from the DEF and LEF of run ``release_1_0``
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Item
+     - Value
+   * - Outline (die area)
+     - 416.016 x 213.300 um, origin at the lower left corner
+   * - Core
+     - (1.080, 1.080) to (414.936, 212.220) um, 413.856 x 211.140 um, so the
+       block's cells stay 1.08 um inside every edge
+   * - Orientations
+     - R0, MX, MY and R180
+   * - Routing blockage
+     - M1 to M9 over the whole outline
+   * - Open to the chip over the block
+     - the Pad layer, and vias from it onto the M9 supply pins
+   * - Halo, recommended
+     - 2.16 um on every side
+
+A rotation by 90 degrees is not allowed. The block's rows run east to west,
+its west and east pins are on M4 and its north pins on M5, which are the
+kit's horizontal and vertical layers, and only the four orientations above
+keep them so. The abstract and the timing views hold in all four. The drop
+analysis was made in R0 with the bumps at the points given under Power. In
+MX the M9 straps keep their x, but the reorder memories, where the drop is
+worst, move to other distances from the bump rows. In MY and R180 the straps
+themselves move, VDD to x = 7.336 + 12.5k um and VSS to x = 9.936 + 12.5k um
+from the placed block's west edge. In any orientation other than R0 the chip
+should put its bumps on straps of their own net and repeat the drop
+analysis.
+
+The abstract obstructs every layer from M1 to M9 over the whole outline, so
+the chip routes no wire across the block. The block uses M1 to M7 for its
+signals and M8 and M9 only for its grid. The strap pairs leave about 8.3 um
+of every 12.5 um free on M8 and M9, but routing there would need an abstract
+with cut-outs, which release 1.0 does not have.
+
+We recommend a halo of 2.16 um on every side, in which the chip places no
+cells. The block's signal pins are 0.096 um apart, on every second M4 or M5
+track, and the west edge alone has 258 of them within 24.7 um. A strip free
+of chip cells lets each pin leave the edge on its own track before it meets
+the pins of the chip's cells. The block keeps the same 2.16 um around its own
+reorder memories, whose pins are sparser (0.144 um).
+
+Pins
+----
+
+Signal pins are 0.024 um wide and reach 0.084 um into the block from the
+outline, on M4 at the west and east edges and on M5 at the north edge. The
+south edge has none. Within a bus the bits lie in the order that the pin
+placement chose, not by index, and the LEF gives each pin's place. Positions
+below are along the edge, from the lower left corner of the block in R0.
+Adjacent pins of a group are 0.096 um apart unless the table gives a gap.
+
+.. list-table:: Signal pins, from the DEF of run ``release_1_0``
+   :header-rows: 1
+   :widths: 24 7 10 19 40
+
+   * - Group
+     - Pins
+     - Edge
+     - Span (um)
+     - Order
+   * - ``smp_data``, ``smp_ready``, ``smp_valid``
+     - 258
+     - west, M4
+     - y 89.676 to 114.348
+     - ``smp_data`` bits from the south end to y 114.156, then
+       ``smp_ready`` and ``smp_valid``, with no gap
+   * - ``dec_data``
+     - 32
+     - east, M4
+     - y 89.676 to 93.132
+     - bits mixed, with one step of 0.576 um
+   * - ``dec_valid``, ``dec_ready``
+     - 2
+     - east, M4
+     - y 96.492 and 96.972
+     - ``dec_valid`` south of ``dec_ready``
+   * - ``cfg_wdata[15:12]``
+     - 4
+     - north, M5
+     - x 1.644 to 1.932
+     - 15 to 12, west to east. These bits drive nothing.
+   * - Other ``cfg_`` pins, with ``cfg_clk`` and ``cfg_rst_n``
+     - 41
+     - north, M5
+     - x 15.084 to 18.924
+     - west to east with no gap: ``cfg_write``, ``cfg_wdata[9:1]``,
+       ``cfg_wdata[11]``, ``cfg_rdata[15:12]``, ``cfg_wdata[10]``,
+       ``cfg_wdata[0]``, ``cfg_rst_n``, ``cfg_req``, ``cfg_rdata[9:1]``,
+       ``cfg_rdata[11]``, ``cfg_rdata[10]``, ``cfg_rdata[0]``, ``cfg_clk``,
+       ``cfg_addr[7:0]``, ``cfg_ack``
+   * - ``scan_in``, ``scan_out`` of chains 0 to 3 and 8 to 11
+     - 16
+     - north, M5
+     - x 108.588 to 112.620
+     - in the channel between tiles 0 and 1. ``scan_in`` and then
+       ``scan_out`` of chains 0, 1, 8, 9 at the west end, and from x 111.948
+       ``scan_out`` and then ``scan_in`` of chains 3, 2, 11, 10.
+   * - ``scan_en``
+     - 1
+     - north, M5
+     - x 202.284
+     - in the middle channel
+   * - ``rst_n``, ``clk``
+     - 2
+     - north, M5
+     - x 206.220 and 206.412
+     - in the middle channel
+   * - ``scan_in``, ``scan_out`` of chains 4 to 7 and 12 to 15
+     - 16
+     - north, M5
+     - x 296.076 to 300.108
+     - in the channel between tiles 2 and 3. ``scan_in`` and then
+       ``scan_out`` of chains 12, 13, 4, 5 at the west end, and from
+       x 299.436 ``scan_out`` and then ``scan_in`` of chains 7, 6, 15, 14.
+
+The sample and decision pins lie level with the spine, which runs from
+y 89.64 to 123.66 um between the two rows of tiles.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, 0.70 V at the typical corner.
+M8 and M9 carry only its grid. The straps are 1.6 um wide and each net is on
+a 12.5 um pitch. Every VSS strap lies 2.6 um (centre to centre) west of a VDD
+strap on M9 and south of one on M8. The M9 straps are the supply pins of the
+abstract and run over the whole height of the block.
+
+.. list-table:: Supply straps, from the DEF of run ``release_1_0``
+   :header-rows: 1
+   :widths: 10 10 20 28 10 22
+
+   * - Layer
+     - Net
+     - Runs
+     - Centres (um)
+     - Straps
+     - Extent (um)
+   * - M9
+     - VDD
+     - south to north
+     - x = 8.68 + 12.5k
+     - 33
+     - y 1.071 to 212.229
+   * - M9
+     - VSS
+     - south to north
+     - x = 6.08 + 12.5k
+     - 33
+     - y 1.071 to 212.229
+   * - M8
+     - VDD
+     - west to east
+     - y = 8.68 + 12.5k
+     - 17
+     - x 3.608 to 414.552
+   * - M8
+     - VSS
+     - west to east
+     - y = 6.08 + 12.5k
+     - 17
+     - x 2.808 to 413.752
+
+The drop analysis feeds the block from VDD and VSS bumps on a 50 um grid for
+each net, with the VSS rows 25 um above the VDD rows. Each bump is modelled as
+the points of its M9 strap under a 16 um pad, nine points 2 um apart. The
+list is ``signoff/hoiho_dfe.bumps.toml``, which ``check-bumps`` holds equal to
+the one that the routed top gives. A chip bump map that differs from it
+should be checked against the block's drop again.
+
+.. list-table:: Bumps assumed by the drop analysis
+   :header-rows: 1
+   :widths: 10 50 15 25
+
+   * - Net
+     - Bump centres (um), i = 0 to 8, j = 0 to 3
+     - Bumps
+     - Feed points
+   * - VDD
+     - x = 8.68 + 50i, y = 13.071 + 50j
+     - 36
+     - 324
+   * - VSS
+     - x = 6.08 + 50i, y = 38.071 + 50j
+     - 36
+     - 324
+
+The static drop limit is 3% for each rail, counted from the bumps, and the
+block uses all of it. The tile's share of 1.0% is counted from its own M6
+supply pins, and the top's share of 2.0% from the bumps to the tile pins. The
+drop in the package and in the chip's grid above the bumps belongs to the
+chip.
+
+.. list-table:: Static drop at 0.70 V, the released layouts of run ``release_1_0``
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Rail
+     - Tile, share 1.0%
+     - Top, share 2.0%
+     - Sum, limit 3%
+   * - VDD
+     - 0.520% (3.64 mV)
+     - 1.441% (10.1 mV)
+     - 1.96%
+   * - VSS
+     - 0.459% (3.21 mV)
+     - 1.251% (8.76 mV)
+     - 1.71%
+
+The figures are those of the sign-off of both ECO configurations, on the
+workload's power of 109.8 mW for the whole block, tiles and memories
+included. The top's worst nodes lie at the two reorder memories by the east
+edge, VDD at (410.756, 140.640) um and VSS at (410.756, 72.576) um, and the
+power of those memories is an estimate (see Estimates).
+
+The block needs no clock stop in the chip's low-power modes. With
+``smp_valid`` low and ``clk`` running, it draws at most 15% of its full-load
+standard-cell power (the Hoiho-DFE specification, section Power).
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 22 40
+   :widths: 12 20 18 32 18
 
    * - Clock
      - Functional
      - Shift
-     - Note
+     - Pin
+     - Pin capacitance
    * - ``clk``
      - 1.0 GHz
      - 10 ns
-     - pin at the middle of the north edge
+     - north edge, x 206.412 um, in the middle channel
+     - 11.3 to 11.7 fF
    * - ``cfg_clk``
      - 250 MHz, asynchronous to ``clk``
      - 10 ns, in phase with ``clk``
-     - pin on the north edge over the west column
+     - north edge, x 18.060 um, over the west column
+     - 2.8 to 3.3 fF
 
-Both resets are active low and may be asserted and released at any time,
-because each passes a two-flop synchronizer in its own clock domain. Hold a
-reset low for at least four cycles of its own clock with that clock running.
-After a core reset the block fetches the committed coefficient set from the
-configuration domain before it raises ``smp_ready``, about 100 core cycles
-after the reset ends, so ``cfg_clk`` must be running and ``cfg_rst_n``
-released by then. The block accepts no transfer on a port while the logic
-behind it is in reset. The two clocks have no timing path between them other
-than the synchronized ones, and the block bounds its crossings internally.
+The pin capacitances are those of the three timing views of run
+``release_1_0``. The two clocks have no timing path between them other than
+the synchronized ones, and the block bounds its crossings internally.
+
+We measured the insertion delay from each clock pin to its sinks on the
+block's database after the leakage ECO with its extracted parasitics, in one
+session for each corner with only that corner's libraries loaded. The tiles
+were read as their own netlists and parasitics after the ECO, so their
+registers are timed flat with the top. The constraints were the functional
+ones less their driving cells, as for the timing views, so the clock enters
+the pin as an ideal edge, and the on-chip variation derates were taken off.
+The figures are late rising arrivals, and the skew is the latest less the
+earliest.
+
+.. list-table:: Insertion delay and skew in ps, run ``release_1_0``
+   :header-rows: 1
+   :widths: 31 9 20 20 20
+
+   * - Sinks
+     - Count
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``, top registers (flops and lockup latches)
+     - 2,826
+     - 290.5 to 333.9 (43.4)
+     - 218.9 to 248.3 (29.4)
+     - 177.0 to 199.5 (22.5)
+   * - ``clk``, tile registers
+     - 32,816
+     - 295.3 to 327.7 (32.4)
+     - 221.6 to 244.2 (22.6)
+     - 179.2 to 199.4 (20.2)
+   * - ``clk``, tile memories (``clk`` of ``fakeram7_64x256``)
+     - 8
+     - 312.4 to 321.0 (8.6)
+     - 237.4 to 242.2 (4.8)
+     - 194.2 to 198.2 (4.0)
+   * - ``clk``, reorder memories (``wclk`` and ``rclk`` of
+       ``fakeregfile_128x64``)
+     - 4
+     - 335.0 to 339.1 (4.1)
+     - 248.8 to 252.9 (4.1)
+     - 199.7 to 203.8 (4.1)
+   * - ``clk``, every sink
+     - 35,654
+     - 290.5 to 339.1 (48.6)
+     - 218.9 to 252.9 (34.0)
+     - 177.0 to 203.8 (26.8)
+   * - ``cfg_clk``, top registers
+     - 1,085
+     - 209.8 to 229.2 (19.4)
+     - 155.9 to 170.4 (14.5)
+     - 124.1 to 139.0 (14.9)
+
+The chip's clock tree can treat each clock pin as a sink with this insertion
+delay. The reorder memories are the latest ``clk`` sinks at every corner. The
+timing views carry the same latency as ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables of each clock pin, against the slew at the pin.
+With no slew they read 275.4 to 339.1 ps (slow), 208.3 to 252.9 ps (typical)
+and 168.8 to 203.8 ps (fast) for ``clk``, and 196.8 to 229.2 ps, 147.2 to
+170.4 ps and 118.4 to 139.0 ps for ``cfg_clk``. Their minimum is the earliest
+register's early arrival, which lies below the late figures in the table.
+
+Resets
+------
+
+``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active
+low, and each enters a two-flop synchronizer in its own clock domain, so the
+chip may assert and release them at any time and from any clock. The
+Hoiho-DFE interface gives their effects and rules (sections Conventions and
+Resets). Hold a reset low for at least four cycles of its own clock with that
+clock running. After a core reset the block fetches the committed
+coefficients from the configuration side before it raises ``smp_ready``, so
+``cfg_clk`` must run and ``cfg_rst_n`` be released for the core to start.
+
+In functional timing each raw reset wire is bounded to one core period
+(1.0 ns) and its hold check is dropped. The views give ``rst_n`` and
+``cfg_rst_n`` setup arcs only, because the synchronizers that they enter need
+no hold check.
 
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the block's port
-registers. The chip's logic and wires outside the block must fit in them.
-The block's timing assumes that each input is driven by
-``BUFx4_ASAP7_75t_R`` and each output drives 10 fF.
+The budgets are locked in the top's sign-off limits
+(``signoff/hoiho_dfe.limits.toml``, ``[[timing.port]]``), and the constraint
+files carry the same values. Each budget is the time that the chip's logic and
+wires outside the block may take, counted from the mean clock arrival at the
+block's port registers. The block's timing takes every input as driven by
+``BUFx4_ASAP7_75t_R`` and every output as loading 10 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 24 18 18
 
    * - Ports
      - Clock
      - Input
      - Output
-   * - ``smp_valid``, ``smp_data``, ``smp_ready``
+   * - ``smp_valid``, ``smp_data``
      - ``clk``
      - 400 ps
+     -
+   * - ``smp_ready``
+     - ``clk``
+     -
      - 400 ps
-   * - ``dec_ready``, ``dec_valid``, ``dec_data``
+   * - ``dec_ready``
      - ``clk``
      - 400 ps
+     -
+   * - ``dec_valid``, ``dec_data``
+     - ``clk``
+     -
      - 500 ps
-   * - ``cfg_*``
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - ``cfg_clk``
      - 1.8 ns
+     -
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``cfg_clk``
+     -
      - 1.8 ns
-   * - every port in shift mode
-     - both
+   * - every port, shift mode
+     - ``cfg_clk`` for the ``cfg_`` ports and ``cfg_rst_n``, ``clk`` for
+       the rest
      - 4 ns
      - 4 ns
 
 Minimum delays are 0, and the block meets hold by itself at each port.
 ``smp_ready``, ``dec_valid``, ``dec_data``, ``cfg_ack`` and ``cfg_rdata`` come
-straight from flops. The scan ports carry no functional data and are only
-bounded to one core period in functional mode.
+straight from flops. In functional mode the resets and the scan ports have no
+budget against a clock. Inside the block their wires are bounded to one core
+period (1.0 ns), and ``scan_en`` is held at 0.
 
-Pins sit on the sides that face their partners: ``smp_`` on the west edge,
-``dec_`` on the east edge, both level with the middle of the block, and
-``cfg_``, ``scan_``, ``clk`` and ``rst_n`` on the north edge. Signal pins are
-on M4 (west and east) and M5 (north). The block uses M1 to M7 for signals, so
-chip routing over it is limited to M8 and M9 and must keep clear of its
-supply straps there.
+Timing views
+------------
 
-Power
------
+The Liberty views of ``hoiho_dfe`` are written from the top's database after
+the leakage ECO, one corner at a time, from the functional constraints
+without their driving cells. Each tile is seen through its own Liberty view of
+the same corner. The setup and hold values of the inputs carry the block's
+on-chip variation derates. The clock-to-output delays carry none, because the
+chip's derates apply to them as to any cell delay. An output pin's
+capacitance is that of its net inside the block, which the chip's timer adds
+to the load outside. For example, ``scan_out[14]`` has the largest, 12.3 fF in
+the views of run ``release_1_0``, and is timed at 22.3 fF with 10 fF outside.
 
-The block has one supply, ``VDD`` and ``VSS``, with its supply pins on M9.
-Its M8 and M9 straps are 1.6 um wide on a 25 um pitch, alternating ``VDD``
-and ``VSS``, so that each net has a strap every 50 um. The block expects
-``VDD`` and ``VSS`` bumps on a 50 um pitch each, interleaved, over these
-straps, and its IR analysis models each bump as the strap points under a
-16 um pad. The static IR drop limit of 3% per rail is all used inside the
-block, counted from the bumps: 2.0% in the top down to the tile pins and
-1.0% inside each tile. The drop in the package and above the bumps belongs
-to the chip. The analysis takes 3 mW for each ``fakeram7_64x256`` and 1.5 mW
-for each ``fakeregfile_128x64``.
+Every output has clock-to-output arcs, and every input but the clocks has setup
+and hold arcs against ``clk`` or ``cfg_clk``, with three exceptions. ``scan_en``
+has no arc, since the functional constraints hold it at 0, and neither has
+``cfg_wdata[15:12]``, which drives nothing. ``rst_n`` and ``cfg_rst_n`` have
+setup arcs only. The views cover the functional mode alone, so shift timing
+at the chip needs the netlist and parasitics with ``hoiho_dfe.shift.sdc``.
 
-Idle power, with ``smp_valid`` low and the clock running at the block pin,
-is limited to 15% of the full-load standard-cell power. The limit holds with
-``clk`` running, so the chip need not stop the clock in its power-saving
-mode.
+The project check ``check-liberty-arcs`` compares every port arc of the three
+views with flat timing of both levels, and fails any arc that differs from
+flat timing by more than 2 ps plus 0.5% of the flat value. ``make signoff``
+runs it on the views of the ECO.
 
 Scan
 ----
 
 The block has full scan with 16 chains, ``scan_in[i]`` to ``scan_out[i]``,
-and a shared ``scan_en``. Chain i runs through chain i mod 2 of tile i div 2,
-a share of the top's flops, and a lockup latch before the ``cfg_clk`` flops
-that end it. Shift with both clocks at 10 ns, in phase, and ``scan_en``
-high. The clock gates pass the clock while ``scan_en`` is high. In
-functional mode ``scan_en`` must be held at 0, which the functional
-constraints assume. The chain lengths are written by the layout flow to
-``build/hoiho_dfe/gplace/reports/scan_chains.txt``. Each chain holds about
-2,300 flops.
+and one ``scan_en``. Chain i runs through chain i mod 2 of tile i div 2
+(2,051 flops), then a share of the top's ``clk`` flops near that tile, a
+lockup latch (``DLLx1`` on ``clk``) and a share of the ``cfg_clk`` flops. Shift
+with both clocks at 10 ns, in phase, and ``scan_en`` high. The clock gates
+pass the clock while ``scan_en`` is high. In functional mode ``scan_en`` must
+be held at 0, which the functional constraints assume. The shift mode's
+constraints are ``hoiho_dfe.shift.sdc``.
+
+.. list-table:: Chains of the netlists after the leakage ECO, run ``release_1_0``
+   :header-rows: 1
+   :widths: 30 14 26 30
+
+   * - Chains
+     - Flops
+     - Top flops, ``clk`` + ``cfg_clk``
+     - ``scan_out`` after that many shifts
+   * - 0, 2 to 9, 11 to 13, 15
+     - 2,295
+     - 176 + 68
+     - inverted
+   * - 1
+     - 2,296
+     - 176 + 69
+     - as shifted in
+   * - 10
+     - 2,297
+     - 178 + 68
+     - inverted
+   * - 14
+     - 2,283
+     - 168 + 64
+     - inverted
+
+The chains hold 36,711 flops in all, each chain has one lockup latch, and
+the longest chain loads in about 23 us at 100 MHz.
+
+Estimates
+---------
+
+A few figures rest on models or checks that the kit cannot make exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Item
+     - Rests on
+     - So
+   * - Timing through the memories
+     - the typical-only views of ``fakeram7_64x256`` and
+       ``fakeregfile_128x64``, used at every corner with a derate of 10% on
+       their own delays (5% for the cells)
+     - paths that start or end at a memory are estimates at each corner. No
+       port arc passes through a memory, since every port is registered.
+   * - Power and static drop
+     - 3 mW for each ``fakeram7_64x256`` and 1.5 mW for each
+       ``fakeregfile_128x64``, from the Hoiho-DFE specification (section
+       Power)
+     - the drop figures and the 0.110 W of the trial are estimates, and the
+       top's worst drop lies at the reorder memories
+   * - Layout of the memories
+     - no layout in the kit
+     - the GDS holds them as empty cells, and the checks took them as their
+       LEF pins
+   * - LVS
+     - ASAP7 has no LVS deck
+     - sign-off traced the GDS's metal and vias to the cells' pins and
+       extracted no device
+   * - Antenna
+     - ASAP7 has no antenna rules
+     - not checked
+   * - DRC
+     - the sign-off deck, run on a sample of each die's windows (36 of 81
+       for the tile and 185 of 924 for the top in run ``release_1_0``), with the markers of rules that
+       the kit's own blocks break too left unjudged
+     - the chip's own DRC should cover the block in full
 
 Status
 ------
 
-The README keeps the sign-off status of both levels, with the targets
-against the measured results. Until it states that both levels are signed
-off, the views above come from the best routed database and may still
-change.
+This is release 1.0 of the notes. The hand-off set, the committed views and
+the figures of the placement, pins, grid, clocks and scan chains come from
+the layouts after the leakage ECO (run ``release_1_0``), and so do the drop
+figures, from the sign-off of both ECO configurations. The README keeps the
+sign-off verdicts of both levels and of their ECO configurations.

@@ -51,7 +51,7 @@ structure behind them and the reasons for its sizes. The shared sizes are in
    * - Planned cells
      - 18,244 per tile, 16,117 in the top
      - 162,069 placed cells in all, with ten macros, fill and taps left out
-       (runs ``release_1_0``). This is the plan from now on.
+       (run ``release_1_0``). This is the plan from now on.
 
 The first synthesis gave 14,755 cells per tile and 10,404 in the top (runs
 ``synth_taps`` and ``synth_top``), 55% of the estimate, with ``TAPS`` at
@@ -940,8 +940,8 @@ at 10 ps (the flow's hold margin) or at its value before.
 
 The memories' leakage, 0.129 mW for each ``fakeram7_64x256`` and for each
 ``fakeregfile_128x64`` in their views at TT, is most of each level's and is
-not touched. The targets below are those of the cells, at TT, the corner
-of the sign-off's power figure.
+not touched. The targets below are the sign-off's leakage figure of each
+level, memories included, at TT, the corner of the sign-off's power figure.
 
 .. list-table:: Leakage targets after the ECO, at TT
    :header-rows: 1
@@ -952,19 +952,20 @@ of the sign-off's power figure.
      - Target
      - Derivation
    * - ``dfe_tile``
-     - 0.141 mW
+     - 0.1411 mW
      - at most 0.135 mW
      - the ECO's own estimate: cells from 11.0 to 4.8 uW, 2,015 cells
        swapped within the margin (trial on the tile of commit b8d6e82)
    * - ``hoiho_dfe``
-     - 0.262 mW
+     - 0.2626 mW
      - at most 0.2622 mW
      - cells from 4.35 to 3.66 uW by the ECO's own estimate, 196 cells
        swapped. The top was closed mostly in RVT, so little is left.
 
-The targets are sign-off goals of the ECO configurations. Across a block the
-tiles' cells go from 88 to 38 uW at TT, and at SS, where leakage is about
-seven times higher, the block saves about 0.35 mW.
+The targets are sign-off goals of the ECO configurations. The closed
+figures are the sign-off's of run ``release_1_0``, and the ECO met both
+targets there (0.1342 and 0.2619 mW). A block then saves about 56 uW at TT,
+and about seven times as much at SS.
 
 Idle power, with ``smp_valid`` low and the clock running at the block pin,
 must be at most 15% of the full-load standard-cell power. With the source
