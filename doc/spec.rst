@@ -200,6 +200,14 @@ queue is sound and costs two flops, and the RTL is frozen. Its logic
 cannot be reached from the top's ports, so mutants in it survive the bench,
 and only a bench at the tile's own pins could catch them.
 
+The assertion ``a_start_on_idle_tile`` of tile_ctrl fails any simulation in
+which ``block_start`` meets ``fetch_active``, so every bench run around the
+top checks the admission rule inside each tile. It holds only where the top
+drives the tile, and a bench that drives a tile alone and queues starts must
+leave it out. It came with release 1.0.1 and changes no logic. Synthesis
+ignores it, and both levels' synthesized netlists are byte for byte those of
+release 1.0.
+
 tile_fir
 ~~~~~~~~
 
@@ -1107,9 +1115,8 @@ bubble while the next row is written and the port is free.
 Beside the credit limit, the bench checks the bound of 12 blocks in flight
 (Credit limit) and prints the largest count of each run. A start that meets
 a tile still reading its block (tile_ctrl) cannot be seen at the ports, and
-the sign-off does not let the bench look inside the design. A checker bound
-to every tile and built with the bench outside the project found no such
-start in the twelve runs (run record Mutant survivors kept by decision).
+the sign-off does not let the bench look inside the design, so the RTL checks
+it with the assertion ``a_start_on_idle_tile`` in every tile.
 
 The project's own scripts cover what the sign-off command does not measure:
 the scan shift simulation through all chains, a short four-state simulation

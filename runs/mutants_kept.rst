@@ -127,8 +127,10 @@ other nine runs passed.
 Not checked
 -----------
 
-The check of starts during a fetch is not part of the bench and will not
-run again by itself. The RTL is frozen, so the result stands for it. The
+The check of starts during a fetch was not part of the bench and would not
+run again by itself. Since release 1.0.1 the assertion ``a_start_on_idle_tile``
+of tile_ctrl makes the same check in every bench run (run record Start of a
+fetching tile, as an assertion). The RTL is frozen, so the result stands for it. The
 mutant check, the coverage check and the gate-level runs were not repeated
 with the changed bench, and mutants 5, 20 and 109 remain survivors. Mutant 5
 still needs a bench at the tile's own pins, which the tile's sign-off does

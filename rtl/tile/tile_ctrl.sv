@@ -87,4 +87,10 @@ module tile_ctrl
   // the top queues at most one started block behind the one being fetched
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) block_start |-> !queued_valid || fetch_done);
 
+  // The top admits a block to a tile only after the tile's blk_free, so no
+  // start meets a fetch and the queue above is never used there. A bench that
+  // drives the tile alone and queues starts must leave this check out.
+  a_start_on_idle_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    block_start |-> !fetch_active);
+
 endmodule
