@@ -13,6 +13,10 @@ PNR := laypnr
 PNR_RUN := $(PNR) -threads $(THREADS) -no_splash -exit
 PNR_VERSION := $(PNR) -version
 
+# The router stamps its name and version on the first line of every LEF and
+# Liberty file that it writes. The view rules put a line of their own there.
+PNR_VIEW_UNSTAMP := sed -i -E '1{/^(\#|\/\*) generated-by: $(PNR) /d}'
+
 # simulation
 SIM := poppy
 SIM_RUN := $(SIM) sim
