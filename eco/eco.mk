@@ -27,7 +27,7 @@ $(TILE_DIR)/eco/dfe_tile.def $(TILE_DIR)/eco/dfe_tile.odb $(TILE_DIR)/eco/dfe_ti
 $(TILE_DIR)/eco/dfe_tile.gds: $(TILE_DIR)/eco/dfe_tile.def flow/gds_merge.py
 	$(call gds_merge,$(TILE_DIR)/eco/dfe_tile.def,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef,,fakeram7_64x256)
 
-$(eval $(call tile_view_rules,$(TILE_DIR)/eco,$(TILE_DIR)/eco/views))
+$(eval $(call tile_view_rules,$(TILE_DIR)/eco,$(TILE_DIR)/eco/views,tile-eco))
 TILE_ECO_VIEWS = $(TILE_DIR)/eco/views/dfe_tile.lef $(TILE_CORNERS:%=$(TILE_DIR)/eco/views/dfe_tile_%.lib)
 
 # top, timed with the tile's views from the tile's ECO
@@ -42,7 +42,7 @@ $(TOP_DIR)/eco/hoiho_dfe.gds: $(TOP_DIR)/eco/hoiho_dfe.def $(TILE_DIR)/eco/dfe_t
 	$(call gds_merge,$(TOP_DIR)/eco/hoiho_dfe.def,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	    $(TILE_DIR)/eco/views/dfe_tile.lef,$(TILE_DIR)/eco/dfe_tile.gds,fakeregfile_128x64|fakeram7_64x256)
 
-$(eval $(call top_view_rules,$(TOP_DIR)/eco,$(TOP_DIR)/eco/views,$(TILE_DIR)/eco/views))
+$(eval $(call top_view_rules,$(TOP_DIR)/eco,$(TOP_DIR)/eco/views,$(TILE_DIR)/eco/views,top-eco))
 TOP_ECO_VIEWS = $(TOP_DIR)/eco/views/hoiho_dfe.lef $(TILE_CORNERS:%=$(TOP_DIR)/eco/views/hoiho_dfe_%.lib)
 
 tile-eco: $(TILE_DIR)/eco/dfe_tile.gds $(TILE_ECO_VIEWS)

@@ -87,18 +87,31 @@ $(TILE_DIR)/final/dfe_tile.gds: $(TILE_DIR)/final/dfe_tile.def flow/gds_merge.py
 $(TILE_DIR)/timing_%/timing.txt: $(TILE_DIR)/final/dfe_tile.spef flow/timing.tcl constraints/dfe_tile.%.sdc
 	$(call layout_stage,dfe_tile,timing_$*,timing.tcl,SDC=constraints/dfe_tile.$*.sdc)
 
-# Views of a routed level, from the database in SOURCE into VIEWS. The
-# final stage's go to views/, an ECO's beside its database.
-# $(call tile_view_rules,SOURCE,VIEWS)
+# First line of a view, naming the rule that wrote it, in place of the
+# router's own stamp. It holds no path of the build folder, so that a rebuilt
+# view stays equal to the committed copy.
+# $(call view_stamp,FILE,TEXT)
+hash := \#
+define view_stamp
+	$(PNR_VIEW_UNSTAMP) $(1)
+	sed -i '1i $(2)' $(1)
+endef
+
+# Views of a routed level, from the database in SOURCE into VIEWS, made by
+# the make target TARGET. The final stage's go to views/, an ECO's beside its
+# database.
+# $(call tile_view_rules,SOURCE,VIEWS,TARGET)
 define tile_view_rules
 $(2)/dfe_tile.lef: $(1)/dfe_tile.odb flow/views.tcl
 	$$(call layout_stage,dfe_tile,views,views.tcl,VIEW=lef VIEW_SOURCE=$(1) VIEWS_DIR=$(2))
+	$$(call view_stamp,$$@,$$(hash) dfe_tile abstract from $(notdir $(1))/dfe_tile.odb by flow/views.tcl (make $(3)))
 
 $(2)/dfe_tile_%.lib: $(1)/dfe_tile.spef flow/views.tcl
 	$$(call layout_stage,dfe_tile,views,views.tcl,VIEW=$$* VIEW_SOURCE=$(1) VIEWS_DIR=$(2))
+	$$(call view_stamp,$$@,/* dfe_tile timing model at the $$* corner from $(notdir $(1))/dfe_tile.odb and its SPEF by flow/views.tcl (make $(3)) */)
 endef
 
-$(eval $(call tile_view_rules,$(TILE_DIR)/final,$(TILE_DIR)/views))
+$(eval $(call tile_view_rules,$(TILE_DIR)/final,$(TILE_DIR)/views,tile-views))
 TILE_VIEWS = $(TILE_DIR)/views/dfe_tile.lef $(TILE_CORNERS:%=$(TILE_DIR)/views/dfe_tile_%.lib)
 
 # top
@@ -146,16 +159,18 @@ $(TOP_DIR)/timing_%/timing.txt: $(TOP_DIR)/final/hoiho_dfe.spef flow/timing.tcl 
 
 # The top's Liberty sees each tile through the tile's Liberty of the same
 # corner, from TILE_VIEWS.
-# $(call top_view_rules,SOURCE,VIEWS,TILE_VIEWS)
+# $(call top_view_rules,SOURCE,VIEWS,TILE_VIEWS,TARGET)
 define top_view_rules
 $(2)/hoiho_dfe.lef: $(1)/hoiho_dfe.odb flow/views.tcl
 	$$(call layout_stage,hoiho_dfe,views,views.tcl,VIEW=lef VIEW_SOURCE=$(1) VIEWS_DIR=$(2) TILE_VIEWS_DIR=$(3))
+	$$(call view_stamp,$$@,$$(hash) hoiho_dfe abstract from $(notdir $(1))/hoiho_dfe.odb by flow/views.tcl (make $(4)))
 
 $(2)/hoiho_dfe_%.lib: $(1)/hoiho_dfe.spef $(3)/dfe_tile_%.lib flow/views.tcl constraints/hoiho_dfe.func.sdc
 	$$(call layout_stage,hoiho_dfe,views,views.tcl,VIEW=$$* VIEW_SOURCE=$(1) VIEWS_DIR=$(2) TILE_VIEWS_DIR=$(3))
+	$$(call view_stamp,$$@,/* hoiho_dfe timing model at the $$* corner from $(notdir $(1))/hoiho_dfe.odb and its SPEF by flow/views.tcl (make $(4)) */)
 endef
 
-$(eval $(call top_view_rules,$(TOP_DIR)/final,$(TOP_DIR)/views,$(TILE_DIR)/views))
+$(eval $(call top_view_rules,$(TOP_DIR)/final,$(TOP_DIR)/views,$(TILE_DIR)/views,top-views))
 TOP_VIEWS = $(TOP_DIR)/views/hoiho_dfe.lef $(TILE_CORNERS:%=$(TOP_DIR)/views/hoiho_dfe_%.lib)
 
 # pictures of the placed levels

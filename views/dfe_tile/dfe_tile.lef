@@ -1,4 +1,4 @@
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
+# dfe_tile abstract from eco/dfe_tile.odb by flow/views.tcl (make tile-eco)
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
