@@ -201,6 +201,37 @@ release:
 	$(SIGNOFF) signoff/dfe_tile_eco.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_dfe_tile_eco
 	$(SIGNOFF) signoff/hoiho_dfe_eco.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_hoiho_dfe_eco
 
+# Further draws of the sign-off DRC's windows on the ECO layouts, each in a
+# folder of its own, after make signoff. The share of each die that all
+# draws judged, the sign-off's own included, is counted from the window files.
+DRC_SEEDS_TILE ?= 2 3 4 5 6
+DRC_SEEDS_TOP ?= 2 3 4 5
+DRC_WINDOWS_AT_LEAST := 90
+drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --at-least $(DRC_WINDOWS_AT_LEAST)
+
+drc-draws-tile:
+	for seed in $(DRC_SEEDS_TILE); do \
+	    $(SIGNOFF) signoff/dfe_tile_eco.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+	        --out $(SIGNOFF_OUT)/drc_dfe_tile_seed$$seed || exit 1; \
+	done
+	$(drc_windows) $(SIGNOFF_OUT)/dfe_tile_eco/drc $(DRC_SEEDS_TILE:%=$(SIGNOFF_OUT)/drc_dfe_tile_seed%/drc)
+
+drc-draws-top:
+	for seed in $(DRC_SEEDS_TOP); do \
+	    $(SIGNOFF) signoff/hoiho_dfe_eco.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+	        --out $(SIGNOFF_OUT)/drc_hoiho_dfe_seed$$seed || exit 1; \
+	done
+	$(drc_windows) $(SIGNOFF_OUT)/hoiho_dfe_eco/drc $(DRC_SEEDS_TOP:%=$(SIGNOFF_OUT)/drc_hoiho_dfe_seed%/drc)
+
+# A whole die as one window file must not pass for a window.
+check-drc-windows-negative: $(BUILD)/dfe_tile/eco/dfe_tile.gds
+	rm -rf $(BUILD)/checks/drc_windows_negative
+	mkdir -p $(BUILD)/checks/drc_windows_negative
+	cp $< $(BUILD)/checks/drc_windows_negative/window0.gds
+	! $(drc_windows) $(BUILD)/checks/drc_windows_negative | tee $(BUILD)/checks/drc_windows_negative/check.log
+	grep -q '^FAIL drc windows: .*window0.gds' $(BUILD)/checks/drc_windows_negative/check.log
+	@echo "PASS check-drc-windows-negative: a whole die read as one window fails the count"
+
 # The top's drop analysis is fed at the bumps' points on its M9 straps. The
 # committed map must be the one that the routed top gives.
 TOP_BUMPS := $(BUILD)/hoiho_dfe/final/hoiho_dfe.bumps.toml
@@ -247,7 +278,7 @@ ci:
 	$(MAKE) equiv-tile
 	$(MAKE) early-tile early-top
 
-.PHONY: synth synth-tile synth-top equiv-tile bench model check signoff FORCE ci model-test \
+.PHONY: drc-draws-tile drc-draws-top check-drc-windows-negative synth synth-tile synth-top equiv-tile bench model check signoff FORCE ci model-test \
 	bench-tile bench-top mutants-tile mutants-top early-tile early-top function-tile function-top \
 	signoff-tile signoff-top signoff-checks check-bumps signoff-tile-eco signoff-top-eco signoff-checks-eco release
 

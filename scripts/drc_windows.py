@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Die windows judged by one or more draws of the sign-off DRC, from the window files."""
+
+import argparse
+import collections
+import glob
+import math
+import os
+import sys
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+# A window file holds every shape that touches the window and its halo, whole.
+# Shapes of this size or less stay near it, and rails and straps are left out.
+LOCAL_UM = 5.0
+HALO_UM = 2.5
+# share of the local shapes that must lie in the window found and its halo
+MAJORITY = 0.9
+
+
+def window_cell(path, columns, rows, pitch_x, pitch_y):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    points = []
+    for layer in layout.layer_indexes():
+        for polygon in db.Region(top.begin_shapes_rec(layer)).each():
+            box = polygon.bbox().to_dtype(layout.dbu)
+            if box.width() <= LOCAL_UM and box.height() <= LOCAL_UM:
+                points.append((box.center().x, box.center().y))
+    if len(points) < 10:
+        raise ValueError(f"{path}: {len(points)} shapes local to a window")
+
+    # candidates: the grid cells that hold most shape centres
+    counts = collections.Counter((int(x / pitch_x), int(y / pitch_y)) for x, y in points)
+    scores = []
+    for (column, row), _ in counts.most_common(4):
+        inside = sum(1 for x, y in points
+                     if column * pitch_x - HALO_UM <= x <= (column + 1) * pitch_x + HALO_UM
+                     and row * pitch_y - HALO_UM <= y <= (row + 1) * pitch_y + HALO_UM)
+        scores.append((inside, column, row))
+    scores.sort(reverse=True)
+    inside, column, row = scores[0]
+    if inside < MAJORITY * len(points):
+        raise ValueError(f"{path}: window {column},{row} and its halo hold only {inside} of {len(points)} local shapes")
+    if len(scores) > 1 and scores[1][0] == inside:
+        raise ValueError(f"{path}: windows {column},{row} and {scores[1][1]},{scores[1][2]} fit equally")
+    if not (0 <= column < columns and 0 <= row < rows):
+        raise ValueError(f"{path}: shapes lie outside the die")
+    return column, row
+
+
+def fail(reason):
+    print(f"FAIL drc windows: {reason}")
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("draws", nargs="+", help="drc folders of sign-off runs")
+    parser.add_argument("--at-least", type=float, default=0.0, help="coverage in percent to reach")
+    args = parser.parse_args()
+
+    die = None
+    judged = set()
+    draw_cells = []
+    for folder in args.draws:
+        paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+        if not paths:
+            fail(f"no window file in {folder}")
+        layout = db.Layout()
+        layout.read(paths[0])
+        if die is not None and layout.top_cell().dbbox() != die:
+            fail(f"{folder} holds another die than {args.draws[0]}")
+        if die is None:
+            die = layout.top_cell().dbbox()
+            columns = math.ceil(round(die.width() / WINDOW_UM, 6))
+            rows = math.ceil(round(die.height() / WINDOW_UM, 6))
+            pitch_x = die.width() / columns
+            pitch_y = die.height() / rows
+        cells = []
+        for path in paths:
+            try:
+                cells.append(window_cell(path, columns, rows, pitch_x, pitch_y))
+            except ValueError as error:
+                fail(f"{error}")
+        if len(set(cells)) != len(cells):
+            fail(f"{folder} maps two window files to one window")
+        draw_cells.append(cells)
+        new = set(cells) - judged
+        judged |= set(cells)
+        print(f"{folder}: {len(cells)} windows, {len(new)} new, {len(judged)} of {columns * rows} so far")
+
+    coverage = 100.0 * len(judged) / (columns * rows)
+    missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - judged)
+    print(f"die {die.width():.3f} x {die.height():.3f} um, {columns} x {rows} windows of "
+          f"{pitch_x:.3f} x {pitch_y:.3f} um")
+    # map of the die, top row first: the draw that first judged each window
+    first = {}
+    for index, cells in enumerate(draw_cells):
+        for cell in cells:
+            first.setdefault(cell, index)
+    symbols = "0123456789abcdefghijklmnopqrstuvwxyz"
+    for row in reversed(range(rows)):
+        print("  " + "".join(symbols[first[c, row]] if (c, row) in first else "." for c in range(columns)))
+    if missing:
+        print("not judged (column, row): " + " ".join(f"{c},{r}" for c, r in missing))
+    verdict = "PASS" if coverage >= args.at_least else "FAIL"
+    print(f"{verdict} drc windows: {len(judged)} of {columns * rows} judged, {coverage:.1f}% "
+          f"(at least {args.at_least:g}%)")
+    sys.exit(0 if verdict == "PASS" else 1)
+
+
+if __name__ == "__main__":
+    main()
