@@ -172,7 +172,8 @@ early-top: $(TOP_SYNTH)/hoiho_dfe.v
 BENCH_TARGETS ?= bench-tile bench-top
 MODEL_TARGETS ?= model-test
 CHECK_TARGETS ?= equiv-tile check-floorplan-tile check-floorplan-top check-xcheck check-vt-mix check-scan-tile
-SIGNOFF_TARGETS ?= signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-checks signoff-checks-eco handoff
+SIGNOFF_TARGETS ?= signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-checks signoff-checks-eco handoff \
+    check-handoff-sdc check-handoff-sdc-negative
 
 # Whole sign-off of each level, the tile first: the top's check of its
 # hardened blocks reads the tile's report from build/signoff/dfe_tile. The

@@ -47,9 +47,11 @@ level.
      - Parasitics. The kit has one extraction corner, so the three files
        are equal.
      - ``build/hoiho_dfe/eco/hoiho_dfe.spef``
-   * - ``hoiho_dfe.func.sdc``, ``hoiho_dfe.shift.sdc``
-     - Constraints of the functional and the shift mode
-     - ``constraints/``
+   * - ``hoiho_dfe_slow.func.sdc``, ``hoiho_dfe_slow.shift.sdc``, and the
+       same for ``typical`` and ``fast``
+     - Constraints of the functional and the shift mode at each corner,
+       which read without the sign-off's procedures (see Constraints)
+     - ``build/hoiho_dfe/handoff_sdc/``, written from ``constraints/``
 
 The tile's set holds the same files for ``dfe_tile``. The chip needs only the
 ``hoiho_dfe`` set to place the block. The tile's netlist and parasitics are
@@ -70,10 +72,6 @@ from the ECO's build folders, and the ``[[rebuilt]]`` entries of
 ``signoff/dfe_tile_eco.toml`` and ``signoff/hoiho_dfe_eco.toml`` fail the
 sign-off when a committed view differs from the rebuilt one. The views in the
 repository are therefore the ones of the hand-off set of the same commit.
-
-Both SDC files source ``/opt/signoff/sdc.tcl``, which defines
-``at_mean_arrival`` for the port budgets (see Port budgets). A flow that reads
-them elsewhere needs that file or its own definition of the procedure.
 
 Instantiation
 -------------
@@ -490,6 +488,141 @@ straight from flops. In functional mode the resets and the scan ports have no
 budget against a clock. Inside the block their wires are bounded to one core
 period (1.0 ns), and ``scan_en`` is held at 0.
 
+Constraints
+-----------
+
+The block's own constraint files, ``constraints/hoiho_dfe.func.sdc`` and
+``constraints/hoiho_dfe.shift.sdc`` and the tile's two, take the reference of
+every port budget from ``at_mean_arrival``, a procedure of the sign-off that
+they source from ``/opt/signoff/sdc.tcl``. Once the clock tree is built it
+gives the clock with ``-reference_pin`` and the clock pin of the register
+nearest the mean clock arrival. A timer without that file stops at the
+``source`` line or, where a missing file is only a warning, at the first port
+delay. So the hand-off set carries constraints that stand alone, one file for
+each level, mode and corner.
+
+``make handoff`` writes them with ``eco/handoff_sdc.tcl``. For each file, a
+session of the layout tool reads the ECO's database with the libraries of one
+corner and the ECO's parasitics, marks the clock tree as built, reads the
+block's own SDC as the sign-off does and writes back what the timer holds
+with ``write_sdc``. Each port delay then names its register, for example::
+
+   set_input_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_distributor.wr_data[142]$_DFF_P_/CLK}] [get_ports {smp_valid}]
+
+The sign-off times one corner in a session too, and the register nearest the
+mean differs from corner to corner. We tried one register for all three
+corners, the one that the procedure picks with all three loaded. Against the
+block's own SDC, timed one corner at a time, the port slacks then moved by up
+to 21 ps. Most of that was on the outputs, where the clock path that the
+launching register shares with the reference register sets how much
+pessimism the timer removes. That is why each corner has a file of its own.
+
+.. list-table:: Reference registers on the ECO databases of release 1.0
+   :header-rows: 1
+   :widths: 13 11 40 36
+
+   * - Level
+     - Corner
+     - ``clk``
+     - ``cfg_clk``
+   * - ``dfe_tile``
+     - slow
+     - ``u_row_queue.g_slot[4].row[72]$_DFF_P_``
+     -
+   * - ``dfe_tile``
+     - typical
+     - ``u_coef.g_working_taps[1].working[8]$_SDFF_PP0_``
+     -
+   * - ``dfe_tile``
+     - fast
+     - ``u_coef.g_pending_out[0].g_pending_in[3].g_pending_tap[2].word[2]$_SDFF_PP0_``
+     -
+   * - ``hoiho_dfe``
+     - slow
+     - ``u_distributor.wr_data[142]$_DFF_P_``
+     - ``u_cfg_port.g_out[0].g_in[1].g_tap[2].value[5]$_SDFF_PP0_``
+   * - ``hoiho_dfe``
+     - typical
+     - ``u_coef_bcast.taken[5]$_SDFFE_PP0P_``
+     - ``u_cfg_port.committed_thresholds[155]$_SDFF_PP0_``
+   * - ``hoiho_dfe``
+     - fast
+     - ``u_collector6.head_data[28]$_DFF_P_``
+     - ``u_cfg_port.committed_thresholds[25]$_SDFF_PP0_``
+
+Both modes of a level use the same registers. The sign-off extracts its own
+parasitics, on which it may pick a neighbour of these. In the tile's slow
+session of the ECO configuration in release 1.0 it picked
+``u_row_queue.g_slot[4].row[87]$_DFF_P_``.
+
+The hand-off files hold the same clocks, uncertainties, derates, case
+analysis, drivers, loads, exceptions and budgets as the block's own, in the
+form that ``write_sdc`` gives them:
+
+- every port delay names its register and stands on a line of its own for
+  each port and limit, with ``-add_delay``
+- each clock is set propagated, because the trees are built (the sign-off
+  sets this after it reads the constraints)
+- ``set_driving_cell`` and ``set_load`` have a line for each port, and the
+  driver's input transitions are given as 0, which is the default
+- the derates on cell and net delays become one early and one late
+  ``set_timing_derate`` without a type, which applies to both
+- port patterns are written as lists of ports, and in the top's shift mode
+  the data pins of each clock's registers as lists of 3,895 pins in all
+- comments are left out, so the reasons for the exceptions stay in the
+  block's own files
+
+The writer names the memory's library in the memory's derate, and
+``eco/handoff_sdc.tcl`` puts back the source's ``*/`` so that any view of the
+memory takes the derate. It also heads each file with
+``set_units -time ps -capacitance fF``, because the written values carry no
+unit and a timer whose libraries use other units then warns instead of
+reading every delay a thousand times off. Nothing in the block's own files
+is lost.
+
+``make check-handoff-sdc`` reads each file at its corner with the hand-off
+netlist and SPEF, the kit's Liberty and LEF, the level's memory views and,
+for the top, the tile's hand-off LEF and Liberty, in a session that cannot
+source any file. It fails on an error, on any warning while the file is read
+(such as a port that matches nothing), on a finding of ``check_setup`` and
+on an unconstrained endpoint. A second session of the same corner reads the
+block's own SDC with the sign-off's procedures, the tree marked as built.
+The check fails where the constraints that the two sessions write back
+differ in any line, or where the worst setup or hold slack of a port differs
+by more than 0.1 ps. The same constraints on the same netlist and parasitics
+give the same slacks, so the bound only has to cover the rounding of the
+written values, to four decimals of a ps. It stays far below what a real
+change does. With the register for all three corners above, the largest
+difference of each level, mode and corner lay between 0.29 and 21 ps, and a
+``set_load`` lost on one tile output moved that output's setup slack by
+25 ps. ``make signoff`` runs the check after ``make handoff``,
+and ``make check-handoff-sdc-negative`` feeds it the tile's own functional
+SDC, which stops at its ``source`` line. Writing the twelve files takes about
+35 s and the check about 40 s.
+
+.. list-table:: Port slacks under the hand-off files against the block's own, release 1.0
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Level and mode
+     - Ports compared at each corner
+     - Largest difference, any corner
+   * - ``dfe_tile``, functional
+     - 298
+     - 0.0000 ps
+   * - ``dfe_tile``, shift
+     - 298
+     - 0.0000 ps
+   * - ``hoiho_dfe``, functional
+     - 367
+     - 0.0000 ps
+   * - ``hoiho_dfe``, shift
+     - 367
+     - 0.0000 ps
+
+A port without a slack under either file is not compared: ``scan_en``, which
+the case analysis holds, and ``cfg_wdata[15:12]``, which drive nothing.
+
 Timing views
 ------------
 
@@ -508,7 +641,8 @@ and hold arcs against ``clk`` or ``cfg_clk``, with three exceptions. ``scan_en``
 has no arc, since the functional constraints hold it at 0, and neither has
 ``cfg_wdata[15:12]``, which drives nothing. ``rst_n`` and ``cfg_rst_n`` have
 setup arcs only. The views cover the functional mode alone, so shift timing
-at the chip needs the netlist and parasitics with ``hoiho_dfe.shift.sdc``.
+at the chip needs the netlist and parasitics with the shift constraints of
+the hand-off set.
 
 The project check ``check-liberty-arcs`` compares every port arc of the three
 views with flat timing of both levels, and fails any arc that differs from
@@ -525,7 +659,7 @@ lockup latch (``DLLx1`` on ``clk``) and a share of the ``cfg_clk`` flops. Shift
 with both clocks at 10 ns, in phase, and ``scan_en`` high. The clock gates
 pass the clock while ``scan_en`` is high. In functional mode ``scan_en`` must
 be held at 0, which the functional constraints assume. The shift mode's
-constraints are ``hoiho_dfe.shift.sdc``.
+constraints are ``hoiho_dfe_CORNER.shift.sdc`` of the hand-off set.
 
 .. list-table:: Chains of the netlists after the leakage ECO, run ``release_1_0``
    :header-rows: 1

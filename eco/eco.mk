@@ -56,22 +56,60 @@ update-views: tile-eco top-eco
 	mkdir -p views/dfe_tile views/hoiho_dfe
 	for file in $(VIEW_FILES); do level=$${file%%/*}; cp $(BUILD)/$$level/eco/views/$${file#*/} views/$$file; done
 
-# Hand-off set for chip integration: GDS, LEF, Liberty and SPEF per corner,
-# the final netlist and the constraints of each mode, with their checksums.
-# The kit has one extraction corner, so the three SPEF files are equal. A
-# sign-off run with --record rewrites runs/signoff.csv, which does not count
-# as a local change.
+# Constraints for the hand-off set, one file for each mode and corner, which
+# name the register that the port budgets count from instead of sourcing the
+# sign-off's procedures. The stamp holds the content of every input.
+HANDOFF_MODES := func shift
+handoff_sdc_files = $(foreach corner,$(TILE_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+    $(BUILD)/$(1)/handoff_sdc/$(1)_$(corner).$(mode).sdc))
+HANDOFF_SDCS = $(call handoff_sdc_files,dfe_tile) $(call handoff_sdc_files,hoiho_dfe)
+
+# $(call handoff_sdc_stage,level,extra environment), for a target LEVEL_CORNER.MODE.sdc
+define handoff_sdc_stage
+	$(if $(PNR_RUN),,$(error PNR_RUN is not set, see tools/tools.mk))
+	@mkdir -p $(@D)
+	DESIGN=$(1) STAGE=handoff_sdc BUILD_DIR=$(BUILD)/$(1) CORNER=$(basename $*) MODE=$(subst .,,$(suffix $*)) $(2) \
+	$(STAGE_TIME) -o $(basename $@).time $(PNR_RUN) eco/handoff_sdc.tcl > $(basename $@).log 2>&1 \
+	    || { tail -n 40 $(basename $@).log; exit 1; }
+	@echo "$(notdir $@): `cat $(basename $@).time`"
+endef
+
+TILE_SDC_INPUTS = $(TILE_DIR)/eco/dfe_tile.odb $(TILE_DIR)/eco/dfe_tile.spef eco/handoff_sdc.tcl $(TILE_COMMON) \
+    $(HANDOFF_MODES:%=constraints/dfe_tile.%.sdc) /opt/signoff/sdc.tcl
+
+$(TILE_DIR)/handoff_sdc/inputs.sha256: FORCE $(TILE_DIR)/eco/dfe_tile.spef
+	$(call refresh_stamp,$@,$(TILE_SDC_INPUTS),$(shell $(PNR_VERSION)))
+
+$(TILE_DIR)/handoff_sdc/dfe_tile_%.sdc: $(TILE_DIR)/handoff_sdc/inputs.sha256
+	$(call handoff_sdc_stage,dfe_tile)
+
+TOP_SDC_INPUTS = $(TOP_DIR)/eco/hoiho_dfe.odb $(TOP_DIR)/eco/hoiho_dfe.spef $(TILE_ECO_VIEWS) eco/handoff_sdc.tcl \
+    $(TOP_COMMON) $(HANDOFF_MODES:%=constraints/hoiho_dfe.%.sdc) /opt/signoff/sdc.tcl
+
+$(TOP_DIR)/handoff_sdc/inputs.sha256: FORCE $(TOP_DIR)/eco/hoiho_dfe.spef $(TILE_ECO_VIEWS)
+	$(call refresh_stamp,$@,$(TOP_SDC_INPUTS),$(shell $(PNR_VERSION)))
+
+$(TOP_DIR)/handoff_sdc/hoiho_dfe_%.sdc: $(TOP_DIR)/handoff_sdc/inputs.sha256
+	$(call handoff_sdc_stage,hoiho_dfe,TILE_VIEWS_DIR=$(TILE_DIR)/eco/views)
+
+handoff-sdc: $(HANDOFF_SDCS)
+
+# Hand-off set for chip integration: GDS, LEF, Liberty, SPEF and the
+# constraints of each mode per corner, and the final netlist, with their
+# checksums. The kit has one extraction corner, so the three SPEF files are
+# equal. A sign-off run with --record rewrites runs/signoff.csv, which does
+# not count as a local change.
 HANDOFF := $(BUILD)/handoff
 
-handoff: tile-eco top-eco
+handoff: tile-eco top-eco $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF)
 	for level in dfe_tile hoiho_dfe; do \
 	    out=$(HANDOFF)/$$level; eco=$(BUILD)/$$level/eco; mkdir -p $$out; \
 	    cp $$eco/$$level.gds $$eco/$$level.v $$eco/views/$$level.lef $$out/ || exit 1; \
 	    for corner in $(TILE_CORNERS); do \
 	        cp $$eco/views/$${level}_$$corner.lib $$out/ && cp $$eco/$$level.spef $$out/$${level}_$$corner.spef || exit 1; \
+	        for mode in $(HANDOFF_MODES); do cp $(BUILD)/$$level/handoff_sdc/$${level}_$$corner.$$mode.sdc $$out/ || exit 1; done; \
 	    done; \
-	    for mode in func shift; do cp constraints/$$level.$$mode.sdc $$out/ || exit 1; done; \
 	done
 	cd $(HANDOFF) && { echo "commit $$(git -C $(CURDIR) rev-parse HEAD)$$(git -C $(CURDIR) diff --quiet HEAD -- . \
 	    ':!runs/signoff.csv' || echo ' with local changes')"; \
@@ -85,4 +123,4 @@ doc/images/hoiho_dfe.release.png: $(TOP_DIR)/eco/hoiho_dfe.gds flow/picture.tcl 
 	    $(LAYOUT_VIEWER) flow/picture.tcl > $(TOP_DIR)/eco/picture.log 2>&1 \
 	    || { tail -n 20 $(TOP_DIR)/eco/picture.log; exit 1; }
 
-.PHONY: tile-eco top-eco update-views handoff
+.PHONY: tile-eco top-eco update-views handoff-sdc handoff

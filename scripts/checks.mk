@@ -254,6 +254,26 @@ check-level-figures-negative: $(CHECK_LIBS_SS) $(call check_layout,dfe_tile)
 	grep -q '^FAIL level_figures: dfe_tile place' $(CHECKS)/level_figures_negative/check.log
 	@echo "PASS check-level-figures-negative: a cut placed DEF fails the measurement"
 
+# hand-off constraints, read alone, against the block's own
+handoff_sdc = $(CHECK_PYTHON) scripts/handoff_sdc.py --timer "$(PNR_RUN)" --handoff $(HANDOFF) \
+    --corner slow=$(call comma_list,$(CHECK_LIBS_SS)) --corner typical=$(call comma_list,$(CHECK_LIBS_TT)) \
+    --corner fast=$(call comma_list,$(CHECK_LIBS_FF)) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
+    --memory dfe_tile=$(RAM_LIB),$(RAM_LEF) --memory hoiho_dfe=$(REGFILE_LIB),$(REGFILE_LEF)
+HANDOFF_SDC_CASES := dfe_tile.func dfe_tile.shift hoiho_dfe.func hoiho_dfe.shift
+
+check-handoff-sdc: handoff $(CHECK_LIBS_SS) $(CHECK_LIBS_TT) $(CHECK_LIBS_FF)
+	$(handoff_sdc) $(foreach case,$(HANDOFF_SDC_CASES),--case $(case)) --work $(CHECKS)/handoff_sdc
+
+# The tile's functional SDC from constraints/ stands in for its hand-off SDC.
+check-handoff-sdc-negative: handoff $(CHECK_LIBS_SS) $(CHECK_LIBS_TT) $(CHECK_LIBS_FF)
+	rm -rf $(CHECKS)/handoff_sdc_negative
+	mkdir -p $(CHECKS)/handoff_sdc_negative
+	! $(handoff_sdc) --case dfe_tile.func=constraints/dfe_tile.func.sdc --work $(CHECKS)/handoff_sdc_negative \
+	    | tee $(CHECKS)/handoff_sdc_negative/check.log
+	grep -q '^FAIL handoff_sdc: .*dfe_tile func slow: the hand-off SDC did not read (.*couldn.t read file "/opt/signoff/sdc.tcl"' \
+	    $(CHECKS)/handoff_sdc_negative/check.log
+	@echo "PASS check-handoff-sdc-negative: the sign-off's own SDC stops where it sources the procedure file"
+
 PROJECT_CHECKS := check-scan check-xcheck check-vt-mix check-idle-power check-flat-timing check-level-figures \
     check-liberty-arcs
 PROJECT_CHECK_NEGATIVES := $(addsuffix -negative,check-scan check-xcheck check-vt-mix check-idle-power \
@@ -263,4 +283,4 @@ project-checks: $(PROJECT_CHECKS)
 project-check-negatives: $(PROJECT_CHECK_NEGATIVES)
 
 .PHONY: $(PROJECT_CHECKS) $(PROJECT_CHECK_NEGATIVES) check-scan-tile check-scan-top project-checks \
-    project-check-negatives
+    project-check-negatives check-handoff-sdc check-handoff-sdc-negative

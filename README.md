@@ -90,10 +90,11 @@ from the post-ECO databases of both levels: GDS, LEF, Liberty at SS, TT
 and FF (each written with one corner loaded, from constraints without a
 driving cell), the final Verilog netlist, SPEF for each corner (the kit has
 one extraction corner, so the three are equal), the constraints of both
-modes, and a `MANIFEST` with the commit and each file's sha256. GDS,
-netlists and SPEF are not committed. The LEF and Liberty of both levels
-are committed in [views/](views/README.rst), and the ECO sign-off holds
-them equal to the rebuilt ones.
+modes for each corner, which read without the sign-off's procedures, and a
+`MANIFEST` with the commit and each file's sha256. GDS, netlists and SPEF
+are not committed. The LEF and Liberty of both levels are committed in
+[views/](views/README.rst), and the ECO sign-off holds them equal to the
+rebuilt ones.
 
 ## Building
 
@@ -118,7 +119,8 @@ project writes no check of its own that it makes.
 `make signoff` rebuilds both levels, runs the whole sign-off of the tile,
 the tile's ECO, the top and the top's ECO, in that order and one at a time
 runs the project's checks on
-the routed and on the ECO layouts, and builds the hand-off set.
+the routed and on the ECO layouts, builds the hand-off set and checks its
+constraints against the block's own (`make check-handoff-sdc`).
 With `-j3` the project's checks run beside the chain of whole sign-offs.
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, which
 `make release` compares with.
