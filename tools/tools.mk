@@ -13,9 +13,11 @@ PNR := laypnr
 PNR_RUN := $(PNR) -threads $(THREADS) -no_splash -exit
 PNR_VERSION := $(PNR) -version
 
-# The router stamps its name and version on the first line of every LEF and
-# Liberty file that it writes. The view rules put a line of their own there.
+# The router stamps its name and version on the first line of every LEF,
+# Liberty and SDC file that it writes. The view rules put a line of their own
+# there, and the hand-off constraints keep the header of their script.
 PNR_VIEW_UNSTAMP := sed -i -E '1{/^(\#|\/\*) generated-by: $(PNR) /d}'
+PNR_SDC_UNSTAMP := sed -i -E '1,8{/^\# generated-by: $(PNR) /d}'
 
 # simulation
 SIM := poppy
