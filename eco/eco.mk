@@ -71,6 +71,7 @@ define handoff_sdc_stage
 	DESIGN=$(1) STAGE=handoff_sdc BUILD_DIR=$(BUILD)/$(1) CORNER=$(basename $*) MODE=$(subst .,,$(suffix $*)) $(2) \
 	$(STAGE_TIME) -o $(basename $@).time $(PNR_RUN) eco/handoff_sdc.tcl > $(basename $@).log 2>&1 \
 	    || { tail -n 40 $(basename $@).log; exit 1; }
+	$(PNR_SDC_UNSTAMP) $@
 	@echo "$(notdir $@): `cat $(basename $@).time`"
 endef
 
