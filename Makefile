@@ -1,9 +1,10 @@
 # Hoiho-DFE build
 #
 # A stage reruns when the content of its inputs changes, not their dates.
-# Each stage depends on a stamp (inputs.sha256) that holds the sha256 of every
-# input file and of the stage's settings, and that is rewritten only when
-# these change.
+# Synthesis and equivalence depend on a stamp (inputs.sha256) that holds the
+# sha256 of every input file and of the stage's settings, and the layout
+# stages on one checksum for each input under build/sums. Either is rewritten
+# only when its content changes.
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

@@ -18,27 +18,28 @@ define eco_stage
 endef
 
 # tile
-$(TILE_DIR)/eco/dfe_tile.spef: $(TILE_DIR)/final/dfe_tile.spef $(TILE_DIR)/final/dfe_tile.odb eco/leakage.tcl \
-		$(TILE_COMMON) constraints/dfe_tile.func.sdc constraints/dfe_tile.shift.sdc
+$(TILE_DIR)/eco/dfe_tile.spef: $(call sums,$(TILE_DIR)/final/dfe_tile.spef $(TILE_DIR)/final/dfe_tile.odb \
+		eco/leakage.tcl $(TILE_COMMON) constraints/dfe_tile.func.sdc constraints/dfe_tile.shift.sdc)
 	$(call eco_stage,dfe_tile)
 
 $(TILE_DIR)/eco/dfe_tile.def $(TILE_DIR)/eco/dfe_tile.odb $(TILE_DIR)/eco/dfe_tile.v: $(TILE_DIR)/eco/dfe_tile.spef ;
 
-$(TILE_DIR)/eco/dfe_tile.gds: $(TILE_DIR)/eco/dfe_tile.def flow/gds_merge.py
+$(TILE_DIR)/eco/dfe_tile.gds: $(call sums,$(TILE_DIR)/eco/dfe_tile.def flow/gds_merge.py)
 	$(call gds_merge,$(TILE_DIR)/eco/dfe_tile.def,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef,,fakeram7_64x256)
 
 $(eval $(call tile_view_rules,$(TILE_DIR)/eco,$(TILE_DIR)/eco/views,tile-eco))
 TILE_ECO_VIEWS = $(TILE_DIR)/eco/views/dfe_tile.lef $(TILE_CORNERS:%=$(TILE_DIR)/eco/views/dfe_tile_%.lib)
 
 # top, timed with the tile's views from the tile's ECO
-$(TOP_DIR)/eco/hoiho_dfe.spef: $(TOP_DIR)/final/hoiho_dfe.spef $(TOP_DIR)/final/hoiho_dfe.odb $(TILE_ECO_VIEWS) \
-		eco/leakage.tcl $(TOP_COMMON) constraints/hoiho_dfe.func.sdc constraints/hoiho_dfe.shift.sdc
+$(TOP_DIR)/eco/hoiho_dfe.spef: $(call sums,$(TOP_DIR)/final/hoiho_dfe.spef $(TOP_DIR)/final/hoiho_dfe.odb \
+		$(TILE_ECO_VIEWS) eco/leakage.tcl $(TOP_COMMON) constraints/hoiho_dfe.func.sdc \
+		constraints/hoiho_dfe.shift.sdc)
 	$(call eco_stage,hoiho_dfe,TILE_VIEWS_DIR=$(TILE_DIR)/eco/views)
 
 $(TOP_DIR)/eco/hoiho_dfe.def $(TOP_DIR)/eco/hoiho_dfe.odb $(TOP_DIR)/eco/hoiho_dfe.v: $(TOP_DIR)/eco/hoiho_dfe.spef ;
 
-$(TOP_DIR)/eco/hoiho_dfe.gds: $(TOP_DIR)/eco/hoiho_dfe.def $(TILE_DIR)/eco/dfe_tile.gds $(TILE_DIR)/eco/views/dfe_tile.lef \
-		flow/gds_merge.py
+$(TOP_DIR)/eco/hoiho_dfe.gds: $(call sums,$(TOP_DIR)/eco/hoiho_dfe.def $(TILE_DIR)/eco/dfe_tile.gds \
+		$(TILE_DIR)/eco/views/dfe_tile.lef flow/gds_merge.py)
 	$(call gds_merge,$(TOP_DIR)/eco/hoiho_dfe.def,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	    $(TILE_DIR)/eco/views/dfe_tile.lef,$(TILE_DIR)/eco/dfe_tile.gds,fakeregfile_128x64|fakeram7_64x256)
 
@@ -118,7 +119,7 @@ handoff: tile-eco top-eco $(HANDOFF_SDCS)
 	@cat $(HANDOFF)/MANIFEST
 
 # Picture of the released top, from the ECO's DEF
-doc/images/hoiho_dfe.release.png: $(TOP_DIR)/eco/hoiho_dfe.gds flow/picture.tcl $(TOP_COMMON)
+doc/images/hoiho_dfe.release.png: $(call sums,$(TOP_DIR)/eco/hoiho_dfe.gds flow/picture.tcl $(TOP_COMMON))
 	@mkdir -p $(@D)
 	DESIGN=hoiho_dfe DEF=$(TOP_DIR)/eco/hoiho_dfe.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(LAYOUT_VIEWER) flow/picture.tcl > $(TOP_DIR)/eco/picture.log 2>&1 \

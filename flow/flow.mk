@@ -26,6 +26,19 @@ endef
 
 stage_db = $(BUILD)/$(1)/$(2)/$(1).$(2).odb
 
+# A stage depends on the checksum of each input, under $(BUILD)/sums, which is
+# rewritten only when the input's content changes. So a stage reruns on new
+# content, not on a new date, and a stage whose output comes out the same
+# leaves the later stages alone.
+sums = $(patsubst %,$(BUILD)/sums/%.sha256,$(1))
+
+$(BUILD)/sums/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PRECIOUS: $(BUILD)/sums/%.sha256
+
 # GDS merge with KLayout, from the platform's layer map and cell layouts.
 # The kit ships no layout for its memories, which stay empty cells.
 PYTHON_EXE ?= python3
@@ -46,45 +59,47 @@ TILE_COMMON = flow/common.tcl flow/dfe_tile.settings.tcl
 TOP_COMMON = flow/common.tcl flow/hoiho_dfe.settings.tcl
 
 # tile
-$(call stage_db,dfe_tile,floorplan): $(TILE_DIR)/synth/dfe_tile.v constraints/dfe_tile.func.sdc \
-		$(TILE_COMMON) flow/tile_floorplan.tcl
+$(call stage_db,dfe_tile,floorplan): $(call sums,$(TILE_DIR)/synth/dfe_tile.v constraints/dfe_tile.func.sdc \
+		$(TILE_COMMON) flow/tile_floorplan.tcl)
 	$(call layout_stage,dfe_tile,floorplan,tile_floorplan.tcl)
 
-$(call stage_db,dfe_tile,scan): $(call stage_db,dfe_tile,floorplan) flow/scan_swap.tcl
+$(call stage_db,dfe_tile,scan): $(call sums,$(call stage_db,dfe_tile,floorplan) flow/scan_swap.tcl)
 	$(call layout_stage,dfe_tile,scan,scan_swap.tcl)
 
-$(call stage_db,dfe_tile,pdn): $(call stage_db,dfe_tile,scan) flow/tile_pdn.tcl
+$(call stage_db,dfe_tile,pdn): $(call sums,$(call stage_db,dfe_tile,scan) flow/tile_pdn.tcl)
 	$(call layout_stage,dfe_tile,pdn,tile_pdn.tcl)
 
-$(call stage_db,dfe_tile,gplace): $(call stage_db,dfe_tile,pdn) flow/gplace.tcl \
-		flow/scan_stitch.tcl flow/tile_chains.tcl
+$(call stage_db,dfe_tile,gplace): $(call sums,$(call stage_db,dfe_tile,pdn) flow/gplace.tcl \
+		flow/scan_stitch.tcl flow/tile_chains.tcl)
 	$(call layout_stage,dfe_tile,gplace,gplace.tcl)
 
-$(call stage_db,dfe_tile,place): $(call stage_db,dfe_tile,gplace) flow/place.tcl
+$(call stage_db,dfe_tile,place): $(call sums,$(call stage_db,dfe_tile,gplace) flow/place.tcl)
 	$(call layout_stage,dfe_tile,place,place.tcl)
 
-$(call stage_db,dfe_tile,cts): $(call stage_db,dfe_tile,place) flow/cts.tcl
+$(call stage_db,dfe_tile,cts): $(call sums,$(call stage_db,dfe_tile,place) flow/cts.tcl)
 	$(call layout_stage,dfe_tile,cts,cts.tcl)
 
-$(call stage_db,dfe_tile,grt): $(call stage_db,dfe_tile,cts) flow/grt.tcl
+$(call stage_db,dfe_tile,grt): $(call sums,$(call stage_db,dfe_tile,cts) flow/grt.tcl)
 	$(call layout_stage,dfe_tile,grt,grt.tcl)
 
-$(call stage_db,dfe_tile,shift_hold): $(call stage_db,dfe_tile,grt) flow/shift_hold.tcl constraints/dfe_tile.shift.sdc
+$(call stage_db,dfe_tile,shift_hold): $(call sums,$(call stage_db,dfe_tile,grt) flow/shift_hold.tcl \
+		constraints/dfe_tile.shift.sdc)
 	$(call layout_stage,dfe_tile,shift_hold,shift_hold.tcl,SDC=constraints/dfe_tile.shift.sdc)
 
-$(call stage_db,dfe_tile,route): $(call stage_db,dfe_tile,shift_hold) flow/route.tcl
+$(call stage_db,dfe_tile,route): $(call sums,$(call stage_db,dfe_tile,shift_hold) flow/route.tcl)
 	$(call layout_stage,dfe_tile,route,route.tcl)
 
-$(TILE_DIR)/final/dfe_tile.spef: $(call stage_db,dfe_tile,route) flow/final.tcl
+$(TILE_DIR)/final/dfe_tile.spef: $(call sums,$(call stage_db,dfe_tile,route) flow/final.tcl)
 	$(call layout_stage,dfe_tile,final,final.tcl)
 
 $(TILE_DIR)/final/dfe_tile.def $(TILE_DIR)/final/dfe_tile.odb $(TILE_DIR)/final/dfe_tile.final.v: \
 	$(TILE_DIR)/final/dfe_tile.spef ;
 
-$(TILE_DIR)/final/dfe_tile.gds: $(TILE_DIR)/final/dfe_tile.def flow/gds_merge.py
+$(TILE_DIR)/final/dfe_tile.gds: $(call sums,$(TILE_DIR)/final/dfe_tile.def flow/gds_merge.py)
 	$(call gds_merge,$(TILE_DIR)/final/dfe_tile.def,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef,,fakeram7_64x256)
 
-$(TILE_DIR)/timing_%/timing.txt: $(TILE_DIR)/final/dfe_tile.spef flow/timing.tcl constraints/dfe_tile.%.sdc
+$(TILE_DIR)/timing_%/timing.txt: $(call sums,$(TILE_DIR)/final/dfe_tile.spef flow/timing.tcl \
+		constraints/dfe_tile.%.sdc)
 	$(call layout_stage,dfe_tile,timing_$*,timing.tcl,SDC=constraints/dfe_tile.$*.sdc)
 
 # First line of a view, naming the rule that wrote it, in place of the
@@ -102,11 +117,11 @@ endef
 # database.
 # $(call tile_view_rules,SOURCE,VIEWS,TARGET)
 define tile_view_rules
-$(2)/dfe_tile.lef: $(1)/dfe_tile.odb flow/views.tcl
+$(2)/dfe_tile.lef: $(call sums,$(1)/dfe_tile.odb flow/views.tcl)
 	$$(call layout_stage,dfe_tile,views,views.tcl,VIEW=lef VIEW_SOURCE=$(1) VIEWS_DIR=$(2))
 	$$(call view_stamp,$$@,$$(hash) dfe_tile abstract from $(notdir $(1))/dfe_tile.odb by flow/views.tcl (make $(3)))
 
-$(2)/dfe_tile_%.lib: $(1)/dfe_tile.spef flow/views.tcl
+$(2)/dfe_tile_%.lib: $(call sums,$(1)/dfe_tile.spef flow/views.tcl)
 	$$(call layout_stage,dfe_tile,views,views.tcl,VIEW=$$* VIEW_SOURCE=$(1) VIEWS_DIR=$(2))
 	$$(call view_stamp,$$@,/* dfe_tile timing model at the $$* corner from $(notdir $(1))/dfe_tile.odb and its SPEF by flow/views.tcl (make $(3)) */)
 endef
@@ -115,57 +130,61 @@ $(eval $(call tile_view_rules,$(TILE_DIR)/final,$(TILE_DIR)/views,tile-views))
 TILE_VIEWS = $(TILE_DIR)/views/dfe_tile.lef $(TILE_CORNERS:%=$(TILE_DIR)/views/dfe_tile_%.lib)
 
 # top
-$(call stage_db,hoiho_dfe,floorplan): $(TOP_DIR)/synth/hoiho_dfe.v constraints/hoiho_dfe.func.sdc \
-		$(TILE_VIEWS) $(TOP_COMMON) flow/top_floorplan.tcl
+$(call stage_db,hoiho_dfe,floorplan): $(call sums,$(TOP_DIR)/synth/hoiho_dfe.v \
+		constraints/hoiho_dfe.func.sdc $(TILE_VIEWS) $(TOP_COMMON) flow/top_floorplan.tcl)
 	$(call layout_stage,hoiho_dfe,floorplan,top_floorplan.tcl)
 
-$(call stage_db,hoiho_dfe,scan): $(call stage_db,hoiho_dfe,floorplan) flow/scan_swap.tcl
+$(call stage_db,hoiho_dfe,scan): $(call sums,$(call stage_db,hoiho_dfe,floorplan) flow/scan_swap.tcl)
 	$(call layout_stage,hoiho_dfe,scan,scan_swap.tcl)
 
-$(call stage_db,hoiho_dfe,pdn): $(call stage_db,hoiho_dfe,scan) flow/top_pdn.tcl
+$(call stage_db,hoiho_dfe,pdn): $(call sums,$(call stage_db,hoiho_dfe,scan) flow/top_pdn.tcl)
 	$(call layout_stage,hoiho_dfe,pdn,top_pdn.tcl)
 
-$(call stage_db,hoiho_dfe,gplace): $(call stage_db,hoiho_dfe,pdn) flow/gplace.tcl \
-		flow/scan_stitch.tcl flow/top_chains.tcl
+$(call stage_db,hoiho_dfe,gplace): $(call sums,$(call stage_db,hoiho_dfe,pdn) flow/gplace.tcl \
+		flow/scan_stitch.tcl flow/top_chains.tcl)
 	$(call layout_stage,hoiho_dfe,gplace,gplace.tcl)
 
-$(call stage_db,hoiho_dfe,place): $(call stage_db,hoiho_dfe,gplace) flow/place.tcl
+$(call stage_db,hoiho_dfe,place): $(call sums,$(call stage_db,hoiho_dfe,gplace) flow/place.tcl)
 	$(call layout_stage,hoiho_dfe,place,place.tcl)
 
-$(call stage_db,hoiho_dfe,cts): $(call stage_db,hoiho_dfe,place) flow/cts.tcl
+$(call stage_db,hoiho_dfe,cts): $(call sums,$(call stage_db,hoiho_dfe,place) flow/cts.tcl)
 	$(call layout_stage,hoiho_dfe,cts,cts.tcl)
 
-$(call stage_db,hoiho_dfe,grt): $(call stage_db,hoiho_dfe,cts) flow/grt.tcl
+$(call stage_db,hoiho_dfe,grt): $(call sums,$(call stage_db,hoiho_dfe,cts) flow/grt.tcl)
 	$(call layout_stage,hoiho_dfe,grt,grt.tcl)
 
-$(call stage_db,hoiho_dfe,shift_hold): $(call stage_db,hoiho_dfe,grt) flow/shift_hold.tcl constraints/hoiho_dfe.shift.sdc
+$(call stage_db,hoiho_dfe,shift_hold): $(call sums,$(call stage_db,hoiho_dfe,grt) flow/shift_hold.tcl \
+		constraints/hoiho_dfe.shift.sdc)
 	$(call layout_stage,hoiho_dfe,shift_hold,shift_hold.tcl,SDC=constraints/hoiho_dfe.shift.sdc)
 
-$(call stage_db,hoiho_dfe,route): $(call stage_db,hoiho_dfe,shift_hold) flow/route.tcl
+$(call stage_db,hoiho_dfe,route): $(call sums,$(call stage_db,hoiho_dfe,shift_hold) flow/route.tcl)
 	$(call layout_stage,hoiho_dfe,route,route.tcl)
 
-$(TOP_DIR)/final/hoiho_dfe.spef: $(call stage_db,hoiho_dfe,route) flow/final.tcl
+$(TOP_DIR)/final/hoiho_dfe.spef: $(call sums,$(call stage_db,hoiho_dfe,route) flow/final.tcl)
 	$(call layout_stage,hoiho_dfe,final,final.tcl)
 
 $(TOP_DIR)/final/hoiho_dfe.def $(TOP_DIR)/final/hoiho_dfe.odb $(TOP_DIR)/final/hoiho_dfe.final.v: \
 	$(TOP_DIR)/final/hoiho_dfe.spef ;
 
-$(TOP_DIR)/final/hoiho_dfe.gds: $(TOP_DIR)/final/hoiho_dfe.def $(TILE_DIR)/final/dfe_tile.gds flow/gds_merge.py
+$(TOP_DIR)/final/hoiho_dfe.gds: $(call sums,$(TOP_DIR)/final/hoiho_dfe.def $(TILE_DIR)/final/dfe_tile.gds \
+		flow/gds_merge.py)
 	$(call gds_merge,$(TOP_DIR)/final/hoiho_dfe.def,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	    $(TILE_DIR)/views/dfe_tile.lef,$(TILE_DIR)/final/dfe_tile.gds,fakeregfile_128x64|fakeram7_64x256)
 
-$(TOP_DIR)/timing_%/timing.txt: $(TOP_DIR)/final/hoiho_dfe.spef flow/timing.tcl constraints/hoiho_dfe.%.sdc
+$(TOP_DIR)/timing_%/timing.txt: $(call sums,$(TOP_DIR)/final/hoiho_dfe.spef flow/timing.tcl \
+		constraints/hoiho_dfe.%.sdc)
 	$(call layout_stage,hoiho_dfe,timing_$*,timing.tcl,SDC=constraints/hoiho_dfe.$*.sdc)
 
 # The top's Liberty sees each tile through the tile's Liberty of the same
 # corner, from TILE_VIEWS.
 # $(call top_view_rules,SOURCE,VIEWS,TILE_VIEWS,TARGET)
 define top_view_rules
-$(2)/hoiho_dfe.lef: $(1)/hoiho_dfe.odb flow/views.tcl
+$(2)/hoiho_dfe.lef: $(call sums,$(1)/hoiho_dfe.odb flow/views.tcl)
 	$$(call layout_stage,hoiho_dfe,views,views.tcl,VIEW=lef VIEW_SOURCE=$(1) VIEWS_DIR=$(2) TILE_VIEWS_DIR=$(3))
 	$$(call view_stamp,$$@,$$(hash) hoiho_dfe abstract from $(notdir $(1))/hoiho_dfe.odb by flow/views.tcl (make $(4)))
 
-$(2)/hoiho_dfe_%.lib: $(1)/hoiho_dfe.spef $(3)/dfe_tile_%.lib flow/views.tcl constraints/hoiho_dfe.func.sdc
+$(2)/hoiho_dfe_%.lib: $(call sums,$(1)/hoiho_dfe.spef $(3)/dfe_tile_%.lib flow/views.tcl \
+		constraints/hoiho_dfe.func.sdc)
 	$$(call layout_stage,hoiho_dfe,views,views.tcl,VIEW=$$* VIEW_SOURCE=$(1) VIEWS_DIR=$(2) TILE_VIEWS_DIR=$(3))
 	$$(call view_stamp,$$@,/* hoiho_dfe timing model at the $$* corner from $(notdir $(1))/hoiho_dfe.odb and its SPEF by flow/views.tcl (make $(4)) */)
 endef
@@ -189,16 +208,16 @@ define routed_picture
 	    || { tail -n 20 $(BUILD)/$(1)/final/picture.log; exit 1; }
 endef
 
-doc/images/dfe_tile.final.png: $(TILE_DIR)/final/dfe_tile.gds flow/picture.tcl $(TILE_COMMON)
+doc/images/dfe_tile.final.png: $(call sums,$(TILE_DIR)/final/dfe_tile.gds flow/picture.tcl $(TILE_COMMON))
 	$(call routed_picture,dfe_tile)
 
-doc/images/hoiho_dfe.final.png: $(TOP_DIR)/final/hoiho_dfe.gds flow/picture.tcl $(TOP_COMMON)
+doc/images/hoiho_dfe.final.png: $(call sums,$(TOP_DIR)/final/hoiho_dfe.gds flow/picture.tcl $(TOP_COMMON))
 	$(call routed_picture,hoiho_dfe)
 
-doc/images/dfe_tile.place.png: $(call stage_db,dfe_tile,place) flow/picture.tcl $(TILE_COMMON)
+doc/images/dfe_tile.place.png: $(call sums,$(call stage_db,dfe_tile,place) flow/picture.tcl $(TILE_COMMON))
 	$(call layout_picture,dfe_tile)
 
-doc/images/hoiho_dfe.place.png: $(call stage_db,hoiho_dfe,place) flow/picture.tcl $(TOP_COMMON)
+doc/images/hoiho_dfe.place.png: $(call sums,$(call stage_db,hoiho_dfe,place) flow/picture.tcl $(TOP_COMMON))
 	$(call layout_picture,hoiho_dfe)
 
 # floorplan and scan targets of the placed levels
