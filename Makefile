@@ -147,6 +147,23 @@ bench-tile:
 bench-top:
 	$(SIGNOFF) signoff/hoiho_dfe.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
 
+# The bench at other clk periods, with cfg_clk at 4 ns, for a bench that
+# must serve other core periods. Each run reads copies of a level's design
+# description and configuration under build/periods, with the period given
+# in ps. The committed descriptions stay at 1.0 ns.
+BENCH_PERIODS := 1000 0909 0800
+BENCH_PERIOD_JOBS := 4
+BENCH_PERIOD_RUNS := $(foreach level,tile top,$(foreach period,$(BENCH_PERIODS),bench-period-$(level)-$(period)))
+run_level = $(if $(filter tile-%,$(1)),dfe_tile,hoiho_dfe)
+run_period = $(lastword $(subst -, ,$(1)))
+
+$(BENCH_PERIOD_RUNS): bench-period-%:
+	python3 scripts/bench_period.py $(call run_level,$*) $(call run_period,$*) --out $(BUILD)/periods
+	$(SIGNOFF) $(BUILD)/periods/$(call run_level,$*).p$(call run_period,$*).toml --only design,bench \
+	    -j $(BENCH_PERIOD_JOBS) --out $(SIGNOFF_OUT)/bench_$(subst -,_,$*)
+
+bench-periods: $(BENCH_PERIOD_RUNS)
+
 mutants-tile:
 	$(SIGNOFF) signoff/dfe_tile.toml --only mutants --out $(SIGNOFF_OUT)/mutants_tile
 
@@ -248,7 +265,7 @@ ci:
 	$(MAKE) early-tile early-top
 
 .PHONY: synth synth-tile synth-top equiv-tile bench model check signoff FORCE ci model-test \
-	bench-tile bench-top mutants-tile mutants-top early-tile early-top function-tile function-top \
+	bench-tile bench-top bench-periods $(BENCH_PERIOD_RUNS) mutants-tile mutants-top early-tile early-top function-tile function-top \
 	signoff-tile signoff-top signoff-checks check-bumps signoff-tile-eco signoff-top-eco signoff-checks-eco release
 
 include scripts/checks.mk

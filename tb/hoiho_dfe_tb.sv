@@ -86,6 +86,7 @@ module hoiho_dfe_tb;
   hoiho_dfe_reference reference = new();
 
   // run control
+  localparam real CFG_PERIOD_NS = 4.0;
   string test_name = "workload";
   real period_ns = 1.0;
   real cfg_phase_ns = 0.3;
@@ -187,12 +188,18 @@ module hoiho_dfe_tb;
   realtime command_done_ns = 0.0;
   bit trace_cfg = 1'b0;
   int commit_req_clk = 0;
-  int cfg_req_phase = 0;
-  int commit_req_phase = 0;
   int commit_ack_wait = 0;
+  int commit_ack_phase = 0;
+  longint commit_ack_ps = 0;
   int cfg_req_clk = 0;
   int cfg_ack_clk = 0;
   int cfg_ack_wait = 0;
+  int cfg_ack_phase = 0;
+  longint cfg_ack_ps = 0;
+
+  // last falling edge of clk and the measured period, in ps
+  longint clk_fall_ps = 0;
+  longint clk_period_ps = 0;
 
   // STATUS reads of 0, each checked against the blocks complete by then
   int conf_edge [MAX_CONF];
@@ -279,6 +286,14 @@ module hoiho_dfe_tb;
   task automatic cfg_wait(int count);
     repeat (count) @(negedge cfg_clk);
   endtask
+
+  // Inside an expression, Verilator drops the fraction of $realtime, so it is read into a variable
+  // first.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
 
   // ---------------------------------------------------------------------------------------------
   // register map and coefficient sets
@@ -793,6 +808,8 @@ module hoiho_dfe_tb;
     int e;
     int flight;
     e = cycle + 1;
+    clk_period_ps = now_ps() - clk_fall_ps;
+    clk_fall_ps = now_ps();
     if (!finished) begin
       if (e == core_fall_edge + 4) core_epoch_flush();
       if (e >= 5) begin
@@ -857,7 +874,6 @@ module hoiho_dfe_tb;
     cfg_wdata = command_data;
     cfg_req = 1'b1;
     cfg_req_clk = cycle + 1;
-    cfg_req_phase = src_phase;
     n = 0;
     forever begin
       @(negedge cfg_clk);
@@ -897,6 +913,14 @@ module hoiho_dfe_tb;
     end
     command_done_ns = $realtime;
     commands_served = commands_issued;
+  end
+
+  // A commit's transfer request rises with cfg_ack, at the same cfg_clk edge, so the first rising
+  // edge of clk after cfg_ack is the first that can see it. Its place in the source's pattern is
+  // src_phase less one while clk is still low, since src_phase has already moved past that edge.
+  always @(posedge cfg_ack) begin
+    cfg_ack_ps = now_ps();
+    cfg_ack_phase = src_phase - ((clk === 1'b1) ? 0 : 1);
   end
 
   task automatic cfg_access(bit write, logic [7:0] address, logic [15:0] data,
@@ -982,8 +1006,9 @@ module hoiho_dfe_tb;
     cfg_access(1'b1, 8'h50, 16'h0001, unused,
                (cfg_cycle - last_transfer_cfg) < 150 || rst_n !== 1'b1 || (cfg_cycle - core_release_cfg) < 150);
     commit_req_clk = cfg_req_clk;
-    commit_req_phase = cfg_req_phase;
     commit_ack_wait = cfg_ack_wait;
+    commit_ack_phase = cfg_ack_phase;
+    commit_ack_ps = cfg_ack_ps;
     k = -1;
     if (cfg_written) begin
       for (int r = 0; r < REGISTERS; r++) begin
@@ -1888,14 +1913,31 @@ module hoiho_dfe_tb;
     run_model_case("model_blockstart");
   endtask
 
-  // Commits whose broadcast lands at every offset of the 32-cycle pattern of block starts. Each
-  // commit aims at the first offset not reached yet. The cfg_clk edges fall every four core
-  // cycles, so the source slips one cycle whenever the wanted offset is off that grid.
+  // Pattern position of the first rising edge of clk after time_ps, given that the source does not
+  // slip before then: every falling edge up to that one advances src_phase by one.
+  function automatic int phase_after(longint time_ps);
+    return src_phase + int'((time_ps - clk_fall_ps - clk_period_ps / 2) / clk_period_ps);
+  endfunction
+
+  // Commits whose broadcast lands at every offset of the 32-cycle pattern of block starts. A
+  // commit counts for the offset of the first clk edge that sees its transfer request, and each
+  // one aims at the lowest offset not reached yet. At every cfg_clk edge we work out the offset
+  // that a commit started there would reach, taking its time from that edge to cfg_ack from the
+  // last commit. The first edge that lands at most seven cycles past the target is taken, and the
+  // source slips by that many cycles, which also serves a whole ratio of the two clocks, where the
+  // edges meet only some offsets. A commit that lands elsewhere counts for that offset, and the
+  // sweep goes on until all 32 are reached.
   task automatic test_race();
     int k;
     int target;
+    int past;
+    int aims;
     int tries;
+    int misses;
+    int made;
     int commits;
+    longint start_ps;
+    longint ack_delay_ps;
     logic [31:0] reached;
     sink_mode = SINK_HIGH;
     src_mode = SRC_LINE;
@@ -1903,32 +1945,44 @@ module hoiho_dfe_tb;
     wait_status_clear(6 * ROUND);
     make_family_set(1, 1'b1);
     program_scratch(1'b1);
-    commits = 32;
+
+    // room for a few commits that land off target
+    commits = 40;
     void'($value$plusargs("commits=%d", commits));
     reached = '0;
-    for (int n = 0; n < commits; n++) begin
-      target = n % 32;
-      for (int m = 31; m >= 0; m--) begin
-        if (!reached[m]) target = m;
-      end
+    tries = 0;
+    misses = 0;
+    made = 0;
 
-      // the request rises at the cfg_clk edge after this one, four cycles on
-      tries = 0;
+    // the request rises one cfg_clk cycle on, and cfg_ack one and a half after that
+    ack_delay_ps = longint'(2.5 * CFG_PERIOD_NS * 1000.0);
+    while (made < commits && reached !== '1) begin
+      target = 0;
+      while (reached[target]) target++;
+
+      aims = 0;
       forever begin
         @(negedge cfg_clk);
-        if (src_skip == 0 && ((src_phase + 4 - target) % 32 + 32) % 32 == 0) break;
-        tries++;
-        if (tries % 8 == 0) src_skip = 1;
+        start_ps = now_ps();
+        past = (phase_after(start_ps + ack_delay_ps) - target) % 32;
+        if (src_skip == 0 && past < 8) break;
+        aims++;
       end
-      commit(k, $sformatf("%s%0d", (n % 2 == 0) ? "N" : "P", n));
-      reached[commit_req_phase % 32] = 1'b1;
-      if (trace_cfg) $display("race %0d: target %0d, request at offset %0d after %0d tries", n, target, commit_req_phase % 32, tries);
+      src_skip = past;
+      commit(k, $sformatf("%s%0d", (made % 2 == 0) ? "N" : "P", made));
+      ack_delay_ps = commit_ack_ps - start_ps;
+      reached[commit_ack_phase % 32] = 1'b1;
+      if (commit_ack_phase % 32 != target) misses++;
+      tries += aims;
+      if (trace_cfg) $display("race %0d: target %0d, request seen at offset %0d after %0d tries", made, target, commit_ack_phase % 32, aims);
       check_pending_after_commit(k);
-      make_family_set(n % 2, 1'b0);
+      make_family_set(made % 2, 1'b0);
       program_scratch(1'b0);
       wait_status_clear(6 * ROUND);
+      made++;
     end
-    $display("race: commit requests at %0d of the 32 offsets in the pattern of block starts", $countones(reached));
+    $display("race: commit requests at %0d of the 32 offsets in the pattern of block starts (reached %08h) after %0d commits, %0d of them off target, and %0d tries",
+             $countones(reached), reached, made, misses, tries);
     if (commits >= 32 && reached !== '1) begin
       fail($sformatf("bench: the commit sweep missed offsets (reached %08h)", reached));
     end
@@ -1966,13 +2020,13 @@ module hoiho_dfe_tb;
     endcase
     void'($value$plusargs("max_cycles=%d", max_cycles));
     trace_cfg = $test$plusargs("trace_cfg");
-    $display("run %s: clk period %0.3f ns, cfg_clk period 4.000 ns", test_name, period_ns);
+    $display("run %s: clk period %0.3f ns, cfg_clk period %0.3f ns", test_name, period_ns, CFG_PERIOD_NS);
 
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(cfg_phase_ns);
-        forever #(2.0) cfg_clk = ~cfg_clk;
+        forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
       end
     join_none
 

@@ -110,6 +110,7 @@ project writes no check of its own that it makes.
     make tile-eco top-eco      # leakage ECO, its GDS and views
     make handoff               # the hand-off set
     make bench                 # the testbench at both levels, through sign-off
+    make bench-periods         # the same at clk periods of 1.0, 0.909 and 0.8 ns
     make check                 # equivalence and the floorplan targets
     make -j3 signoff           # every level and configuration, the checks, the hand-off set
     make release               # both ECO configurations at the release bars
