@@ -290,6 +290,7 @@ FORCE:
 ci:
 	$(MAKE) model-test
 	$(MAKE) function-tile function-top
+	$(MAKE) $(filter-out %-1000,$(BENCH_PERIOD_RUNS))
 	$(MAKE) tile-place top-place
 	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-negative
 	$(MAKE) check-xcheck check-xcheck-negative check-vt-mix check-vt-mix-negative

@@ -135,7 +135,8 @@ The test command, which continuous integration runs on every landing, is
     bash .ci/run
 
 It runs `make ci` (about 20 minutes): the reference model's tests, the
-testbench, coverage and mutants through sign-off at both levels, the flow
+testbench, coverage and mutants through sign-off at both levels, the
+testbench at clk periods of 0.909 and 0.8 ns at both levels, the flow
 through placement of both levels, the floorplan and scan checks (with one
 run that must fail), equivalence of the placed tile with its RTL, the
 four-state check, the Vt mix and the scan shift of the tile (each with a run
