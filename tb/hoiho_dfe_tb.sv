@@ -842,6 +842,14 @@ module hoiho_dfe_tb;
     end
   end
 
+  // The synchronized reset acts at the third rising edge after the pin falls, even on an
+  // acknowledge whose request is still high.
+  always @(negedge cfg_clk) begin
+    if (!finished && cfg_cycle >= 5 && cfg_cycle == cfg_fall_edge + 2 && cfg_ack === 1'b1) begin
+      fail("cfg_ack still high three cycles after cfg_rst_n fell");
+    end
+  end
+
   // ---------------------------------------------------------------------------------------------
   // register port
 
@@ -1283,6 +1291,46 @@ module hoiho_dfe_tb;
     end
   endtask
 
+  // A commit with one tile left behind. The source stops after row 29 of a block of that tile, so
+  // the block has begun but is not read whole when the set is committed. The next seven blocks
+  // and the first rows of the tile's next one follow, and STATUS must stay 1 with the source
+  // stopped. Once that block is complete too, STATUS must read 0.
+  task automatic lagging_tile_phase(int lag);
+    int k;
+    int base;
+    bit pending;
+    src_mode = SRC_LINE;
+    base = lag;
+    while (NEW_BEATS * base + 28 <= stream_count) base += 8;
+
+    src_limit = NEW_BEATS * base + 28;
+    wait_accepted(src_limit, 4 * ROUND);
+    drain(2 * LATENCY_LIMIT);
+    make_random_set();
+    program_scratch(1'b0);
+    commit_and_check(k, $sformatf("L%0d", lag));
+    clk_wait(ROUND);
+
+    src_limit = NEW_BEATS * (base + 8);
+    wait_accepted(src_limit, 4 * ROUND);
+    drain(2 * LATENCY_LIMIT);
+    clk_wait(ROUND);
+    read_status(pending);
+    if (pending !== 1'b1) begin
+      fail($sformatf("STATUS commit_pending fell before tile %0d read a block started after the commit", lag));
+    end
+
+    src_limit = NEW_BEATS * (base + 9);
+    wait_accepted(src_limit, 4 * ROUND);
+    drain(2 * LATENCY_LIMIT);
+    clk_wait(64);
+    read_status(pending);
+    if (pending !== 1'b0) begin
+      fail("STATUS commit_pending still 1 after every tile read a block started after the commit");
+    end
+    src_limit = -1;
+  endtask
+
   // The source stops at several points of a block, each time for longer than the latency limit,
   // and every accepted beat must come out in that time. A stream of 30b-1 beats leaves block b
   // with its first row only, and one of 30b+1 leaves it one new beat. Then the slow sink.
@@ -1315,6 +1363,10 @@ module hoiho_dfe_tb;
     src_limit = -1;
     wait_status_clear(6 * ROUND);
     run_rounds(2);
+    for (int n = 0; n < 2; n++) begin
+      lagging_tile_phase(4 + 2 * n);
+    end
+    run_rounds(1);
     slow_sink_phase();
   endtask
 
@@ -1627,6 +1679,36 @@ module hoiho_dfe_tb;
     reg_read_check(8'h00);
   endtask
 
+  // A read whose request is still high after its acknowledge when the register port is reset.
+  // The acknowledge must fall with the reset, and the request is served again after it.
+  task automatic cfg_reset_under_ack();
+    int n;
+    @(negedge cfg_clk);
+    cfg_write = 1'b0;
+    cfg_addr = 8'h00;
+    cfg_wdata = 16'h0000;
+    cfg_req = 1'b1;
+    n = 0;
+    while (cfg_ack !== 1'b1 && n < 8) begin
+      @(negedge cfg_clk);
+      n++;
+    end
+    if (cfg_ack !== 1'b1) fail("a read before a configuration reset was not acknowledged");
+    cfg_wait(ctl_between(0, 3));
+    cfg_reset_begin();
+    cfg_wait(5);
+    cfg_reset_end();
+    n = 0;
+    while (cfg_ack !== 1'b1 && n < 12) begin
+      @(negedge cfg_clk);
+      n++;
+    end
+    if (cfg_ack !== 1'b1) fail("a read held across a configuration reset was not acknowledged after it");
+    if (cfg_rdata !== 16'h0000) fail($sformatf("a read held across a configuration reset gave %04h", cfg_rdata));
+    cfg_req = 1'b0;
+    while (cfg_ack === 1'b1) @(negedge cfg_clk);
+  endtask
+
   // Core reset while the register port is in reset: smp_ready waits for the port, and the
   // refresh then carries the cleared, all-zero set.
   task automatic core_reset_in_cfg_reset();
@@ -1708,6 +1790,8 @@ module hoiho_dfe_tb;
 
     clk_wait(100);
     cfg_held_across_reset();
+    clk_wait(100);
+    cfg_reset_under_ack();
     run_rounds(3);
 
     core_reset_in_cfg_reset();
@@ -1717,6 +1801,28 @@ module hoiho_dfe_tb;
     make_random_set();
     program_scratch(1'b0);
     commit_and_check(k, "D");
+    wait_status_clear(6 * ROUND);
+  endtask
+
+  // A core reset with the source off, and a commit that waits for the refresh. Its broadcast
+  // disarms the tiles before the source starts, so the first block begins between that disarm
+  // and the new set's arm pulse and must use the refreshed set. The commit is written only once
+  // the refresh is in flight, or it would itself serve as the refresh.
+  task automatic refresh_then_commit_phase();
+    int k;
+    src_mode = SRC_OFF;
+    drain(2 * LATENCY_LIMIT);
+    make_family_set(1, 1'b1);
+    program_scratch(1'b0);
+    core_reset_begin();
+    clk_wait(12);
+    core_release();
+    clk_wait(REFRESH_MIN / 2);
+    commit(k, "F");
+    clk_wait(24);
+    src_mode = SRC_LINE;
+    run_rounds(2);
+    if (set_blocks[epoch_base_set] == 0) fail("no block used the refreshed set before the commit that followed it");
     wait_status_clear(6 * ROUND);
   endtask
 
@@ -1768,6 +1874,7 @@ module hoiho_dfe_tb;
     if (k < 0 || blocks_using(k) == 0) begin
       fail("no block used the set committed during the core reset");
     end
+    refresh_then_commit_phase();
   endtask
 
   // One beat per cycle once beats are complete, then random dec_ready.
