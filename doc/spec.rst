@@ -1078,13 +1078,17 @@ mixed two sets is caught.
    * - ``stop``
      - Source stopped at several points of a block, one of them with only
        the block's first row written. Each accepted beat must leave within
-       320 cycles.
+       320 cycles. Then a tile left behind in mid-block (tiles 4 and 6)
+       while a commit is made, whose STATUS bit must stay set until that
+       block completes.
    * - ``commit``
      - Commits spread over a round while traffic runs
    * - ``double_commit``
      - Two commits less than one block apart
    * - ``race``
-     - Broadcasts landing at each offset of the 32-cycle block-start pattern
+     - Broadcasts landing at each offset of the 32-cycle block-start pattern.
+       Each commit is aimed from where the last one landed, so the sweep
+       reaches every offset at any ratio of the two clocks.
    * - ``always_valid``
      - Source always valid. Throughput, latency and ``smp_ready`` low 2
        cycles in 32.
@@ -1097,12 +1101,19 @@ mixed two sets is caught.
        ``dec_ready``
    * - ``cfg_reset``
      - Register map, configuration resets swept around a commit, a request
-       held across a reset, and both resets
+       held across a reset, a reset while ``cfg_ack`` is high, and both
+       resets
    * - ``core_reset``
      - Core resets alone in mid-traffic, with a sample offered and a
-       register read in the first cycles after each
+       register read in the first cycles after each. Then a commit written
+       at once after a reset, whose broadcast disarms before block 0, which
+       must still take the refreshed set.
    * - ``model``
      - The reference model's workload case, compared beat for beat
+
+The bench takes the clk period from the simulator's plusargs and keeps
+cfg_clk at 4 ns. Its checks count core cycles, and it passes at clk
+periods of 1.0, 0.909 and 0.8 ns (``make bench-periods``).
 
 The run ``workload`` prints ``FIGURE symbols_per_kcycle N``, the decisions
 delivered per 1000 cycles over eight whole rounds, which must be at least
