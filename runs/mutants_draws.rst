@@ -247,15 +247,11 @@ Survivors
    * - top
      - 2
      - 10
-     - ``start_tile[0]`` inverted in the release term of ``tile_live``
+     - ``start_tile[0]`` inverted in the release term of ``tile_live`` of
+       tile 2
      - survived
-     - Open. It differs only when a tile's ``tile_free`` meets a start of
-       its neighbour (tile number with bit 0 inverted). Each such meeting
-       leaves ``tile_live`` of the tile one too high, which delays the fall
-       of ``commit_pending`` by a block, and a second one stops the tile's
-       starts. No run of either bench makes the two meet. A source gap
-       between rows 30 and 31 of a block of an even tile might, but we did
-       not search for one.
+     - The free of tile 2 never meets a start of tile 3 or of tile 2 (see
+       Mutant 10 of the top's second draw).
    * - top
      - 3
      - 18
@@ -278,6 +274,76 @@ Survivors
      - survived
      - As in the first draw
 
+Mutant 10 of the top's second draw
+----------------------------------
+
+The mutant check changes one cell of the netlist, and for mutant 10 that
+is the compare of ``start_tile`` with tile 2 in the release term (the
+netlist reads ``{start_tile[2:1], ~start_tile[0]} == 2``). Only the count
+of tile 2 changes. It misses a release when ``tile_free[2]`` comes in the
+cycle of a start of tile 3, and it is released once too often when
+``tile_free[2]`` comes with a start of tile 2 itself.
+
+Neither can happen at the top. Block b+1 (tile 3 when block b is in tile
+2) starts in the cycle after its opening beat, beat 28 of block b, is
+accepted. Row 31 of block b is written only with beat 29, so the free of
+block b comes at least four cycles after that start. The next block of
+tile 2, b+8, opens only after the free has cleared the distributor's busy
+bit, so it starts at least two cycles after the free, and block b+9 starts
+later still. A start could only be held back by a full set of slots or by
+a tile with two live blocks. The credit limit keeps at most 12 of the 16
+slots busy, and the busy bit leaves a tile with no live block when its
+next block opens. We count mutant 10 as equivalent at the ports.
+
+We checked this on a copy of the RTL under ``build/scratch`` with a probe
+in the scheduler. In all twelve runs no free of an even tile met a start
+of its own tile or of its neighbour. The closest pair was two cycles apart,
+a free and the next start of the same tile at full rate (runs
+``always_valid``, ``stall`` and ``gaps``), which is the bound above. With
+only tile 2's release term changed, as the mutant check changes it, the
+bench passed as the sign-off builds it:
+
+.. code-block:: text
+
+   signoff run signoff/hoiho_dfe.toml --only design,bench -j 4 --out build/scratch/out_mut10_tile2
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        16 of 16 items passed, 58 s
+
+The frees of odd tiles do meet the starts of their even
+neighbours, 86 times in the run ``race``, so the same change in all eight
+release terms fails that run:
+
+.. code-block:: text
+
+   +test=race, start_tile[0] inverted in the release term of every tile
+   BENCH FAIL: beat 4350 accepted at cycle 6088 still undelivered after 320 cycles (test race, cycle 6408)
+   BENCH FAIL: STATUS commit_pending still 1 1552 cycles after the commit of N4 (test race, cycle 8101)
+
+We also tried a phase at the end of ``always_valid`` that holds every
+opening beat, so that any seven block periods in a row span exactly the
+same number of cycles, and sweeps that span from 231 to 255 cycles with 17
+blocks at each value. An odd tile frees a block 243 cycles after its
+start, so at that span every odd tile met the start of its even neighbour
+twice, and the eight-tile change failed ``always_valid`` as well:
+
+.. code-block:: text
+
+   +test=always_valid, start_tile[0] inverted in the release term of every tile
+   BENCH FAIL: beat 9510 accepted at cycle 11991 still undelivered after 320 cycles (test always_valid, cycle 12311)
+
+The phase cannot reach tile 2, and the draw of seed 2 run with it in the
+bench still scored 27 of 30 and 20 of 20, with mutants 8, 10 and 20
+left, so we took it out again. It would have added 15,328 cycles to
+``always_valid`` (21,850 against 6,522). The bench is therefore the one
+described above, and its cycle counts and run times below still hold.
+
+.. code-block:: text
+
+   signoff run signoff/hoiho_dfe.toml --only bench,mutants --seed 2 -j 4 --out build/signoff/mut_top_2
+   PASS  bench        16 of 16 items passed, 76 s
+   PASS  mutants      2 of 2 items passed, 564 s
+           note: survivor 10 (all): rtl/top/dfe_scheduler.sv:84: u_scheduler.start_tile[0] inverted in 'start_tile == 3'(tile)', ...
+
 Run times
 ---------
 
@@ -289,6 +355,11 @@ Run one after the other beside a single sign-off run, the twelve runs took
 10.48 s with the old bench and 10.56 s with the new one. Inside the mutant
 runs, two of which ran at once, the new bench's runs took 16.3 s to
 22.4 s together, against 18.3 s for the old bench in its draw of seed 2.
+
+With the bench for other core periods merged, the run ``race`` takes
+25,210 cycles instead of 28,950, and the twelve runs take 164,362 cycles
+together. One after the other, beside a mutant run with four jobs, they
+took 14.9 s.
 
 The design, bench and coverage checks passed at both levels with the
 changed bench:
@@ -305,6 +376,11 @@ changed bench:
    PASS  bench        16 of 16 items passed, 94 s
    PASS  coverage     3 of 3 items passed, 96 s
 
+With the merged bench these checks passed again at both levels (bench
+94 s and 104 s, coverage 95 s and 106 s, tile and top), and so did the
+top's bench at clk periods of 0.909 and 0.8 ns. The top's default draw
+scored 29 of 30 and 16 of 20 again.
+
 Not checked
 -----------
 
@@ -313,6 +389,7 @@ run table of the specification does not list them yet. The refresh test
 relies on a window of about 70 cycles between the disarm of the new
 broadcast and its arm pulse, so a longer path from the first beat to the
 first symbol, or a shorter broadcast, can make it reach nothing without any
-run failing. Mutant 10 of the top's seed 2 stays open, and so do the
-survivors that only a bench at the tile's pins could show (15, 95 and those
-of the queued start).
+run failing. That mutant 10 of the top's second draw is equivalent at the
+ports rests on the argument and the probe above, and the mutant check did
+not prove it. The survivors that only a bench at the tile's pins could
+show (15, 95 and those of the queued start) stay open.
