@@ -725,16 +725,21 @@ A few figures rest on models or checks that the kit cannot make exact.
      - ASAP7 has no antenna rules
      - not checked
    * - DRC
-     - the sign-off deck, run on a sample of each die's windows (36 of 81
-       for the tile and 185 of 924 for the top in run ``release_1_0``), with the markers of rules that
-       the kit's own blocks break too left unjudged
-     - the chip's own DRC should cover the block in full
+     - the sign-off deck, run on draws of each die's 10 um windows. Over
+       all draws it judged 62 of the tile's 81 windows and 376 of the
+       top's 924 (run record DRC windows judged over several draws). The
+       markers of rules that the kit's own blocks break too are left
+       unjudged.
+     - the chip's own DRC should cover the rest of the block, above all the
+       windows over the tiles' memories and, in the top, over the tiles
 
 Status
 ------
 
-This is release 1.0 of the notes. The hand-off set, the committed views and
-the figures of the placement, pins, grid, clocks and scan chains come from
-the layouts after the leakage ECO (run ``release_1_0``), and so do the drop
-figures, from the sign-off of both ECO configurations. The README keeps the
+This is release 1.0.1 of the notes. Its layouts are those of release 1.0,
+byte for byte. The hand-off set, the committed views and the figures of the
+placement, pins, grid, clocks and scan chains come from the layouts after
+the leakage ECO (runs ``release_1_0`` and ``release_1_0_1``), and so do the
+drop figures, from the sign-off of both ECO configurations. Release 1.0.1
+adds the hand-off constraints for each corner (Constraints). The README keeps the
 sign-off verdicts of both levels and of their ECO configurations.

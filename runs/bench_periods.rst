@@ -64,9 +64,15 @@ and 0.8 ns. The committed descriptions stay at 1.0 ns.
 Runs
 ----
 
-All runs were made on the worktree over release 1.0 (commit 8412017).
-``make bench-periods`` passed at both levels and all three periods, with
-the logs in ``build/signoff/bench_tile_0909`` and the like. Tries
+The runs in the table were made on the changed bench over release 1.0
+(commit 8412017). ``make bench-periods`` passed at both levels and all
+three periods, with the logs in ``build/signoff/bench_tile_0909`` and the
+like. It was repeated at commit 1a0bddb, the commit of release 1.0.1, whose
+bench also holds the phases for the further mutant draws (run record
+Mutant survivors of three draws at each level). All six runs passed again there, each reaching all 32
+offsets with 32 commits, none off target, and the same tries (19, 0 and
+105 at 1.0, 0.909 and 0.8 ns). Its lines are in
+``runs/excerpts/release_1_0_1.bench_periods.txt``. Tries
 are the ``cfg_clk`` edges passed over while aiming. At 0.909 ns the first
 edge after each commit's ``STATUS`` clears already lands within seven cycles
 past the next target.

@@ -67,6 +67,15 @@ with ``-j 4``. The new tests catch the six answered mutants in the runs
    mut_hoiho_dfe_2   100   caught  test=stop        dfe_coef_bcast.sv:241 taken[4] stuck at 1
    mut_hoiho_dfe_3     6   caught  test=stop        tile_ctrl.sv:57 u_tile6.u_ctrl.blk_free inverted
 
+The four further draws were run once more on the bench of release 1.0.1,
+at commit 1a0bddb, which also holds the aimed commit sweep of ``race``.
+All four passed with the same scores and survivors as above (tile seed 2
+26 of 30 and 18 of 20, seed 3 29 of 30 and 18 of 20; top seed 2 27 of 30
+and 20 of 20, seed 3 29 of 30 and 20 of 20), in 434 s to 953 s each with
+``-j 3`` beside the release run. The lines are in
+``runs/excerpts/release_1_0_1.mutant_draws.txt``. The default draws ran in
+that release run itself.
+
 New tests
 ---------
 

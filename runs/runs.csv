@@ -27,3 +27,9 @@ release_1_0,2026-12-21 f70a82a,dfe_tile,signoff,42.4,0,9.7,0,0,18244,3076.9,make
 release_1_0,2026-12-21 f70a82a,dfe_tile_eco,signoff,24.7,0,9.7,0,0,18244,3076.9,SIGNOFF PASS (30 checks); 2015 cells swapped; leakage 0.1342 mW; RVT 91.8%
 release_1_0,2026-12-21 f70a82a,hoiho_dfe,signoff,124.6,0,8.9,0,0,16117,2534.4,SIGNOFF PASS (29 checks); drop VDD 1.441% VSS 1.251%; leakage 0.2626 mW
 release_1_0,2026-12-21 f70a82a,hoiho_dfe_eco,signoff,85.1,0,8.9,0,0,16117,2534.4,SIGNOFF PASS (31 checks); 196 cells swapped; leakage 0.2619 mW; flat setup +20.0 hold +7.4
+release_1_0_1,2026-12-21 1a0bddb,dfe_tile,signoff,42.4,0,9.7,0,0,18244,3076.9,make signoff from an empty build folder: SIGNOFF PASS (28 checks); layouts equal to release 1.0
+release_1_0_1,2026-12-21 1a0bddb,dfe_tile_eco,signoff,24.7,0,9.7,0,0,18244,3076.9,SIGNOFF PASS (30 checks); rebuilt views with the new first line equal to views/
+release_1_0_1,2026-12-21 1a0bddb,hoiho_dfe,signoff,124.6,0,8.9,0,0,16117,2534.4,SIGNOFF PASS (29 checks); same figures as release 1.0
+release_1_0_1,2026-12-21 1a0bddb,hoiho_dfe_eco,signoff,85.1,0,8.9,0,0,16117,2534.4,SIGNOFF PASS (31 checks); hand-off SDC check: 3990 port slacks equal
+drc_draws,2026-12-21 8412017,dfe_tile_eco,drc,,,,,0,,,default draw and seeds 2 to 6: 62 of 81 windows judged (76.5%); no marker
+drc_draws,2026-12-21 8412017,hoiho_dfe_eco,drc,,,,,0,,,default draw and seeds 2 3 6: 376 of 924 windows judged (40.7%); no marker

@@ -1,0 +1,141 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 holds the layouts of release 1.0 and fixes what the review of
+release 1.0 found in the testbench, the hand-off set, the committed views and
+the evidence behind them. It was built and judged from an empty build folder
+at commit 1a0bddb with
+
+.. code-block:: text
+
+   make -j3 signoff SIGNOFF_FLAGS=--record
+   make release
+
+The first command rebuilt both levels to GDS, ran the leakage ECO of both,
+signed off the four configurations one after the other, ran the project's
+checks on the routed and on the ECO layouts, built the hand-off set and
+checked its constraints. It took 6,721 s. The second ran both ECO
+configurations at the release bars against the figures that the first
+recorded, and took 2,354 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS dfe_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfe_tile_eco: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS hoiho_dfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS hoiho_dfe_eco: 31 passed; not applicable: antenna, faults, record
+
+   SIGNOFF PASS dfe_tile_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS hoiho_dfe_eco: 32 passed; not applicable: antenna, faults
+
+At the release bars both ECO configurations compared with the record
+(``PASS record 20 of 20 items`` for the tile and 21 of 21 for the top),
+and nothing was open.
+
+The full check lines of all six runs and of the project's checks are in
+``runs/excerpts/release_1_0_1.*.txt``.
+
+The figures that the run recorded equal those of release 1.0, so
+``runs/signoff.csv`` did not change. The hand-off manifest
+(``runs/excerpts/release_1_0_1.handoff_manifest.txt``) names commit 1a0bddb
+with no local change and gives both levels' GDS, netlists and SPEF the
+sha256 of release 1.0. The synthesized netlists are those of release 1.0
+too (``dfe_tile.v`` 5cee8a57..., ``hoiho_dfe.v`` 564514f2...). What
+differs in the hand-off set is the first line of each LEF and Liberty view
+and the constraints, now one file for each mode and corner.
+
+The checks of the project passed on both sets of layouts, with the same
+figures as in release 1.0 (idle power 7.3% and 7.2%, flat timing met in
+every corner and mode). The new check of the hand-off constraints read
+every hand-off SDC alone and compared 3,990 port slacks with the block's
+own constraints, all equal. The one ``FAIL handoff_sdc`` line in the
+excerpt is that check's negative run on the block's own SDC, which must
+fail.
+
+The run took 6,721 s against 5,242 s for release 1.0 because the further
+DRC and mutant draws and continuous integration ran beside it. Continuous
+integration (``bash .ci/run`` on a fresh clone at 1a0bddb with an empty
+home folder) passed in 2,643 s.
+
+Items of the review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 32 24
+
+   * - Item
+     - Failing case
+     - Fix
+     - Run that covers it
+   * - Bench at another core period
+     - At a clk period of 0.909 ns the ``race`` test reached 30 of the 32
+       offsets of the block-start pattern and failed, because it assumed a
+       cfg_clk edge every four core cycles.
+     - The sweep aims each commit from where the previous request landed,
+       seen at ``cfg_ack``, and the measured clk period. No other part of
+       the bench assumed the ratio (run record Testbench at other core periods).
+     - ``make bench-periods`` at 1a0bddb, six runs through sign-off at
+       1.0, 0.909 and 0.8 ns, every one reaching all 32 offsets. CI runs the
+       four away from 1.0 ns.
+   * - Mutants on one draw
+     - Two further draws per level (``--seed 2`` and ``3``). The tile's
+       seed 2 draw failed at 25 of 30.
+     - Three new bench phases (a commit at once after a core reset, a
+       configuration reset under an acknowledge, a lagging tile). The
+       other survivors cannot be reached from the ports, with reasons
+       (run record Mutant survivors of three draws at each level).
+     - All six draws pass at 1a0bddb: the default draws in this release's
+       run, the four others beside it
+       (``runs/excerpts/release_1_0_1.mutant_draws.txt``).
+   * - Hand-off constraints
+     - The hand-off SDC sourced the sign-off's procedure file, so another
+       timer stopped at the first port delay.
+     - ``make handoff`` writes one SDC for each level, mode and corner with
+       the reference register of every port budget resolved
+       (Constraints in the integration notes).
+     - ``check-handoff-sdc`` in ``make signoff``: 12 files read alone, 3,990 port
+       slacks equal to those under the block's own SDC (bound 0.1 ps),
+       and the block's own SDC refused
+   * - DRC on one sample
+     - The deck ran on 36 of the tile's 81 windows and 185 of the top's
+       924, one draw each.
+     - Further draws of the sign-off's own DRC on both ECO layouts, and a
+       count of the windows judged from the window files
+       (``scripts/drc_windows.py``).
+     - Five further draws of the tile and three of the top on the layouts of
+       release 1.0, which this release keeps: 62 of 81 windows (76.5%) and
+       376 of 924 (40.7%). Below the 90% aimed for (DRC windows judged over
+       several draws).
+   * - Start during a fetch
+     - Shown only by a checker outside the project, run once
+     - The assertion ``a_start_on_idle_tile`` in tile_ctrl, with no logic
+       change (run record Start of a fetching tile, as an assertion)
+     - Every bench run of this release. Both synthesized netlists equal
+       those of release 1.0 byte for byte.
+   * - Tool name in the views
+     - The first line of every committed view was the layout tool's stamp.
+     - The view rules replace it with a line naming the database, script
+       and make target.
+     - ``[[rebuilt]]`` of both ECO configurations in this release's run
+       passed on the new lines.
+
+What failed or went unchecked
+-----------------------------
+
+- DRC judged 76.5% of the tile's die and 40.7% of the top's over all
+  draws, not the 90% aimed for. The draw favours windows with many signal
+  wires, and the windows over the tile's memory and over the tiles in the
+  top hold few. A run of the flow's deck over the whole tile did not finish
+  and gives no result. The chip's own DRC should cover the rest.
+- Mutant survivors that no sequence at the top's ports can reach remain in
+  every draw, with reasons. Mutant 10 of the top's second draw rests on an
+  argument and a probe, not on a proof.
+- The further mutant draws ran beside the release run at its commit, not
+  inside ``make signoff``, which repeats only the default draw at each
+  level.
+- The gate-level runs of the sign-off ran the new bench phases in this
+  release's run only through the sign-off's gatesim check, at 1.0 ns. The
+  bench at 0.909 and 0.8 ns ran on the RTL.
+- Memory figures remain estimates, and ASAP7 has no LVS deck or antenna
+  rules.

@@ -1,4 +1,4 @@
-# Hoiho-DFE, release 1.0
+# Hoiho-DFE, release 1.0.1
 
 Hoiho-DFE is the 4x4 real MIMO decision-feedback equalizer of one quarter of
 a 28 GBd DP-QPSK line, hardened on ASAP7 at 1.0 GHz. It takes eight symbols
@@ -21,10 +21,13 @@ the flow, their versions and the step each one runs are listed in
 
 ## Status
 
-Release 1.0 is closed. One `make -j3 signoff SIGNOFF_FLAGS=--record`, started
-on an empty build folder at commit f70a82a (run record
-[runs/release_1_0.rst](runs/release_1_0.rst)), rebuilt both levels to GDS, ran
-the leakage ECO of both, and gave
+Release 1.0.1 is signed off at both levels. It keeps the layouts of
+release 1.0, byte for byte, and fixes what the review of release 1.0 found,
+except that the DRC windows judged stay short of the 90% of each die aimed
+for (Open, below). One
+`make -j3 signoff SIGNOFF_FLAGS=--record`, started on an empty build folder
+at commit 1a0bddb (run record [runs/release_1_0_1.rst](runs/release_1_0_1.rst)),
+rebuilt both levels to GDS, ran the leakage ECO of both, and gave
 
     SIGNOFF PASS dfe_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dfe_tile_eco: 30 passed; not applicable: antenna, levels, faults, record
@@ -32,27 +35,59 @@ the leakage ECO of both, and gave
     SIGNOFF PASS hoiho_dfe_eco: 31 passed; not applicable: antenna, faults, record
 
 with every check of the project passing on the routed and on the ECO
-layouts. `make release` then ran both ECO configurations at the release
-bars, against the figures that run recorded in `runs/signoff.csv`:
+layouts, and the hand-off constraints checked against the block's own.
+`make release` then ran both ECO configurations at the release bars,
+against the figures that run recorded in `runs/signoff.csv`:
 
     SIGNOFF PASS dfe_tile_eco: 31 passed; not applicable: antenna, levels, faults
     SIGNOFF PASS hoiho_dfe_eco: 32 passed; not applicable: antenna, faults
 
-An earlier clean run at commit b8d6e82, before the top's denser M8 and M9
-grid and the ECO, passed both levels the same way (runs/clean_signoff.rst).
-The figures below come from the release run, at commit f70a82a. `signoff/pending`
-holds no row. Open, and written down where it applies: the memories'
-figures are estimates (below), a start that meets a fetching tile is shown
-absent only by a checker outside the project (Verification in the
-specification), and five top and three tile mutant survivors remain that no
-sequence at the top's ports can reach (runs/mutants_first.rst,
-runs/mutants_kept.rst). The sign-off's DRC runs its deck on a sample of
-each die's windows (36 of 81 for the tile, 185 of 924 for the top) and
-leaves unjudged the markers of rules that the kit's own blocks break too.
+Changes since release 1.0:
+
+- The testbench serves any clk period. The `race` test aims each commit
+  from where the last one landed and reaches all 32 offsets at 1.0, 0.909
+  and 0.8 ns at both levels (`make bench-periods`, in CI for 0.909 and
+  0.8 ns; [runs/bench_periods.rst](runs/bench_periods.rst)).
+- Mutants were drawn twice more at each level. Three new bench phases catch
+  the reachable survivors, and all six draws pass; the other survivors
+  have reasons ([runs/mutants_draws.rst](runs/mutants_draws.rst)).
+- The hand-off set carries one SDC for each level, mode and corner that
+  reads without the sign-off's procedures, and `make check-handoff-sdc`
+  compares its port slacks with the block's own constraints (Constraints
+  in the integration notes).
+- The sign-off's DRC was drawn five more times on the tile and three more
+  times on the top, and the windows judged are counted from the window
+  files ([runs/drc_windows.rst](runs/drc_windows.rst)).
+- `tile_ctrl` asserts that no start meets a fetch (`a_start_on_idle_tile`).
+  The assertion changes no logic, and both levels' synthesized netlists are
+  byte for byte those of release 1.0, so the layouts and their sign-off
+  stand ([runs/tile_start_assertion.rst](runs/tile_start_assertion.rst)).
+- The committed views begin with a line that names their database, script
+  and make target instead of the layout tool's stamp.
+- Layout stages rerun when their inputs' content changes, not their dates.
+
+The figures below come from the release run at commit 1a0bddb, and equal
+those of release 1.0, which was built the same way at commit f70a82a
+([runs/release_1_0.rst](runs/release_1_0.rst)). `signoff/pending` holds no
+row.
+
+Open, and written down where it applies:
+
+- DRC covers 76.5% of the tile's die (62 of 81 windows, six draws) and
+  40.7% of the top's (376 of 924, four draws), not the 90% aimed for. The
+  draw favours windows with many signal wires, so the windows over the
+  tile's memory and over the tiles inside the top come seldom
+  (runs/drc_windows.rst). The chip's own DRC should cover the rest.
+- The memories' figures are estimates (below). ASAP7 has no LVS deck and
+  no antenna rules.
+- Mutant survivors that no sequence at the top's ports can reach remain in
+  every draw, with reasons (runs/mutants_first.rst, runs/mutants_kept.rst,
+  runs/mutants_draws.rst).
 
 RTL freeze: the RTL is frozen at commit dc9c900. From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit. None was made.
+commit. One was made: the assertion above, for the review of release 1.0,
+with no change of logic.
 
 | Target | Limit | Closed layouts | After the leakage ECO (released) |
 |---|---|---|---|
@@ -69,7 +104,7 @@ commit. None was made.
 | SLVT share (`check-vt-mix`) | at most 32% of cells | tile 4.0%, top 0.3% | tile 0.4%, top 0.0% |
 | RVT share (`check-vt-mix`) | at least 30% of cells | tile 80.9%, top 95.8% | tile 91.8%, top 97.0% |
 | Line and branch coverage | 90% | tile 100.0% and 98.8%, top 99.0% and 98.4% | same bench and RTL |
-| Mutants, all and control | 85% and 70% | tile 90% and 100%, top 96.7% and 80% | same |
+| Mutants, all and control | 85% and 70% in every draw | default draw: tile 90% and 100%, top 96.7% and 80% | seeds 2 and 3: tile 86.7% and 90%, 96.7% and 90%; top 90% and 100%, 96.7% and 100% |
 | Port skew | | tile 11.3 ps, top 19.9 ps | unchanged (clock trees kept) |
 | Clock skew at the registers (`check-level-figures`) | | tile 25.0 ps, top 51.1 ps (`clk`) and 20.4 ps (`cfg_clk`) | unchanged |
 | Top's Liberty views against flat timing (`check-liberty-arcs`) | within 2 ps + 0.5% on every port arc | passed, three corners | passed, three corners |
@@ -134,7 +169,7 @@ The test command, which continuous integration runs on every landing, is
 
     bash .ci/run
 
-It runs `make ci` (about 20 minutes): the reference model's tests, the
+It runs `make ci` (about half an hour): the reference model's tests, the
 testbench, coverage and mutants through sign-off at both levels, the
 testbench at clk periods of 0.909 and 0.8 ns at both levels, the flow
 through placement of both levels, the floorplan and scan checks (with one
