@@ -242,6 +242,25 @@ drc-draws-top:
 	done
 	$(drc_windows) $(SIGNOFF_OUT)/hoiho_dfe_eco/drc $(DRC_SEEDS_TOP:%=$(SIGNOFF_OUT)/drc_hoiho_dfe_seed%/drc)
 
+# Screening of further seeds: each is run until its windows are cut, and
+# the stopped runs are ranked by the windows that they would add to the
+# draws above. Only seeds run whole (DRC_SEEDS_*) count.
+DRC_SCREEN_SEEDS ?= $(shell seq 7 40)
+drc-screen-tile: LEVEL := dfe_tile
+drc-screen-tile: WINDOWS := 36
+drc-screen-tile: COUNTED = $(DRC_SEEDS_TILE)
+drc-screen-top: LEVEL := hoiho_dfe
+drc-screen-top: WINDOWS := 185
+drc-screen-top: COUNTED = $(DRC_SEEDS_TOP)
+drc-screen-tile drc-screen-top:
+	for seed in $(DRC_SCREEN_SEEDS); do \
+	    scripts/drc_screen.sh signoff/$(LEVEL)_eco.toml $$seed $(WINDOWS) \
+	        $(SIGNOFF_OUT)/drc_screen_$(LEVEL)_seed$$seed || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/drc_windows.py -j $(SIGNOFF_JOBS) $(SIGNOFF_OUT)/$(LEVEL)_eco/drc \
+	    $(COUNTED:%=$(SIGNOFF_OUT)/drc_$(LEVEL)_seed%/drc) \
+	    --candidates $(DRC_SCREEN_SEEDS:%=$(SIGNOFF_OUT)/drc_screen_$(LEVEL)_seed%/drc)
+
 # A whole die as one window file must not pass for a window.
 check-drc-windows-negative: $(BUILD)/dfe_tile/eco/dfe_tile.gds
 	rm -rf $(BUILD)/checks/drc_windows_negative
@@ -250,6 +269,21 @@ check-drc-windows-negative: $(BUILD)/dfe_tile/eco/dfe_tile.gds
 	! $(drc_windows) $(BUILD)/checks/drc_windows_negative | tee $(BUILD)/checks/drc_windows_negative/check.log
 	grep -q '^FAIL drc windows: .*window0.gds' $(BUILD)/checks/drc_windows_negative/check.log
 	@echo "PASS check-drc-windows-negative: a whole die read as one window fails the count"
+
+# A draw counts only if it ran to its verdict: the default draw's windows
+# without its report, and then with one window's deck report taken away,
+# must both fail the count. Needs make signoff-tile-eco.
+check-drc-windows-unfinished:
+	rm -rf $(BUILD)/checks/drc_windows_unfinished
+	mkdir -p $(BUILD)/checks/drc_windows_unfinished/run
+	cp -al $(SIGNOFF_OUT)/dfe_tile_eco/drc $(BUILD)/checks/drc_windows_unfinished/run/drc
+	! $(drc_windows) $(BUILD)/checks/drc_windows_unfinished/run/drc | tee $(BUILD)/checks/drc_windows_unfinished/no_report.log
+	grep -q '^FAIL drc windows: .*no report.json' $(BUILD)/checks/drc_windows_unfinished/no_report.log
+	cp $(SIGNOFF_OUT)/dfe_tile_eco/report.json $(BUILD)/checks/drc_windows_unfinished/run/
+	rm $(BUILD)/checks/drc_windows_unfinished/run/drc/window0.lyrdb
+	! $(drc_windows) $(BUILD)/checks/drc_windows_unfinished/run/drc | tee $(BUILD)/checks/drc_windows_unfinished/no_deck.log
+	grep -q '^FAIL drc windows: .*no report for window0.gds' $(BUILD)/checks/drc_windows_unfinished/no_deck.log
+	@echo "PASS check-drc-windows-unfinished: a draw without its verdict or a window's deck report fails the count"
 
 # The top's drop analysis is fed at the bumps' points on its M9 straps. The
 # committed map must be the one that the routed top gives.
@@ -298,7 +332,7 @@ ci:
 	$(MAKE) equiv-tile
 	$(MAKE) early-tile early-top
 
-.PHONY: drc-draws-tile drc-draws-top check-drc-windows-negative synth synth-tile synth-top equiv-tile bench model check \
+.PHONY: drc-draws-tile drc-draws-top drc-screen-tile drc-screen-top check-drc-windows-negative check-drc-windows-unfinished synth synth-tile synth-top equiv-tile bench model check \
 	signoff FORCE ci model-test bench-tile bench-top bench-periods $(BENCH_PERIOD_RUNS) mutants-tile mutants-top \
 	early-tile early-top function-tile function-top \
 	signoff-tile signoff-top signoff-checks check-bumps signoff-tile-eco signoff-top-eco signoff-checks-eco release

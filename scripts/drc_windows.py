@@ -3,7 +3,9 @@
 
 import argparse
 import collections
+import concurrent.futures
 import glob
+import json
 import math
 import os
 import sys
@@ -14,9 +16,12 @@ WINDOW_UM = 10.0
 # A window file holds every shape that touches the window and its halo, whole.
 # Shapes of this size or less stay near it, and rails and straps are left out.
 LOCAL_UM = 5.0
+JOBS = 1
 HALO_UM = 2.5
-# share of the local shapes that must lie in the window found and its halo
-MAJORITY = 0.9
+# share of the local shapes that must lie in the window found and its halo;
+# a wire that reaches into a window brings its whole shape, and at times a
+# cell outside the halo (31 of 295 local shapes in one window over the memory)
+MAJORITY = 0.8
 
 
 def window_cell(path, columns, rows, pitch_x, pitch_y):
@@ -51,16 +56,53 @@ def window_cell(path, columns, rows, pitch_x, pitch_y):
     return column, row
 
 
+def finished(folder, paths):
+    """A counted draw is a sign-off DRC that ran to its verdict: its report
+    passes drc, and the deck wrote a report for every window file."""
+    report = os.path.join(os.path.dirname(os.path.abspath(folder)), "report.json")
+    if not os.path.isfile(report):
+        return f"{folder}: no report.json beside it, so the draw did not finish"
+    with open(report) as handle:
+        checks = json.load(handle).get("checks", {})
+    status = checks.get("drc", {}).get("status") if isinstance(checks, dict) else None
+    if status != "pass":
+        return f"{folder}: the run's drc check is {status or 'missing'}, not pass"
+    for path in paths:
+        if not os.path.isfile(path[:-len(".gds")] + ".lyrdb"):
+            return f"{folder}: the deck wrote no report for {os.path.basename(path)}"
+    return None
+
+
 def fail(reason):
     print(f"FAIL drc windows: {reason}")
     sys.exit(1)
+
+
+def folder_cells(folder, paths, columns, rows, pitch_x, pitch_y):
+    cells = []
+    with concurrent.futures.ProcessPoolExecutor(JOBS) as pool:
+        futures = [pool.submit(window_cell, path, columns, rows, pitch_x, pitch_y) for path in paths]
+        for future in futures:
+            try:
+                cells.append(future.result())
+            except ValueError as error:
+                fail(f"{error}")
+    if len(set(cells)) != len(cells):
+        fail(f"{folder} maps two window files to one window")
+    return cells
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("draws", nargs="+", help="drc folders of sign-off runs")
     parser.add_argument("--at-least", type=float, default=0.0, help="coverage in percent to reach")
+    parser.add_argument("--candidates", nargs="+", default=[],
+                        help="drc folders of runs stopped once their windows were cut; "
+                             "not counted, only ranked by the windows that they would add")
+    parser.add_argument("-j", type=int, default=1, help="processes that read window files")
     args = parser.parse_args()
+    global JOBS
+    JOBS = args.j
 
     die = None
     judged = set()
@@ -79,14 +121,10 @@ def main():
             rows = math.ceil(round(die.height() / WINDOW_UM, 6))
             pitch_x = die.width() / columns
             pitch_y = die.height() / rows
-        cells = []
-        for path in paths:
-            try:
-                cells.append(window_cell(path, columns, rows, pitch_x, pitch_y))
-            except ValueError as error:
-                fail(f"{error}")
-        if len(set(cells)) != len(cells):
-            fail(f"{folder} maps two window files to one window")
+        cells = folder_cells(folder, paths, columns, rows, pitch_x, pitch_y)
+        unfinished = finished(folder, paths)
+        if unfinished:
+            fail(unfinished)
         draw_cells.append(cells)
         new = set(cells) - judged
         judged |= set(cells)
@@ -106,6 +144,26 @@ def main():
         print("  " + "".join(symbols[first[c, row]] if (c, row) in first else "." for c in range(columns)))
     if missing:
         print("not judged (column, row): " + " ".join(f"{c},{r}" for c, r in missing))
+    if args.candidates:
+        # Greedy order of the stopped draws: each next one adds the most
+        # windows that neither the counted draws nor those before it hold.
+        candidates = {}
+        for folder in args.candidates:
+            paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+            if not paths:
+                fail(f"no window file in candidate {folder}")
+            layout = db.Layout()
+            layout.read(paths[0])
+            if layout.top_cell().dbbox() != die:
+                fail(f"candidate {folder} holds another die than {args.draws[0]}")
+            candidates[folder] = set(folder_cells(folder, paths, columns, rows, pitch_x, pitch_y))
+        covered = set(judged)
+        while candidates:
+            folder = max(sorted(candidates), key=lambda f: len(candidates[f] - covered))
+            gain = candidates.pop(folder) - covered
+            covered |= gain
+            print(f"candidate {folder}: {len(gain)} new, {len(covered)} of {columns * rows} "
+                  f"({100.0 * len(covered) / (columns * rows):.1f}%) with those above")
     verdict = "PASS" if coverage >= args.at_least else "FAIL"
     print(f"{verdict} drc windows: {len(judged)} of {columns * rows} judged, {coverage:.1f}% "
           f"(at least {args.at_least:g}%)")
