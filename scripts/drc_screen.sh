@@ -7,12 +7,15 @@
 #
 #   scripts/drc_screen.sh CONFIG SEED WINDOWS OUT
 #
-# CONFIG is a sign-off configuration, WINDOWS the number of windows that a
-# draw of it cuts (printed as a note by every run), OUT the folder to use.
+# CONFIG is a sign-off configuration, SEED a number or "default" for the
+# draw of a run without --seed, WINDOWS the number of windows that a draw
+# of it cuts (printed as a note by every run), OUT the folder to use.
 set -u
 config=$1; seed=$2; count=$3; out=$4
+seed_option=(--seed "$seed")
+[ "$seed" = default ] && seed_option=()
 mkdir -p "$(dirname "$out")"
-setsid signoff run "$config" --only drc --seed "$seed" -j 1 --out "$out" > "$out.log" 2>&1 &
+setsid signoff run "$config" --only drc "${seed_option[@]}" -j 1 --out "$out" > "$out.log" 2>&1 &
 pid=$!
 while sleep 5; do
     if ! kill -0 $pid 2>/dev/null; then

@@ -5,6 +5,7 @@ import argparse
 import collections
 import concurrent.futures
 import glob
+import hashlib
 import json
 import math
 import os
@@ -17,6 +18,8 @@ WINDOW_UM = 10.0
 # Shapes of this size or less stay near it, and rails and straps are left out.
 LOCAL_UM = 5.0
 JOBS = 1
+# window file's sha256 and grid -> (column, row), kept between runs with --cache
+CACHE = {}
 HALO_UM = 2.5
 # share of the local shapes that must lie in the window found and its halo;
 # a wire that reaches into a window brings its whole shape, and at times a
@@ -78,15 +81,26 @@ def fail(reason):
     sys.exit(1)
 
 
+def cache_key(path, columns, rows):
+    """The content of a window file, with the grid, names what it maps to.
+    (A stopped and a whole run of one seed cut the same windows, but the
+    files differ in their stream dates, so they are placed apart.)"""
+    with open(path, "rb") as handle:
+        digest = hashlib.sha256(handle.read()).hexdigest()
+    return f"{digest} {columns}x{rows}"
+
+
 def folder_cells(folder, paths, columns, rows, pitch_x, pitch_y):
-    cells = []
+    keys = [cache_key(path, columns, rows) for path in paths]
+    todo = [(key, path) for key, path in zip(keys, paths) if key not in CACHE]
     with concurrent.futures.ProcessPoolExecutor(JOBS) as pool:
-        futures = [pool.submit(window_cell, path, columns, rows, pitch_x, pitch_y) for path in paths]
-        for future in futures:
+        futures = [(key, pool.submit(window_cell, path, columns, rows, pitch_x, pitch_y)) for key, path in todo]
+        for key, future in futures:
             try:
-                cells.append(future.result())
+                CACHE[key] = list(future.result())
             except ValueError as error:
                 fail(f"{error}")
+    cells = [tuple(CACHE[key]) for key in keys]
     if len(set(cells)) != len(cells):
         fail(f"{folder} maps two window files to one window")
     return cells
@@ -94,19 +108,37 @@ def folder_cells(folder, paths, columns, rows, pitch_x, pitch_y):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("draws", nargs="+", help="drc folders of sign-off runs")
+    parser.add_argument("draws", nargs="*", help="drc folders of sign-off runs")
     parser.add_argument("--at-least", type=float, default=0.0, help="coverage in percent to reach")
     parser.add_argument("--candidates", nargs="+", default=[],
                         help="drc folders of runs stopped once their windows were cut; "
                              "not counted, only ranked by the windows that they would add")
     parser.add_argument("-j", type=int, default=1, help="processes that read window files")
+    parser.add_argument("--cache", help="file that keeps where each window file was placed")
     args = parser.parse_args()
     global JOBS
     JOBS = args.j
+    if args.cache and os.path.isfile(args.cache):
+        with open(args.cache) as handle:
+            CACHE.update(json.load(handle))
 
+    if not args.draws and not args.candidates:
+        fail("no drc folder given")
     die = None
     judged = set()
     draw_cells = []
+    if not args.draws:
+        # ranking only: the die and its grid come from the first candidate
+        paths = sorted(glob.glob(os.path.join(args.candidates[0], "window*.gds")))
+        if not paths:
+            fail(f"no window file in candidate {args.candidates[0]}")
+        layout = db.Layout()
+        layout.read(paths[0])
+        die = layout.top_cell().dbbox()
+        columns = math.ceil(round(die.width() / WINDOW_UM, 6))
+        rows = math.ceil(round(die.height() / WINDOW_UM, 6))
+        pitch_x = die.width() / columns
+        pitch_y = die.height() / rows
     for folder in args.draws:
         paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
         if not paths:
@@ -140,9 +172,9 @@ def main():
         for cell in cells:
             first.setdefault(cell, index)
     symbols = "0123456789abcdefghijklmnopqrstuvwxyz"
-    for row in reversed(range(rows)):
+    for row in reversed(range(rows) if args.draws else []):
         print("  " + "".join(symbols[first[c, row]] if (c, row) in first else "." for c in range(columns)))
-    if missing:
+    if args.draws and missing:
         print("not judged (column, row): " + " ".join(f"{c},{r}" for c, r in missing))
     if args.candidates:
         # Greedy order of the stopped draws: each next one adds the most
@@ -155,7 +187,7 @@ def main():
             layout = db.Layout()
             layout.read(paths[0])
             if layout.top_cell().dbbox() != die:
-                fail(f"candidate {folder} holds another die than {args.draws[0]}")
+                fail(f"candidate {folder} holds another die than the first folder")
             candidates[folder] = set(folder_cells(folder, paths, columns, rows, pitch_x, pitch_y))
         covered = set(judged)
         while candidates:
@@ -164,6 +196,13 @@ def main():
             covered |= gain
             print(f"candidate {folder}: {len(gain)} new, {len(covered)} of {columns * rows} "
                   f"({100.0 * len(covered) / (columns * rows):.1f}%) with those above")
+    if args.cache:
+        with open(args.cache, "w") as handle:
+            json.dump(CACHE, handle)
+    if not args.draws:
+        # no draw ran to its verdict, so nothing is counted and nothing passes
+        print(f"drc windows: ranking of {len(args.candidates)} stopped runs only, no draw counted")
+        sys.exit(0)
     verdict = "PASS" if coverage >= args.at_least else "FAIL"
     print(f"{verdict} drc windows: {len(judged)} of {columns * rows} judged, {coverage:.1f}% "
           f"(at least {args.at_least:g}%)")
