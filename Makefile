@@ -220,46 +220,56 @@ release:
 	$(SIGNOFF) signoff/dfe_tile_eco.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_dfe_tile_eco
 	$(SIGNOFF) signoff/hoiho_dfe_eco.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_hoiho_dfe_eco
 
-# Further draws of the sign-off DRC's windows on the ECO layouts, each in a
-# folder of its own, after make signoff. The share of each die that all
-# draws judged, the sign-off's own included, is counted from the window files.
-DRC_SEEDS_TILE ?= 2 3 4 5 6
-DRC_SEEDS_TOP ?= 2 3 4 5
+# Draws of the sign-off DRC's windows on the ECO layouts, each run whole in
+# a folder of its own; they need the ECO layouts (make tile-eco top-eco) and
+# nothing of make signoff. The share of each die that the draws judged is
+# counted from the window files. Each count writes every draw that it counted,
+# with its windows, to $(SIGNOFF_OUT)/drc_draws_LEVEL.json; a copy of that
+# under runs/excerpts/ is counted again, without its window files, for as
+# long as the ECO GDS is byte for byte the one that its draws judged. The
+# seeds are ranked by make drc-screen-* (run record DRC windows judged over
+# several draws); "default" is the draw of a run without --seed. To draw the
+# recorded seeds again: DRC_RECORD_TILE= DRC_SEEDS_TILE="..." and the same
+# for the top.
+DRC_RECORD_TILE ?= runs/excerpts/drc_draws_dfe_tile.json
+DRC_RECORD_TOP ?= runs/excerpts/drc_draws_hoiho_dfe.json
+DRC_SEEDS_TILE ?=
+DRC_SEEDS_TOP ?=
 DRC_WINDOWS_AT_LEAST := 90
-drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --at-least $(DRC_WINDOWS_AT_LEAST)
+DRC_DRAW_JOBS ?= 4
+drc_windows = $(PYTHON_EXE) scripts/drc_windows.py -j $(DRC_DRAW_JOBS) --at-least $(DRC_WINDOWS_AT_LEAST)
+drc_seed_option = $(if $(filter default,$(1)),,--seed $(1))
 
-drc-draws-tile:
-	for seed in $(DRC_SEEDS_TILE); do \
-	    $(SIGNOFF) signoff/dfe_tile_eco.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
-	        --out $(SIGNOFF_OUT)/drc_dfe_tile_seed$$seed || exit 1; \
-	done
-	$(drc_windows) $(SIGNOFF_OUT)/dfe_tile_eco/drc $(DRC_SEEDS_TILE:%=$(SIGNOFF_OUT)/drc_dfe_tile_seed%/drc)
+drc-draws-tile: LEVEL := dfe_tile
+drc-draws-tile: SEEDS = $(DRC_SEEDS_TILE)
+drc-draws-tile: RECORD = $(DRC_RECORD_TILE)
+drc-draws-top: LEVEL := hoiho_dfe
+drc-draws-top: SEEDS = $(DRC_SEEDS_TOP)
+drc-draws-top: RECORD = $(DRC_RECORD_TOP)
+drc-draws-tile drc-draws-top:
+	$(foreach seed,$(SEEDS),$(SIGNOFF) signoff/$(LEVEL)_eco.toml --only drc $(call drc_seed_option,$(seed)) \
+	    -j $(DRC_DRAW_JOBS) --out $(SIGNOFF_OUT)/drc_$(LEVEL)_seed$(seed) &&) true
+	$(drc_windows) --layout $(BUILD)/$(LEVEL)/eco/$(LEVEL).gds $(RECORD:%=--recorded %) \
+	    --record $(SIGNOFF_OUT)/drc_draws_$(LEVEL).json $(SEEDS:%=$(SIGNOFF_OUT)/drc_$(LEVEL)_seed%/drc)
 
-drc-draws-top:
-	for seed in $(DRC_SEEDS_TOP); do \
-	    $(SIGNOFF) signoff/hoiho_dfe_eco.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
-	        --out $(SIGNOFF_OUT)/drc_hoiho_dfe_seed$$seed || exit 1; \
-	done
-	$(drc_windows) $(SIGNOFF_OUT)/hoiho_dfe_eco/drc $(DRC_SEEDS_TOP:%=$(SIGNOFF_OUT)/drc_hoiho_dfe_seed%/drc)
-
-# Screening of further seeds: each is run until its windows are cut, and
-# the stopped runs are ranked by the windows that they would add to the
-# draws above. Only seeds run whole (DRC_SEEDS_*) count.
-DRC_SCREEN_SEEDS ?= $(shell seq 7 40)
+# Screening of seeds: each is run until its windows are cut, and the
+# stopped runs are ranked, greedily, by the windows that each adds to those
+# before it. Only seeds run whole (DRC_SEEDS_*) count.
+DRC_SCREEN_SEEDS_TILE ?= default $(shell seq 2 60)
+DRC_SCREEN_SEEDS_TOP ?= default $(shell seq 2 40)
 drc-screen-tile: LEVEL := dfe_tile
 drc-screen-tile: WINDOWS := 36
-drc-screen-tile: COUNTED = $(DRC_SEEDS_TILE)
+drc-screen-tile: SCREEN = $(DRC_SCREEN_SEEDS_TILE)
 drc-screen-top: LEVEL := hoiho_dfe
 drc-screen-top: WINDOWS := 185
-drc-screen-top: COUNTED = $(DRC_SEEDS_TOP)
+drc-screen-top: SCREEN = $(DRC_SCREEN_SEEDS_TOP)
 drc-screen-tile drc-screen-top:
-	for seed in $(DRC_SCREEN_SEEDS); do \
+	for seed in $(SCREEN); do \
 	    scripts/drc_screen.sh signoff/$(LEVEL)_eco.toml $$seed $(WINDOWS) \
 	        $(SIGNOFF_OUT)/drc_screen_$(LEVEL)_seed$$seed || exit 1; \
 	done
-	$(PYTHON_EXE) scripts/drc_windows.py -j $(SIGNOFF_JOBS) $(SIGNOFF_OUT)/$(LEVEL)_eco/drc \
-	    $(COUNTED:%=$(SIGNOFF_OUT)/drc_$(LEVEL)_seed%/drc) \
-	    --candidates $(DRC_SCREEN_SEEDS:%=$(SIGNOFF_OUT)/drc_screen_$(LEVEL)_seed%/drc)
+	$(PYTHON_EXE) scripts/drc_windows.py -j $(DRC_DRAW_JOBS) \
+	    --candidates $(SCREEN:%=$(SIGNOFF_OUT)/drc_screen_$(LEVEL)_seed%/drc)
 
 # A whole die as one window file must not pass for a window.
 check-drc-windows-negative: $(BUILD)/dfe_tile/eco/dfe_tile.gds
@@ -272,18 +282,41 @@ check-drc-windows-negative: $(BUILD)/dfe_tile/eco/dfe_tile.gds
 
 # A draw counts only if it ran to its verdict: the default draw's windows
 # without its report, and then with one window's deck report taken away,
-# must both fail the count. Needs make signoff-tile-eco.
+# must both fail the count. Needs a whole draw of the tile: that of
+# make signoff-tile-eco, or another named by DRC_WINDOWS_DRAW.
+DRC_WINDOWS_DRAW ?= $(SIGNOFF_OUT)/dfe_tile_eco
 check-drc-windows-unfinished:
 	rm -rf $(BUILD)/checks/drc_windows_unfinished
 	mkdir -p $(BUILD)/checks/drc_windows_unfinished/run
-	cp -al $(SIGNOFF_OUT)/dfe_tile_eco/drc $(BUILD)/checks/drc_windows_unfinished/run/drc
+	cp -al $(DRC_WINDOWS_DRAW)/drc $(BUILD)/checks/drc_windows_unfinished/run/drc
 	! $(drc_windows) $(BUILD)/checks/drc_windows_unfinished/run/drc | tee $(BUILD)/checks/drc_windows_unfinished/no_report.log
 	grep -q '^FAIL drc windows: .*no report.json' $(BUILD)/checks/drc_windows_unfinished/no_report.log
-	cp $(SIGNOFF_OUT)/dfe_tile_eco/report.json $(BUILD)/checks/drc_windows_unfinished/run/
+	cp $(DRC_WINDOWS_DRAW)/report.json $(BUILD)/checks/drc_windows_unfinished/run/
 	rm $(BUILD)/checks/drc_windows_unfinished/run/drc/window0.lyrdb
 	! $(drc_windows) $(BUILD)/checks/drc_windows_unfinished/run/drc | tee $(BUILD)/checks/drc_windows_unfinished/no_deck.log
 	grep -q '^FAIL drc windows: .*no report for window0.gds' $(BUILD)/checks/drc_windows_unfinished/no_deck.log
 	@echo "PASS check-drc-windows-unfinished: a draw without its verdict or a window's deck report fails the count"
+
+# A recorded draw counts only for the GDS that it judged: a record of that
+# draw, counted again with the same GDS, must give the same windows, and with
+# a GDS that differs by one byte it must fail. Needs the draw named above.
+check-drc-windows-record: $(BUILD)/dfe_tile/eco/dfe_tile.gds
+	rm -rf $(BUILD)/checks/drc_windows_record
+	mkdir -p $(BUILD)/checks/drc_windows_record
+	$(drc_windows) --layout $< --record $(BUILD)/checks/drc_windows_record/record.json \
+	    $(DRC_WINDOWS_DRAW)/drc > $(BUILD)/checks/drc_windows_record/draw.log || true
+	$(drc_windows) --layout $< --recorded $(BUILD)/checks/drc_windows_record/record.json \
+	    > $(BUILD)/checks/drc_windows_record/recorded.log || true
+	grep -e '^not judged' -e '^[A-Z]* drc windows: [0-9]' $(BUILD)/checks/drc_windows_record/draw.log | sed 's/^[A-Z]* //' > $(BUILD)/checks/drc_windows_record/draw.verdict
+	grep -e '^not judged' -e '^[A-Z]* drc windows: [0-9]' $(BUILD)/checks/drc_windows_record/recorded.log | sed 's/^[A-Z]* //' > $(BUILD)/checks/drc_windows_record/recorded.verdict
+	grep -q 'judged' $(BUILD)/checks/drc_windows_record/draw.verdict
+	cmp $(BUILD)/checks/drc_windows_record/draw.verdict $(BUILD)/checks/drc_windows_record/recorded.verdict
+	cp $< $(BUILD)/checks/drc_windows_record/other.gds
+	printf '\0' >> $(BUILD)/checks/drc_windows_record/other.gds
+	! $(drc_windows) --layout $(BUILD)/checks/drc_windows_record/other.gds \
+	    --recorded $(BUILD)/checks/drc_windows_record/record.json | tee $(BUILD)/checks/drc_windows_record/other.log
+	grep -q '^FAIL drc windows: .*another layout' $(BUILD)/checks/drc_windows_record/other.log
+	@echo "PASS check-drc-windows-record: a recorded draw counts as its window files did, and not for another GDS"
 
 # The top's drop analysis is fed at the bumps' points on its M9 straps. The
 # committed map must be the one that the routed top gives.

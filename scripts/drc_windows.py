@@ -115,6 +115,12 @@ def main():
                              "not counted, only ranked by the windows that they would add")
     parser.add_argument("-j", type=int, default=1, help="processes that read window files")
     parser.add_argument("--cache", help="file that keeps where each window file was placed")
+    parser.add_argument("--layout", help="the GDS that the draws judged; needed by --record and --recorded")
+    parser.add_argument("--record", help="write every counted draw, with the windows that it judged, "
+                                         "to this file for a later count of the same layout")
+    parser.add_argument("--recorded", action="append", default=[],
+                        help="count the draws of a file that --record wrote, if --layout is "
+                             "byte for byte the GDS that they judged")
     args = parser.parse_args()
     global JOBS
     JOBS = args.j
@@ -122,12 +128,43 @@ def main():
         with open(args.cache) as handle:
             CACHE.update(json.load(handle))
 
-    if not args.draws and not args.candidates:
+    if not args.draws and not args.candidates and not args.recorded:
         fail("no drc folder given")
+    layout_sha256 = None
+    if args.record or args.recorded:
+        if not args.layout or not os.path.isfile(args.layout):
+            fail(f"--record and --recorded need the judged GDS as --layout, not {args.layout}")
+        with open(args.layout, "rb") as handle:
+            layout_sha256 = hashlib.sha256(handle.read()).hexdigest()
     die = None
     judged = set()
     draw_cells = []
-    if not args.draws:
+    records = []
+    for path in args.recorded:
+        # draws that ran whole before and were written by --record
+        with open(path) as handle:
+            record = json.load(handle)
+        if record.get("layout_sha256") != layout_sha256:
+            fail(f"{path} holds draws of another layout than {args.layout}")
+        box = db.DBox(0, 0, *record["die_um"])
+        if die is not None and (abs(box.width() - die.width()) > 1e-3 or abs(box.height() - die.height()) > 1e-3):
+            fail(f"{path} holds another die")
+        if die is None:
+            die = box
+            columns, rows = record["grid"]
+            pitch_x = die.width() / columns
+            pitch_y = die.height() / rows
+        if record["grid"] != [columns, rows]:
+            fail(f"{path} holds another grid")
+        for draw in record["draws"]:
+            cells = [tuple(cell) for cell in draw["windows"]]
+            records.append(draw)
+            draw_cells.append(cells)
+            new = set(cells) - judged
+            judged |= set(cells)
+            print(f"recorded {draw['draw']}: {len(cells)} windows, {len(new)} new, "
+                  f"{len(judged)} of {columns * rows} so far")
+    if die is None and not args.draws:
         # ranking only: the die and its grid come from the first candidate
         paths = sorted(glob.glob(os.path.join(args.candidates[0], "window*.gds")))
         if not paths:
@@ -145,8 +182,9 @@ def main():
             fail(f"no window file in {folder}")
         layout = db.Layout()
         layout.read(paths[0])
-        if die is not None and layout.top_cell().dbbox() != die:
-            fail(f"{folder} holds another die than {args.draws[0]}")
+        box = layout.top_cell().dbbox()
+        if die is not None and (abs(box.width() - die.width()) > 1e-3 or abs(box.height() - die.height()) > 1e-3):
+            fail(f"{folder} holds another die than the draws before it")
         if die is None:
             die = layout.top_cell().dbbox()
             columns = math.ceil(round(die.width() / WINDOW_UM, 6))
@@ -158,6 +196,12 @@ def main():
         if unfinished:
             fail(unfinished)
         draw_cells.append(cells)
+        with open(os.path.join(os.path.dirname(os.path.abspath(folder)), "report.json")) as handle:
+            drc = json.load(handle)["checks"]["drc"]
+        records.append({"draw": os.path.basename(os.path.dirname(os.path.abspath(folder))),
+                        "seconds": drc.get("seconds"),
+                        "drc_violations": drc.get("figures", {}).get("drc_violations", {}).get("value"),
+                        "windows": sorted(cells)})
         new = set(cells) - judged
         judged |= set(cells)
         print(f"{folder}: {len(cells)} windows, {len(new)} new, {len(judged)} of {columns * rows} so far")
@@ -172,9 +216,9 @@ def main():
         for cell in cells:
             first.setdefault(cell, index)
     symbols = "0123456789abcdefghijklmnopqrstuvwxyz"
-    for row in reversed(range(rows) if args.draws else []):
+    for row in reversed(range(rows) if draw_cells else []):
         print("  " + "".join(symbols[first[c, row]] if (c, row) in first else "." for c in range(columns)))
-    if args.draws and missing:
+    if draw_cells and missing:
         print("not judged (column, row): " + " ".join(f"{c},{r}" for c, r in missing))
     if args.candidates:
         # Greedy order of the stopped draws: each next one adds the most
@@ -199,7 +243,21 @@ def main():
     if args.cache:
         with open(args.cache, "w") as handle:
             json.dump(CACHE, handle)
-    if not args.draws:
+    if args.record:
+        # one draw a line, so that a record grows by lines
+        head = {"generated_by": "scripts/drc_windows.py --record, from the window files of "
+                                "whole draws of the sign-off's DRC",
+                "layout_sha256": layout_sha256,
+                "die_um": [round(die.width(), 3), round(die.height(), 3)],
+                "grid": [columns, rows]}
+        lines = ["{"] + [f" {json.dumps(key)}: {json.dumps(value)}," for key, value in head.items()]
+        lines.append(' "draws": [')
+        lines += [f"  {json.dumps(draw)}" + ("," if index < len(records) - 1 else "")
+                  for index, draw in enumerate(records)]
+        lines += [" ]", "}"]
+        with open(args.record, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    if not draw_cells:
         # no draw ran to its verdict, so nothing is counted and nothing passes
         print(f"drc windows: ranking of {len(args.candidates)} stopped runs only, no draw counted")
         sys.exit(0)
