@@ -113,6 +113,9 @@ def main():
     parser.add_argument("--candidates", nargs="+", default=[],
                         help="drc folders of runs stopped once their windows were cut; "
                              "not counted, only ranked by the windows that they would add")
+    parser.add_argument("--given", nargs="+", default=[],
+                        help="candidates already chosen: ranked first, in this order, and the "
+                             "others after them")
     parser.add_argument("-j", type=int, default=1, help="processes that read window files")
     parser.add_argument("--cache", help="file that keeps where each window file was placed")
     parser.add_argument("--layout", help="the GDS that the draws judged; needed by --record and --recorded")
@@ -234,8 +237,14 @@ def main():
                 fail(f"candidate {folder} holds another die than the first folder")
             candidates[folder] = set(folder_cells(folder, paths, columns, rows, pitch_x, pitch_y))
         covered = set(judged)
+        given = list(args.given)
+        if set(given) - set(candidates):
+            fail(f"--given names folders that are not candidates: {sorted(set(given) - set(candidates))}")
         while candidates:
-            folder = max(sorted(candidates), key=lambda f: len(candidates[f] - covered))
+            if given:
+                folder = given.pop(0)
+            else:
+                folder = max(sorted(candidates), key=lambda f: len(candidates[f] - covered))
             gain = candidates.pop(folder) - covered
             covered |= gain
             print(f"candidate {folder}: {len(gain)} new, {len(covered)} of {columns * rows} "
