@@ -726,12 +726,14 @@ A few figures rest on models or checks that the kit cannot make exact.
      - not checked
    * - DRC
      - the sign-off deck, run on draws of each die's 10 um windows. Over
-       all draws it judged 62 of the tile's 81 windows and 376 of the
-       top's 924 (run record DRC windows judged over several draws). The
+       all draws it judged 74 of the tile's 81 windows (91.4%, ten draws)
+       and 742 of the top's 924 (80.3%, fourteen draws), with no marker
+       in any (run record DRC windows judged over several draws). The
        markers of rules that the kit's own blocks break too are left
        unjudged.
-     - the chip's own DRC should cover the rest of the block, above all the
-       windows over the tiles' memories and, in the top, over the tiles
+     - the chip's own DRC should cover the rest of the block: the top's
+       windows not judged, listed in that run record, and the seven
+       windows of each tile over its memory
 
 Status
 ------

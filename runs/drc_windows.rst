@@ -3,171 +3,320 @@ DRC windows judged over several draws
 
 The sign-off's DRC cuts each die into windows of about 10 um and runs the
 kit's deck on a draw of them: 36 of the tile's 81 and 185 of the top's 924
-(a fifth) in every run. A chip team takes a hard macro with its whole area
-judged, so we ran the sign-off's own further draws on both ECO layouts of
-release 1.0, each with its own output folder, and counted the windows that
-all draws together judged:
+(a fifth) in every run; ``--seed`` draws others. A chip team takes a hard
+macro with its whole area judged, so the sign-off's own further draws were
+run on both ECO layouts, each whole and with its own output folder, and the
+windows that they judged together were counted from the window files.
 
-.. code-block:: text
+Layouts
+-------
 
-   signoff run signoff/dfe_tile_eco.toml --only drc --seed N -j 4 --out .../tile_seedN      N = 2 to 6
-   signoff run signoff/hoiho_dfe_eco.toml --only drc --seed N -j 4 --out .../top_seedN      N = 2, 3, 6
-   python scripts/drc_windows.py --at-least 90 DEFAULT_DRAW/drc .../tile_seed2/drc ...
+The draws of this record ran on 2026-12-21 on ECO layouts rebuilt from an
+empty build folder with ``make -j3 tile-eco top-eco`` at commit 65c94d6
+(the flow's inputs there are those of the release run at 1a0bddb). Both GDS
+files came out byte for byte those of releases 1.0 and 1.0.1: sha256
+``0332b975...`` for ``dfe_tile.gds`` and ``e367fec1...`` for
+``hoiho_dfe.gds``, as in the hand-off manifest of release 1.0.1. The draws
+therefore judge the released layouts.
 
-``make drc-draws-tile`` and ``make drc-draws-top`` repeat the draws on a
-build of their own. The layouts of release 1.0.1 are those of release 1.0
-byte for byte (the hand-off manifests of both releases give the same sha256
-for both GDS files), so the draws hold for this release.
+Earlier draws on the same layouts (six of the tile and four of the top,
+counted at 62 of 81 and 376 of 924 windows in ``runs/runs.csv``, and further
+draws run later that day) were lost with the machine that held their
+window files. None of them is counted here.
 
-``scripts/drc_windows.py`` reads each window file, places it on the die's
-grid by the shapes no larger than 5 um (rails and straps run through many
-windows), and fails unless at least 90% of those shapes lie in one window
-and its 2.5 um halo, and unless every window of a draw lands on a grid
-place of its own. ``make check-drc-windows-negative`` gives it a whole tile
-as one window file, which it refuses.
+Choosing the seeds
+------------------
+
+For one layout a seed always cuts the same windows: the tile's seed 10, run
+whole and stopped after its cut, judged the same 36 windows. A stopped run
+(``scripts/drc_screen.sh``, ``make drc-screen-tile`` and
+``make drc-screen-top``) runs the sign-off's drc check with a seed at one
+job until the window files are cut and the deck has started, then stops it.
+It costs the export of the layout and the cut, about 1.5 minutes for the
+tile and 8 to 11 minutes for the top, against 12 to 15 minutes for a
+whole draw of the tile and 52 to 59 minutes for one of the top at four
+jobs.
+``scripts/drc_windows.py --candidates`` ranks the stopped runs greedily:
+first the one that cuts most windows, then each time the one that adds most
+windows to those before it. A stopped run has no verdict and never counts.
+
+Stopped runs: the default draw and seeds 2 to 60 of the tile, the default
+draw and seeds 2 to 40 of the top. The tile's whole draws ran in the order
+of its ranking. The top's first whole draws were started while its stopped
+runs were still going: seed 10 from the ranking of the first 12, seeds 14,
+13 and 15 from that of the first 18. The others followed the ranking of all
+40 after the seeds already started (``--given``). Started in this order,
+the set that reaches 90% holds 21 draws, as many as the greedy ranking of
+all 40 from nothing.
+The rankings are in ``runs/excerpts/drc_draws.screen.txt``.
+
+Counting
+--------
+
+``scripts/drc_windows.py`` reads each window file and places it on the
+die's grid by its shapes of 5 um or less (rails and straps run through many
+windows). It fails unless at least 80% of those shapes lie in one window and
+its 2.5 um halo, and unless every window of a draw lands on a grid place of
+its own. A draw counts only if its run finished: its ``report.json`` passes
+drc and the deck wrote a report (``.lyrdb``) for every window file.
+
+Each count writes the draws that it counted, with their windows, run time
+and markers, to a record (``--record``). A committed record
+(``runs/excerpts/drc_draws_dfe_tile.json``, ``drc_draws_hoiho_dfe.json``)
+is counted again without its window files (``--recorded``), but only while
+the ECO GDS is byte for byte the one that its draws judged, whose sha256 it
+holds. ``make drc-draws-tile`` and ``make drc-draws-top`` count the
+committed record with the draws of ``DRC_SEEDS_TILE`` and ``DRC_SEEDS_TOP``.
+
+Three checks show the count failing where it must:
+``make check-drc-windows-negative`` gives it a whole tile as one window
+file; ``make check-drc-windows-unfinished`` gives it a draw without its
+report and then without one window's deck report; and
+``make check-drc-windows-record`` counts a record again (same windows, same
+verdict) and then against a GDS that differs by one byte, which fails. All
+three passed on this build, the last two on the tile's draw of seed 10
+(``DRC_WINDOWS_DRAW=build/signoff/drc_dfe_tile_seed10``).
 
 Results
 -------
 
-Every draw passed, with no marker outside the rules that the kit's own
-blocks break too.
+Every draw ran to ``PASS drc 3 of 3 items passed`` with no marker outside
+the rules that the kit's own blocks break too (``drc_violations`` 0); the
+run time is the drc check's own, at the jobs given below the table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 14 18 36
+   :widths: 14 12 12 10 12 40
 
    * - Level
      - Draw
      - Run time
+     - Markers
      - New windows
      - Windows judged so far
    * - ``dfe_tile``
-     - default
-     - 719 s
+     - seed 10
+     - 836 s
+     - 0
      - 36
      - 36 of 81, 44.4%
    * - ``dfe_tile``
-     - seed 2
-     - 885 s
-     - 16
-     - 52 of 81, 64.2%
+     - seed 29
+     - 837 s
+     - 0
+     - 18
+     - 54 of 81, 66.7%
+   * - ``dfe_tile``
+     - seed 36
+     - 749 s
+     - 0
+     - 8
+     - 62 of 81, 76.5%
+   * - ``dfe_tile``
+     - seed 15
+     - 748 s
+     - 0
+     - 3
+     - 65 of 81, 80.2%
+   * - ``dfe_tile``
+     - seed 11
+     - 819 s
+     - 0
+     - 2
+     - 67 of 81, 82.7%
+   * - ``dfe_tile``
+     - seed 14
+     - 812 s
+     - 0
+     - 2
+     - 69 of 81, 85.2%
    * - ``dfe_tile``
      - seed 3
-     - 935 s
-     - 6
-     - 58 of 81, 71.6%
-   * - ``dfe_tile``
-     - seed 4
-     - 897 s
+     - 872 s
+     - 0
      - 2
-     - 60 of 81, 74.1%
+     - 71 of 81, 87.7%
    * - ``dfe_tile``
-     - seed 5
-     - 852 s
-     - 2
-     - 62 of 81, 76.5%
-   * - ``dfe_tile``
-     - seed 6
+     - seed 17
      - 852 s
      - 0
-     - 62 of 81, 76.5%
+     - 1
+     - 72 of 81, 88.9%
+   * - ``dfe_tile``
+     - seed 18
+     - 709 s
+     - 0
+     - 1
+     - 73 of 81, 90.1%
+   * - ``dfe_tile``
+     - seed 22
+     - 699 s
+     - 0
+     - 1
+     - 74 of 81, 91.4%
    * - ``hoiho_dfe``
-     - default
-     - 1,653 s
+     - seed 10
+     - 4,225 s
+     - 0
      - 185
      - 185 of 924, 20.0%
    * - ``hoiho_dfe``
-     - seed 2
-     - 2,159 s
-     - 76
-     - 261 of 924, 28.2%
+     - seed 14
+     - 3,283 s
+     - 0
+     - 84
+     - 269 of 924, 29.1%
    * - ``hoiho_dfe``
-     - seed 3
-     - 3,603 s
-     - 61
-     - 322 of 924, 34.8%
+     - seed 13
+     - 3,397 s
+     - 0
+     - 69
+     - 338 of 924, 36.6%
    * - ``hoiho_dfe``
-     - seed 6
-     - 3,984 s
-     - 54
-     - 376 of 924, 40.7%
+     - seed 15
+     - 4,343 s
+     - 0
+     - 57
+     - 395 of 924, 42.7%
+   * - ``hoiho_dfe``
+     - seed 37
+     - 3,494 s
+     - 0
+     - 52
+     - 447 of 924, 48.4%
+   * - ``hoiho_dfe``
+     - seed 21
+     - 3,526 s
+     - 0
+     - 51
+     - 498 of 924, 53.9%
+   * - ``hoiho_dfe``
+     - seed 39
+     - 3,407 s
+     - 0
+     - 44
+     - 542 of 924, 58.7%
+   * - ``hoiho_dfe``
+     - seed 8
+     - 3,258 s
+     - 0
+     - 39
+     - 581 of 924, 62.9%
+   * - ``hoiho_dfe``
+     - seed 24
+     - 4,112 s
+     - 0
+     - 34
+     - 615 of 924, 66.6%
+   * - ``hoiho_dfe``
+     - seed 28
+     - 3,164 s
+     - 0
+     - 32
+     - 647 of 924, 70.0%
+   * - ``hoiho_dfe``
+     - seed 16
+     - 3,107 s
+     - 0
+     - 27
+     - 674 of 924, 72.9%
+   * - ``hoiho_dfe``
+     - seed 18
+     - 3,038 s
+     - 0
+     - 24
+     - 698 of 924, 75.5%
+   * - ``hoiho_dfe``
+     - seed 33
+     - 2,392 s
+     - 0
+     - 23
+     - 721 of 924, 78.0%
+   * - ``hoiho_dfe``
+     - seed 7
+     - 2,417 s
+     - 0
+     - 21
+     - 742 of 924, 80.3%
 
-The default draws are those of ``make release`` for release 1.0. The run
-times of the top's draws grew because they shared the machine with other
-runs (four jobs each). Neither level reaches the 90% that we aimed for.
-
-Why the draws stop short
-------------------------
+The tile reaches 74 of 81 windows, 91.4%, after ten draws. The top
+reaches 742 of 924, 80.3%, after fourteen draws, short of the 90% aimed
+for. The tile's draws ran at four jobs, two at a time. Seeds 10, 15 and 24
+of the top ran at three jobs, 33 and 7 at six, the others at four; the
+top's draws ran four at a time, five at the end. Each whole draw of the top
+added just the windows that the ranking of its stopped run foretold (the
+last ranking in ``runs/excerpts/drc_draws.screen.txt``).
 
 The maps show where the windows fall, one character a window, top row
-first: the draw that first judged it (0 for the default draw, then 1, 2
-and so on in the order of the table), or a dot. For the tile:
+first: the draw that first judged it (0 for the first in the table, then 1,
+2 and so on), or a dot. For the tile:
 
 .. code-block:: text
 
-   ..2.0033.
-   ...10001.
-   ...200400
-   ..2000001
-   ...014000
-   100000101
-   101100210
-   .01020010
-   .1001102.
+   ..6100003
+   4.8000005
+   ...020102
+   .76501100
+   229200110
+   010010001
+   002121111
+   010001200
+   341010003
 
-Of the 19 windows never judged, 13 lie mostly over the buffer memory
-(``fakeram7_64x256``, which covers most of columns 0 to 2 and rows 4 to 8,
-15 windows), which the kit ships without a layout. The other six lie on the
-die's edge or beside the memory. The last two draws added two windows and
-none. The draw favours windows that hold many signal wires, and those over
-the memory hold few, so further draws are unlikely to reach them. Of the 66
-windows not mostly over the memory, 60 (91%) were judged.
+The seven windows never judged (in columns 0 to 2 and rows 5 to 8) lie over
+the buffer memory (``fakeram7_64x256``), which the kit ships without a
+layout, so that they hold few shapes. None of the 60 seeds screened draws
+them.
 
-For the top, after the default draw and seeds 2, 3 and 6:
+For the top:
 
 .. code-block:: text
 
-   31..10.2.00.........02.2.1......2.........
-   ...................033....101.2...0....0..
-   .0..1.0..32.3.0.00..022.1...21.0....1...21
-   231..........23.0...03.0.....1....3.......
-   .22.....3........3.........21....231.03.3.
-   .0...0......02........0....3.0...2......3.
-   ..1.1.1.....13.2......2..1..............0.
-   30.....1.....0....3...22..2...23..21....02
-   ..30.3.0100...1..0....2....2.......3.1.000
-   .011001000000001010.1001011020100101000010
-   0.000000000000000000.03.00132.03.000000000
-   1.0000000000000000001..3011012112110000000
-   000000003000000001103000003011031100000000
-   .................22........1.....3.2003000
-   ....1..3.......2.2.....0...1...3...2.1..10
-   0..2.001.3......2......33..........3....00
-   .202...2....0...02.3.0.0....0.......211...
-   ...0.........3...1..22..3...2.......11....
-   0.23.......3....0.....3..0..1.02.1.......0
-   ...12.......1......3...0..0121..3131.0...1
-   ....2.2.2......0....0.....32032.0..2.2....
-   2.31....1.3....1....0..2...3............3.
+   51.d..60..794.441.2.2d.d.6.2712.3d93..cc7a
+   07372.22..a4.367..1010.cd.983bc1..1111...4
+   8433950..574.02d..34aa1330550.c10.75275.42
+   2.5.522.6858542370.042.372b2..73.42745bc.0
+   b1155.b8.8.65.10.a.d91..45.d1cb2.086.20390
+   a64.8432.6c88b9.3b9.684900.660.ab35.1..42.
+   604917c.5584b61..3037ca.07.0..9.30.1.4.091
+   b65.30733.4ca82.127.116002924.177036.84720
+   .2.10c3ba.0162.44986.3.86a36.1.087.6.11100
+   403000000000000032033210011000010100000001
+   02000000000000000000341141440111a.10000000
+   02000000000100001000952100b023051320000000
+   000000001100000000042810001110052011000000
+   0..2.05972a3.c13...18003713.375a.8431.1502
+   629.c2680c45.85.3c94.a28d0804.253c5c..4603
+   4.10.66864.c.b202.0a2a70.20.1.4.603653..00
+   73.ac.6.890..230523.812.9c5....107.598c16.
+   .2a65.928.....d85764.1.31d521b0530.2.55d20
+   35192b.66.57..aa6ab39..d.2.525d568.82.4429
+   8.0b06.59.12d94..7.4.695310101a3b4011082.1
+   950d670.da.717d6547.0a2d7..444.53..2b291a.
+   76.414.60cb.2b971d116902a0.d0.7b50....3b3.
 
 The spine between the two rows of tiles (rows 9 to 12) holds the top's own
-logic and is judged almost whole in every draw. Of the 512 windows that lie
-wholly inside a tile's outline (55% of the die), the four draws judged 149
-(39, 35, 41 and 34 new ones), against 227 of the other 412. Inside a tile
-the top adds only its straps and few wires, so the draw seldom takes such a
-window. The tile's own layout there is the tile's GDS, which the tile's
-draws judge on the tile's die. At some 45 tile windows a draw, 90% of the
-top's die would take about 16 more draws of some four core-hours each.
-No further draw was run, to leave the machine to the release run.
+logic and is judged almost whole. Of the 512 windows that lie wholly inside
+a tile's outline (55% of the die), the fourteen draws judged 391 (76%),
+against 351 of the other 412 (85%), counted from the record and the tiles'
+places in the top's DEF. Inside a tile the top adds only its straps and a
+few wires over the tile's own layout, and the draws take such windows less
+often; the tile's layout itself is the tile's GDS, which the tile's draws
+judge on the tile's die.
 
 What stays open
 ---------------
 
-The whole-area DRC that a chip team expects is not reached: 76.5% (62 of
-81 windows) of the tile's die and 40.7% (376 of 924) of the top's were
-judged by the sign-off's deck. The chip's own DRC over the placed block
-should cover the rest, as the integration notes say. A run of the flow's
-deck (the kit's ``asap7.lydrc``, with its own tiling and threads) over the
-whole tile was started beside the draws. At the lowest priority behind the
-release run it had not passed the deck's first third after 50 minutes, and
-it was stopped. It gives no result.
+- The top's die is judged to 80.3% (742 of 924 windows), not the 90%
+  aimed for. The ranking after the counted draws (the last part of
+  ``runs/excerpts/drc_draws.screen.txt``) reaches 90.6% with seven more:
+  seeds 19, 12, 38, 9, 20, 27 and 32. ``make drc-draws-top`` runs them
+  (``DRC_SEEDS_TOP``) and counts them with the committed record. At four
+  draws at a time of four jobs each they take some two hours of the
+  machine; they did not fit in the time of this record.
+- The windows that no draw judged are listed in the counts
+  (``runs/excerpts/drc_draws.txt``). The chip's own DRC should cover them,
+  and the seven windows over each tile's memory.
+- A run of the flow's deck over the whole tile, which would judge every
+  window at once, was tried on an earlier day and had not finished after
+  50 minutes; it gives no result.

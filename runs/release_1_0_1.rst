@@ -103,10 +103,11 @@ Items of the review
      - Further draws of the sign-off's own DRC on both ECO layouts, and a
        count of the windows judged from the window files
        (``scripts/drc_windows.py``).
-     - Five further draws of the tile and three of the top on the layouts of
-       release 1.0, which this release keeps: 62 of 81 windows (76.5%) and
-       376 of 924 (40.7%). Below the 90% aimed for (DRC windows judged over
-       several draws).
+     - Ten draws of the tile and fourteen of the top on the layouts of
+       release 1.0, which this release keeps, on seeds ranked by the
+       windows that stopped runs cut: 74 of 81 windows (91.4%) and 742
+       of 924 (80.3%), no marker. The top stays below the 90% aimed for
+       (DRC windows judged over several draws).
    * - Start during a fetch
      - Shown only by a checker outside the project, run once
      - The assertion ``a_start_on_idle_tile`` in tile_ctrl, with no logic
@@ -123,11 +124,13 @@ Items of the review
 What failed or went unchecked
 -----------------------------
 
-- DRC judged 76.5% of the tile's die and 40.7% of the top's over all
-  draws, not the 90% aimed for. The draw favours windows with many signal
-  wires, and the windows over the tile's memory and over the tiles in the
-  top hold few. A run of the flow's deck over the whole tile did not finish
-  and gives no result. The chip's own DRC should cover the rest.
+- DRC judged 91.4% of the tile's die and 80.3% of the top's over all
+  counted draws; the top stays below the 90% aimed for. The draws take
+  the windows over the tile's memory never, and those inside the tiles of
+  the top less often than the others. Seven more draws of the top, ranked
+  already (seeds 19, 12, 38, 9, 20, 27 and 32), would take it to 90.6%. A run of the flow's deck over the
+  whole tile did not finish and gives no result. The chip's own DRC should
+  cover the rest.
 - Mutant survivors that no sequence at the top's ports can reach remain in
   every draw, with reasons. Mutant 10 of the top's second draw rests on an
   argument and a probe, not on a proof.

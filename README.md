@@ -23,8 +23,8 @@ the flow, their versions and the step each one runs are listed in
 
 Release 1.0.1 is signed off at both levels. It keeps the layouts of
 release 1.0, byte for byte, and fixes what the review of release 1.0 found,
-except that the DRC windows judged stay short of the 90% of each die aimed
-for (Open, below). One
+except that the DRC windows judged on the top stay short of the 90% of its
+die aimed for (Open, below); on the tile they reach 91.4%. One
 `make -j3 signoff SIGNOFF_FLAGS=--record`, started on an empty build folder
 at commit 1a0bddb (run record [runs/release_1_0_1.rst](runs/release_1_0_1.rst)),
 rebuilt both levels to GDS, ran the leakage ECO of both, and gave
@@ -55,9 +55,13 @@ Changes since release 1.0:
   reads without the sign-off's procedures, and `make check-handoff-sdc`
   compares its port slacks with the block's own constraints (Constraints
   in the integration notes).
-- The sign-off's DRC was drawn five more times on the tile and three more
-  times on the top, and the windows judged are counted from the window
-  files ([runs/drc_windows.rst](runs/drc_windows.rst)).
+- The sign-off's DRC was drawn ten times on the tile and fourteen times on
+  the top, on seeds ranked by the windows that stopped runs cut, on the
+  layouts rebuilt at commit 65c94d6 (byte for byte those of the release).
+  The windows judged are counted from the window files: 74 of the tile's
+  81 (91.4%) and 742 of the top's 924 (80.3%), with no marker in any draw.
+  The counted draws are recorded in runs/excerpts/ and count again for as
+  long as the GDS is the same ([runs/drc_windows.rst](runs/drc_windows.rst)).
 - `tile_ctrl` asserts that no start meets a fetch (`a_start_on_idle_tile`).
   The assertion changes no logic, and both levels' synthesized netlists are
   byte for byte those of release 1.0, so the layouts and their sign-off
@@ -73,10 +77,12 @@ row.
 
 Open, and written down where it applies:
 
-- DRC covers 76.5% of the tile's die (62 of 81 windows, six draws) and
-  40.7% of the top's (376 of 924, four draws), not the 90% aimed for. The
-  draw favours windows with many signal wires, so the windows over the
-  tile's memory and over the tiles inside the top come seldom
+- DRC covers 80.3% of the top's die (742 of 924 windows, fourteen draws),
+  not the 90% aimed for. The ranking of 40 stopped runs takes it to 90.6%
+  with seven more draws (seeds 19, 12, 38, 9, 20, 27 and 32, which
+  `make drc-draws-top` runs), some two hours of the machine, not run yet.
+  The tile's reaches 91.4% (74 of 81, ten draws); its seven windows never
+  judged lie over the memory, which none of the 60 seeds screened draws
   (runs/drc_windows.rst). The chip's own DRC should cover the rest.
 - The memories' figures are estimates (below). ASAP7 has no LVS deck and
   no antenna rules.
