@@ -125,12 +125,12 @@ What failed or went unchecked
 -----------------------------
 
 - DRC judged 91.4% of the tile's die and 80.3% of the top's over all
-  counted draws; the top stays below the 90% aimed for. The draws take
-  the windows over the tile's memory never, and those inside the tiles of
-  the top less often than the others. Seven more draws of the top, ranked
-  already (seeds 19, 12, 38, 9, 20, 27 and 32), would take it to 90.6%. A run of the flow's deck over the
-  whole tile did not finish and gives no result. The chip's own DRC should
-  cover the rest.
+  counted draws; the top stays below the 90% aimed for. The draws never
+  take the windows over the tile's memory, and take those inside the tiles
+  of the top less often than the others. Seven more draws of the top,
+  ranked already (seeds 19, 12, 38, 9, 20, 27 and 32), would take it to
+  90.6%. A run of the flow's deck over the whole tile did not finish and
+  gives no result. The chip's own DRC should cover the rest.
 - Mutant survivors that no sequence at the top's ports can reach remain in
   every draw, with reasons. Mutant 10 of the top's second draw rests on an
   argument and a probe, not on a proof.
