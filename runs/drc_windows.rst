@@ -238,12 +238,19 @@ run time is the drc check's own, at the jobs given below the table.
      - 0
      - 21
      - 742 of 924, 80.3%
+   * - ``hoiho_dfe``
+     - seed 19
+     - 1,166 s
+     - 0
+     - 19
+     - 761 of 924, 82.4%
 
 The tile reaches 74 of 81 windows, 91.4%, after ten draws. The top
-reaches 742 of 924, 80.3%, after fourteen draws, short of the 90% aimed
+reaches 761 of 924, 82.4%, after fifteen draws, short of the 90% aimed
 for. The tile's draws ran at four jobs, two at a time. Seeds 10, 15 and 24
-of the top ran at three jobs, 33 and 7 at six, the others at four; the
-top's draws ran four at a time, five at the end. Each whole draw of the top
+of the top ran at three jobs, 33 and 7 at six, 19 at fourteen, the others
+at four; the top's draws ran four at a time, five near the end and seed 19
+alone last. Each whole draw of the top
 added just the windows that the ranking of its stopped run foretold (the
 last ranking in ``runs/excerpts/drc_draws.screen.txt``).
 
@@ -272,33 +279,33 @@ For the top:
 
 .. code-block:: text
 
-   51.d..60..794.441.2.2d.d.6.2712.3d93..cc7a
-   07372.22..a4.367..1010.cd.983bc1..1111...4
-   8433950..574.02d..34aa1330550.c10.75275.42
-   2.5.522.6858542370.042.372b2..73.42745bc.0
-   b1155.b8.8.65.10.a.d91..45.d1cb2.086.20390
+   51ed..60..794.441.2.2d.d.6.2712.3d93..cc7a
+   07372.22..a4.367..1010.cde983bc1..1111...4
+   8433950..574.02d.e34aa1330550.c10e75275e42
+   2e5.522.6858542370.042.372b2..73.42745bce0
+   b1155.b8.8.65.10.a.d91..45.d1cb2e086.20390
    a64.8432.6c88b9.3b9.684900.660.ab35.1..42.
-   604917c.5584b61..3037ca.07.0..9.30.1.4.091
+   604917c.5584b61e.3037cae07.0..9.30.1.4.091
    b65.30733.4ca82.127.116002924.177036.84720
    .2.10c3ba.0162.44986.3.86a36.1.087.6.11100
    403000000000000032033210011000010100000001
    02000000000000000000341141440111a.10000000
    02000000000100001000952100b023051320000000
    000000001100000000042810001110052011000000
-   0..2.05972a3.c13...18003713.375a.8431.1502
+   0..2.05972a3.c13..e18003713.375a.8431.1502
    629.c2680c45.85.3c94.a28d0804.253c5c..4603
-   4.10.66864.c.b202.0a2a70.20.1.4.603653..00
-   73.ac.6.890..230523.812.9c5....107.598c16.
-   .2a65.928.....d85764.1.31d521b0530.2.55d20
-   35192b.66.57..aa6ab39..d.2.525d568.82.4429
+   4.10.66864.c.b202e0a2a70.20.1.4.603653..00
+   73.ac.6e890..230523.812e9c5....107.598c16.
+   .2a65.928.....d85764e1.31d521b0530e2.55d20
+   35192b.66.57..aa6ab39..de2.525d568.82.4429
    8.0b06.59.12d94..7.4.695310101a3b4011082.1
-   950d670.da.717d6547.0a2d7..444.53..2b291a.
-   76.414.60cb.2b971d116902a0.d0.7b50....3b3.
+   950d670.dae717d6547.0a2d7..444.53..2b291a.
+   76.414.60cb.2b971d116902a0.d0.7b50..e.3b3.
 
 The spine between the two rows of tiles (rows 9 to 12) holds the top's own
 logic and is judged almost whole. Of the 512 windows that lie wholly inside
-a tile's outline (55% of the die), the fourteen draws judged 391 (76%),
-against 351 of the other 412 (85%), counted from the record and the tiles'
+a tile's outline (55% of the die), the fifteen draws judged 403 (79%),
+against 358 of the other 412 (87%), counted from the record and the tiles'
 places in the top's DEF. Inside a tile the top adds only its straps and a
 few wires over the tile's own layout, and the draws take such windows less
 often; the tile's layout itself is the tile's GDS, which the tile's draws
@@ -307,10 +314,10 @@ judge on the tile's die.
 What stays open
 ---------------
 
-- The top's die is judged to 80.3% (742 of 924 windows), not the 90%
+- The top's die is judged to 82.4% (761 of 924 windows), not the 90%
   aimed for. The ranking after the counted draws (the last part of
-  ``runs/excerpts/drc_draws.screen.txt``) reaches 90.6% with seven more:
-  seeds 19, 12, 38, 9, 20, 27 and 32. ``make drc-draws-top`` runs them
+  ``runs/excerpts/drc_draws.screen.txt``) reaches 90.6% with six more:
+  seeds 12, 38, 9, 20, 27 and 32. ``make drc-draws-top`` runs them
   (``DRC_SEEDS_TOP``) and counts them with the committed record. At four
   draws at a time of four jobs each they take some two hours of the
   machine; they did not fit in the time of this record.

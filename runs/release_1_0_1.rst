@@ -103,10 +103,10 @@ Items of the review
      - Further draws of the sign-off's own DRC on both ECO layouts, and a
        count of the windows judged from the window files
        (``scripts/drc_windows.py``).
-     - Ten draws of the tile and fourteen of the top on the layouts of
+     - Ten draws of the tile and fifteen of the top on the layouts of
        release 1.0, which this release keeps, on seeds ranked by the
-       windows that stopped runs cut: 74 of 81 windows (91.4%) and 742
-       of 924 (80.3%), no marker. The top stays below the 90% aimed for
+       windows that stopped runs cut: 74 of 81 windows (91.4%) and 761
+       of 924 (82.4%), no marker. The top stays below the 90% aimed for
        (DRC windows judged over several draws).
    * - Start during a fetch
      - Shown only by a checker outside the project, run once
@@ -124,11 +124,11 @@ Items of the review
 What failed or went unchecked
 -----------------------------
 
-- DRC judged 91.4% of the tile's die and 80.3% of the top's over all
+- DRC judged 91.4% of the tile's die and 82.4% of the top's over all
   counted draws; the top stays below the 90% aimed for. The draws never
   take the windows over the tile's memory, and take those inside the tiles
-  of the top less often than the others. Seven more draws of the top,
-  ranked already (seeds 19, 12, 38, 9, 20, 27 and 32), would take it to
+  of the top less often than the others. Six more draws of the top,
+  ranked already (seeds 12, 38, 9, 20, 27 and 32), would take it to
   90.6%. A run of the flow's deck over the whole tile did not finish and
   gives no result. The chip's own DRC should cover the rest.
 - Mutant survivors that no sequence at the top's ports can reach remain in

@@ -34,4 +34,4 @@ release_1_0_1,2026-12-21 1a0bddb,hoiho_dfe_eco,signoff,85.1,0,8.9,0,0,16117,2534
 drc_draws,2026-12-21 8412017,dfe_tile_eco,drc,,,,,0,,,default draw and seeds 2 to 6: 62 of 81 windows judged (76.5%); no marker
 drc_draws,2026-12-21 8412017,hoiho_dfe_eco,drc,,,,,0,,,default draw and seeds 2 3 6: 376 of 924 windows judged (40.7%); no marker
 drc_windows,2026-12-21 65c94d6,dfe_tile_eco,drc,,,,,0,,,ten whole draws on seeds ranked by 60 stopped runs: 74 of 81 windows judged (91.4%); no marker
-drc_windows,2026-12-21 65c94d6,hoiho_dfe_eco,drc,,,,,0,,,fourteen whole draws on seeds ranked by 40 stopped runs: 742 of 924 windows judged (80.3%); no marker; seven more ranked to reach 90.6%
+drc_windows,2026-12-21 65c94d6,hoiho_dfe_eco,drc,,,,,0,,,fifteen whole draws on seeds ranked by 40 stopped runs: 761 of 924 windows judged (82.4%); no marker; six more ranked to reach 90.6%

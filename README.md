@@ -55,11 +55,11 @@ Changes since release 1.0:
   reads without the sign-off's procedures, and `make check-handoff-sdc`
   compares its port slacks with the block's own constraints (Constraints
   in the integration notes).
-- The sign-off's DRC was drawn ten times on the tile and fourteen times on
+- The sign-off's DRC was drawn ten times on the tile and fifteen times on
   the top, on seeds ranked by the windows that stopped runs cut, on the
   layouts rebuilt at commit 65c94d6 (byte for byte those of the release).
   The windows judged are counted from the window files: 74 of the tile's
-  81 (91.4%) and 742 of the top's 924 (80.3%), with no marker in any draw.
+  81 (91.4%) and 761 of the top's 924 (82.4%), with no marker in any draw.
   The counted draws are recorded in runs/excerpts/ and count again for as
   long as the GDS is the same ([runs/drc_windows.rst](runs/drc_windows.rst)).
 - `tile_ctrl` asserts that no start meets a fetch (`a_start_on_idle_tile`).
@@ -77,9 +77,9 @@ row.
 
 Open, and written down where it applies:
 
-- DRC covers 80.3% of the top's die (742 of 924 windows, fourteen draws),
+- DRC covers 82.4% of the top's die (761 of 924 windows, fifteen draws),
   not the 90% aimed for. The ranking of 40 stopped runs takes it to 90.6%
-  with seven more draws (seeds 19, 12, 38, 9, 20, 27 and 32, which
+  with six more draws (seeds 12, 38, 9, 20, 27 and 32, which
   `make drc-draws-top` runs), some two hours of the machine, not run yet.
   The tile's reaches 91.4% (74 of 81, ten draws); its seven windows never
   judged lie over the memory, which none of the 60 seeds screened draws
