@@ -14,6 +14,8 @@ SHELL := /bin/bash
 BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# the Python 3 that runs the model's tests and the project's scripts (needs pytest)
+PYTHON ?= python3
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -133,7 +135,7 @@ $(BUILD)/dfe_tile/place/dfe_tile.place.v: $(BUILD)/dfe_tile/place/dfe_tile.place
 
 # reference model
 model-test:
-	python3 -m pytest -q model
+	$(PYTHON) -m pytest -q model
 
 # sign-off, which reads signoff/NAME.toml; each call gets its own folder
 SIGNOFF := signoff run
@@ -159,7 +161,7 @@ run_level = $(if $(filter tile-%,$(1)),dfe_tile,hoiho_dfe)
 run_period = $(lastword $(subst -, ,$(1)))
 
 $(BENCH_PERIOD_RUNS): bench-period-%:
-	python3 scripts/bench_period.py $(call run_level,$*) $(call run_period,$*) --out $(BUILD)/periods
+	$(PYTHON) scripts/bench_period.py $(call run_level,$*) $(call run_period,$*) --out $(BUILD)/periods
 	$(SIGNOFF) $(BUILD)/periods/$(call run_level,$*).p$(call run_period,$*).toml --only design,bench \
 	    -j $(BENCH_PERIOD_JOBS) --out $(SIGNOFF_OUT)/bench_$(subst -,_,$*)
 
@@ -323,7 +325,7 @@ check-drc-windows-record: $(BUILD)/dfe_tile/eco/dfe_tile.gds
 TOP_BUMPS := $(BUILD)/hoiho_dfe/final/hoiho_dfe.bumps.toml
 
 $(TOP_BUMPS): $(BUILD)/hoiho_dfe/final/hoiho_dfe.def scripts/bump_sources.py
-	python3 scripts/bump_sources.py $< --out $@
+	$(PYTHON) scripts/bump_sources.py $< --out $@
 
 check-bumps: $(TOP_BUMPS)
 	@cmp $< signoff/hoiho_dfe.bumps.toml || { echo "FAIL check-bumps: signoff/hoiho_dfe.bumps.toml differs from $<"; exit 1; }

@@ -141,7 +141,7 @@ rebuilt ones.
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`,
 default `/opt/orfs/flow`), OpenROAD and KLayout, Verilator, Python 3 with
-pytest, and the tools named in [tools/README.rst](tools/README.rst). The
+pytest (`PYTHON`, default `python3`), and the tools named in [tools/README.rst](tools/README.rst). The
 sign-off command `signoff` must be installed: it judges every level, and the
 project writes no check of its own that it makes.
 
