@@ -236,7 +236,7 @@ release:
 DRC_RECORD_TILE ?= runs/excerpts/drc_draws_dfe_tile.json
 DRC_RECORD_TOP ?= runs/excerpts/drc_draws_hoiho_dfe.json
 DRC_SEEDS_TILE ?=
-DRC_SEEDS_TOP ?= 12 38 9 20 27 32
+DRC_SEEDS_TOP ?=
 DRC_WINDOWS_AT_LEAST := 90
 DRC_DRAW_JOBS ?= 4
 drc_windows = $(PYTHON_EXE) scripts/drc_windows.py -j $(DRC_DRAW_JOBS) --at-least $(DRC_WINDOWS_AT_LEAST)

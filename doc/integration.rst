@@ -727,7 +727,7 @@ A few figures rest on models or checks that the kit cannot make exact.
    * - DRC
      - the sign-off deck, run on draws of each die's 10 um windows. Over
        all draws it judged 74 of the tile's 81 windows (91.4%, ten draws)
-       and 761 of the top's 924 (82.4%, fifteen draws), with no marker
+       and 837 of the top's 924 (90.6%, twenty-one draws), with no marker
        in any (run record DRC windows judged over several draws). The
        markers of rules that the kit's own blocks break too are left
        unjudged.

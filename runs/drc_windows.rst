@@ -24,6 +24,14 @@ counted at 62 of 81 and 376 of 924 windows in ``runs/runs.csv``, and further
 draws run later that day) were lost with the machine that held their
 window files. None of them is counted here.
 
+The last six draws of the top (seeds 12, 38, 9, 20, 27 and 32) were started
+on the same day and were lost with their machine before they finished. They
+ran again in a later session on ECO layouts built once more from an empty
+build folder with ``make -j3 tile-eco top-eco`` at commit 3236a87 (the
+flow's inputs again those of 1a0bddb); the top's GDS came out with the same
+sha256 ``e367fec1...``, and the six are counted here with the record of the
+first fifteen.
+
 Choosing the seeds
 ------------------
 
@@ -244,15 +252,55 @@ run time is the drc check's own, at the jobs given below the table.
      - 0
      - 19
      - 761 of 924, 82.4%
+   * - ``hoiho_dfe``
+     - seed 12
+     - 1,745 s
+     - 0
+     - 17
+     - 778 of 924, 84.2%
+   * - ``hoiho_dfe``
+     - seed 38
+     - 1,721 s
+     - 0
+     - 14
+     - 792 of 924, 85.7%
+   * - ``hoiho_dfe``
+     - seed 9
+     - 1,713 s
+     - 0
+     - 13
+     - 805 of 924, 87.1%
+   * - ``hoiho_dfe``
+     - seed 20
+     - 2,480 s
+     - 0
+     - 11
+     - 816 of 924, 88.3%
+   * - ``hoiho_dfe``
+     - seed 27
+     - 2,449 s
+     - 0
+     - 11
+     - 827 of 924, 89.5%
+   * - ``hoiho_dfe``
+     - seed 32
+     - 2,475 s
+     - 0
+     - 10
+     - 837 of 924, 90.6%
 
 The tile reaches 74 of 81 windows, 91.4%, after ten draws. The top
-reaches 761 of 924, 82.4%, after fifteen draws, short of the 90% aimed
-for. The tile's draws ran at four jobs, two at a time. Seeds 10, 15 and 24
-of the top ran at three jobs, 33 and 7 at six, 19 at fourteen, the others
-at four; the top's draws ran four at a time, five near the end and seed 19
-alone last. Each whole draw of the top
-added just the windows that the ranking of its stopped run foretold (the
-last ranking in ``runs/excerpts/drc_draws.screen.txt``).
+reaches 837 of 924, 90.6%, after twenty-one draws; both pass the count's
+bar of 90% (``make drc-draws-tile``, ``make drc-draws-top``, which count
+the committed records). The tile's draws ran at four jobs, two at a time.
+Seeds 10, 15 and 24 of the top ran at three jobs, 33 and 7 at six, 19 at
+fourteen, the others of the first fifteen at four; those draws ran four at
+a time, five near the end and seed 19 alone last. The last six ran all at
+once, seeds 12, 38 and 9 at three jobs and 20, 27 and 32 at two; on that
+less loaded machine a draw of the top took 29 minutes at three jobs and 41
+at two. Each whole draw of the top added just the windows that the ranking
+of its stopped run foretold (the last ranking in
+``runs/excerpts/drc_draws.screen.txt``).
 
 The maps show where the windows fall, one character a window, top row
 first: the draw that first judged it (0 for the first in the table, then 1,
@@ -275,37 +323,37 @@ the buffer memory (``fakeram7_64x256``), which the kit ships without a
 layout, so that they hold few shapes. None of the 60 seeds screened draws
 them.
 
-For the top:
+For the top (the draws after the tenth are a to k):
 
 .. code-block:: text
 
-   51ed..60..794.441.2.2d.d.6.2712.3d93..cc7a
-   07372.22..a4.367..1010.cde983bc1..1111...4
-   8433950..574.02d.e34aa1330550.c10e75275e42
-   2e5.522.6858542370.042.372b2..73.42745bce0
-   b1155.b8.8.65.10.a.d91..45.d1cb2e086.20390
-   a64.8432.6c88b9.3b9.684900.660.ab35.1..42.
-   604917c.5584b61e.3037cae07.0..9.30.1.4.091
-   b65.30733.4ca82.127.116002924.177036.84720
-   .2.10c3ba.0162.44986.3.86a36.1.087.6.11100
+   51ed..60k.794.441g2.2djd.6.2712j3d93ggcc7a
+   07372j22i.a4f367..1010.cde983bc1gj1111..j4
+   8433950.k574.02dge34aa1330550hc10e75275e42
+   2e5f522.6858542370.042.372b2.i73.42745bce0
+   b1155jb8h8.65i10.a.d91.f45.d1cb2e086g20390
+   a64.8432.6c88b9.3b9h684900h660fab35.1.f42i
+   604917c.5584b61e.3037cae07.0..9.30.1k4.091
+   b65f30733g4ca82k127.116002924i177036k84720
+   j2h10c3ba.0162.44986g3.86a36.1.087.6i11100
    403000000000000032033210011000010100000001
-   02000000000000000000341141440111a.10000000
+   02000000000000000000341141440111af10000000
    02000000000100001000952100b023051320000000
    000000001100000000042810001110052011000000
-   0..2.05972a3.c13..e18003713.375a.8431.1502
-   629.c2680c45.85.3c94.a28d0804.253c5c..4603
-   4.10.66864.c.b202e0a2a70.20.1.4.603653..00
-   73.ac.6e890..230523.812e9c5....107.598c16.
-   .2a65.928.....d85764e1.31d521b0530e2.55d20
-   35192b.66.57..aa6ab39..de2.525d568.82.4429
-   8.0b06.59.12d94..7.4.695310101a3b4011082.1
-   950d670.dae717d6547.0a2d7..444.53..2b291a.
-   76.414.60cb.2b971d116902a0.d0.7b50..e.3b3.
+   0..2.05972a3.c13hfe18003713i375ak8431.1502
+   629gc2680c45.85.3c94.a28d0804j253c5c.j4603
+   4g10h66864.c.b202e0a2a70.20.1.4.603653fj00
+   73fach6e890..230523.812e9c5..kh107f598c16g
+   g2a65i928.gk.fd85764e1.31d521b0530e2k55d20
+   35192b.66.57f.aa6ab39f.de2.525d568.82f4429
+   8.0b06.59.12d94.i7g4.695310101a3b4011082h1
+   950d670fdae717d6547f0a2d7kh444.53..2b291a.
+   76i414h60cb.2b971d116902a0.d0h7b50j.ei3b3.
 
 The spine between the two rows of tiles (rows 9 to 12) holds the top's own
 logic and is judged almost whole. Of the 512 windows that lie wholly inside
-a tile's outline (55% of the die), the fifteen draws judged 403 (79%),
-against 358 of the other 412 (87%), counted from the record and the tiles'
+a tile's outline (55% of the die), the twenty-one draws judged 449 (88%),
+against 388 of the other 412 (94%), counted from the record and the tiles'
 places in the top's DEF. Inside a tile the top adds only its straps and a
 few wires over the tile's own layout, and the draws take such windows less
 often; the tile's layout itself is the tile's GDS, which the tile's draws
@@ -314,16 +362,12 @@ judge on the tile's die.
 What stays open
 ---------------
 
-- The top's die is judged to 82.4% (761 of 924 windows), not the 90%
-  aimed for. The ranking after the counted draws (the last part of
-  ``runs/excerpts/drc_draws.screen.txt``) reaches 90.6% with six more:
-  seeds 12, 38, 9, 20, 27 and 32. ``make drc-draws-top`` runs them
-  (``DRC_SEEDS_TOP``) and counts them with the committed record. At four
-  draws at a time of four jobs each they take some two hours of the
-  machine; they did not fit in the time of this record.
-- The windows that no draw judged are listed in the counts
-  (``runs/excerpts/drc_draws.txt``). The chip's own DRC should cover them,
-  and the seven windows over each tile's memory.
+- No draw judged 87 of the top's 924 windows (9.4%), 63 of them inside a
+  tile's outline, and 7 of the tile's 81, all over its memory. They are
+  listed in the counts (``runs/excerpts/drc_draws.txt``). The bar of 90%
+  is met at both levels, but those windows stay unjudged by this project.
+- The chip's own DRC should cover the windows that no draw judged, and the
+  seven windows over the memory of each placed tile.
 - A run of the flow's deck over the whole tile, which would judge every
   window at once, was tried on an earlier day and had not finished after
   50 minutes; it gives no result.

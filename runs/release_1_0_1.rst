@@ -55,7 +55,14 @@ fail.
 The run took 6,721 s against 5,242 s for release 1.0 because the further
 DRC and mutant draws and continuous integration ran beside it. Continuous
 integration (``bash .ci/run`` on a fresh clone at 1a0bddb with an empty
-home folder) passed in 2,643 s.
+home folder) passed in 2,643 s. The continuous integration service's own
+run of the work handed in with this release stopped after 6 s: ``python3`` on its path was another
+installation than the one into which the package manager put pytest.
+Commit 3236a87 has ``.ci/run`` take the first Python 3 that imports pytest
+and hand it to make as ``PYTHON``; it changes no input of the layouts. A
+fresh clone at 3236a87, with an empty home folder and a Python 3 without
+pytest first on the path, passed ``.ci/run`` here (about 40 minutes beside
+other runs).
 
 Items of the review
 -------------------
@@ -103,11 +110,11 @@ Items of the review
      - Further draws of the sign-off's own DRC on both ECO layouts, and a
        count of the windows judged from the window files
        (``scripts/drc_windows.py``).
-     - Ten draws of the tile and fifteen of the top on the layouts of
+     - Ten draws of the tile and twenty-one of the top on the layouts of
        release 1.0, which this release keeps, on seeds ranked by the
-       windows that stopped runs cut: 74 of 81 windows (91.4%) and 761
-       of 924 (82.4%), no marker. The top stays below the 90% aimed for
-       (DRC windows judged over several draws).
+       windows that stopped runs cut: 74 of 81 windows (91.4%) and 837
+       of 924 (90.6%), no marker (DRC windows judged over several
+       draws).
    * - Start during a fetch
      - Shown only by a checker outside the project, run once
      - The assertion ``a_start_on_idle_tile`` in tile_ctrl, with no logic
@@ -124,13 +131,18 @@ Items of the review
 What failed or went unchecked
 -----------------------------
 
-- DRC judged 91.4% of the tile's die and 82.4% of the top's over all
-  counted draws; the top stays below the 90% aimed for. The draws never
-  take the windows over the tile's memory, and take those inside the tiles
-  of the top less often than the others. Six more draws of the top,
-  ranked already (seeds 12, 38, 9, 20, 27 and 32), would take it to
-  90.6%. A run of the flow's deck over the whole tile did not finish and
-  gives no result. The chip's own DRC should cover the rest.
+- DRC judged 91.4% of the tile's die and 90.6% of the top's over all
+  counted draws, not the whole of either. The draws never take the windows
+  over the tile's memory, and take those inside the tiles of the top less
+  often than the others (449 of 512 against 388 of 412). The draws ran
+  beside the release run, not inside ``make signoff``, which runs the
+  default draw of each level only; the last six of the top ran in a later
+  session on layouts built again, byte for byte the same. A run of the
+  flow's deck over the whole tile did not finish and gives no result. The
+  chip's own DRC should cover the rest.
+- The continuous integration service failed on the work handed in with
+  this release (no pytest in its ``python3``); the fix at 3236a87 passed on a fresh clone
+  here, and the service has not yet run it.
 - Mutant survivors that no sequence at the top's ports can reach remain in
   every draw, with reasons. Mutant 10 of the top's second draw rests on an
   argument and a probe, not on a proof.

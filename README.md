@@ -22,9 +22,9 @@ the flow, their versions and the step each one runs are listed in
 ## Status
 
 Release 1.0.1 is signed off at both levels. It keeps the layouts of
-release 1.0, byte for byte, and fixes what the review of release 1.0 found,
-except that the DRC windows judged on the top stay short of the 90% of its
-die aimed for (Open, below); on the tile they reach 91.4%. One
+release 1.0, byte for byte, and fixes what the review of release 1.0 found;
+draws of the sign-off's DRC have judged 91.4% of the tile's die and 90.6%
+of the top's. One
 `make -j3 signoff SIGNOFF_FLAGS=--record`, started on an empty build folder
 at commit 1a0bddb (run record [runs/release_1_0_1.rst](runs/release_1_0_1.rst)),
 rebuilt both levels to GDS, ran the leakage ECO of both, and gave
@@ -55,11 +55,12 @@ Changes since release 1.0:
   reads without the sign-off's procedures, and `make check-handoff-sdc`
   compares its port slacks with the block's own constraints (Constraints
   in the integration notes).
-- The sign-off's DRC was drawn ten times on the tile and fifteen times on
-  the top, on seeds ranked by the windows that stopped runs cut, on the
-  layouts rebuilt at commit 65c94d6 (byte for byte those of the release).
-  The windows judged are counted from the window files: 74 of the tile's
-  81 (91.4%) and 761 of the top's 924 (82.4%), with no marker in any draw.
+- The sign-off's DRC was drawn ten times on the tile and twenty-one times
+  on the top, on seeds ranked by the windows that stopped runs cut, on the
+  layouts rebuilt at commits 65c94d6 and 3236a87 (byte for byte those of
+  the release). The windows judged are counted from the window files: 74
+  of the tile's 81 (91.4%) and 837 of the top's 924 (90.6%), with no
+  marker in any draw.
   The counted draws are recorded in runs/excerpts/ and count again for as
   long as the GDS is the same ([runs/drc_windows.rst](runs/drc_windows.rst)).
 - `tile_ctrl` asserts that no start meets a fetch (`a_start_on_idle_tile`).
@@ -77,13 +78,10 @@ row.
 
 Open, and written down where it applies:
 
-- DRC covers 82.4% of the top's die (761 of 924 windows, fifteen draws),
-  not the 90% aimed for. The ranking of 40 stopped runs takes it to 90.6%
-  with six more draws (seeds 12, 38, 9, 20, 27 and 32, which
-  `make drc-draws-top` runs), some two hours of the machine, not run yet.
-  The tile's reaches 91.4% (74 of 81, ten draws); its seven windows never
-  judged lie over the memory, which none of the 60 seeds screened draws
-  (runs/drc_windows.rst). The chip's own DRC should cover the rest.
+- DRC draws left 87 of the top's 924 windows (63 of them inside tiles)
+  and 7 of the tile's 81 unjudged; the tile's seven lie over the memory,
+  which none of the 60 seeds screened draws (runs/drc_windows.rst). The
+  chip's own DRC should cover them.
 - The memories' figures are estimates (below). ASAP7 has no LVS deck and
   no antenna rules.
 - Mutant survivors that no sequence at the top's ports can reach remain in
