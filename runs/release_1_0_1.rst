@@ -62,7 +62,9 @@ Commit 3236a87 has ``.ci/run`` take the first Python 3 that imports pytest
 and hand it to make as ``PYTHON``; it changes no input of the layouts. A
 fresh clone at 3236a87, with an empty home folder and a Python 3 without
 pytest first on the path, passed ``.ci/run`` here (about 40 minutes beside
-other runs).
+other runs). A fresh clone at 5271d1b passed it too, in 875 s on an
+otherwise idle machine whose ``python3`` had no pytest, as on the service;
+``.ci/run`` installed the package and took ``/usr/bin/python3``.
 
 Items of the review
 -------------------
