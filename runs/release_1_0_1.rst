@@ -66,6 +66,31 @@ other runs). A fresh clone at 5271d1b passed it too, in 875 s on an
 otherwise idle machine whose ``python3`` had no pytest, as on the service;
 ``.ci/run`` installed the package and took ``/usr/bin/python3``.
 
+Repeated at the last commit
+---------------------------
+
+Commits after 1a0bddb changed no input of the layouts: the continuous
+integration script, the Python that the Makefile calls for the model's
+tests and scripts (``PYTHON``, by default the same ``python3``), the DRC
+records and the documents. To show that the release still builds as
+released, a fresh clone of main at ad30fc8, with ``build/`` an empty link,
+ran ``make -j3 signoff`` (without ``--record``, so the figures were compared
+with the committed ``runs/signoff.csv``) and then ``make release``:
+
+    SIGNOFF PASS dfe_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dfe_tile_eco: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS hoiho_dfe: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS hoiho_dfe_eco: 31 passed; not applicable: lock, antenna, faults
+
+and at the release bars 30 and 31 passed. Every check of the project
+passed, as in the release run, and every file hash of the hand-off
+``MANIFEST`` equals that of release 1.0.1; only its commit line differs.
+``lock`` is not applicable there because the clone lay outside the
+project's own folder, where the sign-off finds no lock to compare; in the
+release run at 1a0bddb it passed, which makes the counts one higher. The
+sign-off took 2,796 s and the release bars 1,207 s. The lines are in
+``runs/excerpts/release_1_0_1.repeat_ad30fc8.txt``.
+
 Items of the review
 -------------------
 

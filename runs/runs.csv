@@ -36,3 +36,4 @@ drc_draws,2026-12-21 8412017,hoiho_dfe_eco,drc,,,,,0,,,default draw and seeds 2 
 drc_windows,2026-12-21 65c94d6,dfe_tile_eco,drc,,,,,0,,,ten whole draws on seeds ranked by 60 stopped runs: 74 of 81 windows judged (91.4%); no marker
 drc_windows,2026-12-21 65c94d6,hoiho_dfe_eco,drc,,,,,0,,,fifteen whole draws on seeds ranked by 40 stopped runs: 761 of 924 windows judged (82.4%); no marker; six more ranked to reach 90.6%
 drc_windows,2026-12-21 3236a87,hoiho_dfe_eco,drc,,,,,0,,,six further whole draws (seeds 12 38 9 20 27 32) counted with the record of fifteen: 837 of 924 windows judged (90.6%); no marker
+release_1_0_1_repeat,2026-12-21 ad30fc8,all,signoff,,,,,0,,,fresh clone: make -j3 signoff SIGNOFF PASS at all four configurations (lock n/a outside the project folder) and make release passed; hand-off file hashes equal to release 1.0.1

@@ -42,6 +42,11 @@ against the figures that run recorded in `runs/signoff.csv`:
     SIGNOFF PASS dfe_tile_eco: 31 passed; not applicable: antenna, levels, faults
     SIGNOFF PASS hoiho_dfe_eco: 32 passed; not applicable: antenna, faults
 
+The same two steps on a fresh clone at commit ad30fc8, whose later changes
+touch no input of the layouts, gave SIGNOFF PASS for all four
+configurations and at the release bars, with every hand-off file hash
+equal to release 1.0.1 (Repeated at the last commit, in the run record).
+
 Changes since release 1.0:
 
 - The testbench serves any clk period. The `race` test aims each commit
