@@ -11,7 +11,19 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
-BUILD := build
+# GRADE picks the speed grade: empty for 1.0 GHz, 1100 for the 1.1 GHz grade.
+# A grade builds under build/GRADE from constraints, settings, design
+# descriptions and sign-off configurations named after the level and the
+# grade (constraints/dfe_tile_1100.func.sdc, signoff/dfe_tile_1100.toml).
+GRADE ?=
+GRADES := 1100
+BUILD := build$(if $(GRADE),/$(GRADE))
+# $(call stem,LEVEL): a level's name in the grade's file names
+stem = $(1)$(if $(GRADE),_$(GRADE))
+# $(call mode_sdc,LEVEL,MODE): the grade's constraints of a level and mode
+mode_sdc = constraints/$(call stem,$(1)).$(2).sdc
+# $(call config,LEVEL,SUFFIX): the grade's sign-off configuration of a level
+config = signoff/$(call stem,$(1))$(2).toml
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # the Python 3 that runs the model's tests and the project's scripts (needs pytest)
@@ -78,7 +90,7 @@ TILE_SYNTH := $(BUILD)/dfe_tile/synth
 TILE_PACKAGE := $(PACKAGE)
 endif
 
-TILE_SDC := constraints/dfe_tile.func.sdc
+TILE_SDC := $(call mode_sdc,dfe_tile,func)
 TILE_LIBS := $(SYNTH_KIT_LIBS) $(RAM_LIB)
 TILE_LEFS := $(KIT_LEFS) $(RAM_LEF)
 TILE_SOURCES := $(TILE_PACKAGE) $(LIB_RTL) $(TILE_RTL)
@@ -96,7 +108,7 @@ synth-tile: $(TILE_SYNTH)/dfe_tile.v
 # top synthesis, with the tile as a black box. Synthesis takes its outputs to
 # come at 400 ps and its inputs to be due at 600 ps, as the tile's budgets give.
 TOP_SYNTH := $(BUILD)/hoiho_dfe/synth
-TOP_SDC := constraints/hoiho_dfe.func.sdc
+TOP_SDC := $(call mode_sdc,hoiho_dfe,func)
 TOP_LIBS := $(SYNTH_KIT_LIBS) $(REGFILE_LIB)
 TOP_LEFS := $(KIT_LEFS) $(REGFILE_LEF)
 TOP_SOURCES := $(PACKAGE) $(LIB_RTL) $(TOP_RTL) rtl/tile/dfe_tile.sv
@@ -145,10 +157,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS := 12
 
 bench-tile:
-	$(SIGNOFF) signoff/dfe_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_tile
+	$(SIGNOFF) $(call config,dfe_tile) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_tile
 
 bench-top:
-	$(SIGNOFF) signoff/hoiho_dfe.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
+	$(SIGNOFF) $(call config,hoiho_dfe) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
 
 # The bench at other clk periods, with cfg_clk at 4 ns, for a bench that
 # must serve other core periods. Each run reads copies of a level's design
@@ -168,32 +180,32 @@ $(BENCH_PERIOD_RUNS): bench-period-%:
 bench-periods: $(BENCH_PERIOD_RUNS)
 
 mutants-tile:
-	$(SIGNOFF) signoff/dfe_tile.toml --only mutants --out $(SIGNOFF_OUT)/mutants_tile
+	$(SIGNOFF) $(call config,dfe_tile) --only mutants --out $(SIGNOFF_OUT)/mutants_tile
 
 mutants-top:
-	$(SIGNOFF) signoff/hoiho_dfe.toml --only mutants --out $(SIGNOFF_OUT)/mutants_top
+	$(SIGNOFF) $(call config,hoiho_dfe) --only mutants --out $(SIGNOFF_OUT)/mutants_top
 
 # bench, coverage and mutants in one call, as CI runs them
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 function-tile:
-	$(SIGNOFF) signoff/dfe_tile.toml --only $(FUNCTION_CHECKS) -j 6 --out $(SIGNOFF_OUT)/function_tile
+	$(SIGNOFF) $(call config,dfe_tile) --only $(FUNCTION_CHECKS) -j 6 --out $(SIGNOFF_OUT)/function_tile
 
 function-top:
-	$(SIGNOFF) signoff/hoiho_dfe.toml --only $(FUNCTION_CHECKS) -j 6 --out $(SIGNOFF_OUT)/function_top
+	$(SIGNOFF) $(call config,hoiho_dfe) --only $(FUNCTION_CHECKS) -j 6 --out $(SIGNOFF_OUT)/function_top
 
 early-tile: $(BUILD)/dfe_tile/place/dfe_tile.place.odb
-	$(SIGNOFF) signoff/dfe_tile.toml --early $(BUILD)/dfe_tile/place/dfe_tile.place.def --out $(SIGNOFF_OUT)/early_tile
+	$(SIGNOFF) $(call config,dfe_tile) --early $(BUILD)/dfe_tile/place/dfe_tile.place.def --out $(SIGNOFF_OUT)/early_tile
 
 early-top: $(TOP_SYNTH)/hoiho_dfe.v
-	$(SIGNOFF) signoff/hoiho_dfe.toml --early $(TOP_SYNTH)/hoiho_dfe.v --out $(SIGNOFF_OUT)/early_top
+	$(SIGNOFF) $(call config,hoiho_dfe) --early $(TOP_SYNTH)/hoiho_dfe.v --out $(SIGNOFF_OUT)/early_top
 
 # Other groups list their targets in these variables.
 BENCH_TARGETS ?= bench-tile bench-top
 MODEL_TARGETS ?= model-test
 CHECK_TARGETS ?= equiv-tile check-floorplan-tile check-floorplan-top check-xcheck check-vt-mix check-scan-tile
-SIGNOFF_TARGETS ?= signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-checks signoff-checks-eco handoff \
-    check-handoff-sdc check-handoff-sdc-negative
+SIGNOFF_TARGETS ?= signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-checks signoff-checks-eco \
+    handoff-grade check-handoff-sdc check-handoff-sdc-negative
 
 # Whole sign-off of each level, the tile first: the top's check of its
 # hardened blocks reads the tile's report from build/signoff/dfe_tile. The
@@ -204,23 +216,31 @@ SIGNOFF_TARGETS ?= signoff-tile signoff-tile-eco signoff-top signoff-top-eco sig
 SIGNOFF_FLAGS ?=
 
 signoff-tile: tile-final
-	$(SIGNOFF) signoff/dfe_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dfe_tile
+	$(SIGNOFF) $(call config,dfe_tile) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dfe_tile
 
 signoff-tile-eco: signoff-tile tile-eco
-	$(SIGNOFF) signoff/dfe_tile_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dfe_tile_eco
+	$(SIGNOFF) $(call config,dfe_tile,_eco) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dfe_tile_eco
 
 signoff-top: signoff-tile-eco top-final check-bumps
-	$(SIGNOFF) signoff/hoiho_dfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hoiho_dfe
+	$(SIGNOFF) $(call config,hoiho_dfe) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hoiho_dfe
 
 signoff-top-eco: signoff-top top-eco
-	$(SIGNOFF) signoff/hoiho_dfe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hoiho_dfe_eco
+	$(SIGNOFF) $(call config,hoiho_dfe,_eco) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hoiho_dfe_eco
 
 # The release bars on both ECO configurations, after make signoff: nothing
 # may be open, and the figures must match runs/signoff.csv. The top's run
 # reads the tile's ECO report of make signoff.
+release-grade:
+	$(SIGNOFF) $(call config,dfe_tile,_eco) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_dfe_tile_eco
+	$(SIGNOFF) $(call config,hoiho_dfe,_eco) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_hoiho_dfe_eco
+
+# make signoff, release and handoff serve every grade, 1.0 GHz first, one
+# after the other; the -grade targets serve the one that GRADE names.
+ALL_GRADES := 1000 $(GRADES)
+grade_value = $(filter-out 1000,$(1))
+
 release:
-	$(SIGNOFF) signoff/dfe_tile_eco.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_dfe_tile_eco
-	$(SIGNOFF) signoff/hoiho_dfe_eco.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_hoiho_dfe_eco
+	$(foreach grade,$(ALL_GRADES),$(MAKE) release-grade GRADE=$(call grade_value,$(grade)) &&) true
 
 # Draws of the sign-off DRC's windows on the ECO layouts, each run whole in
 # a folder of its own; they need the ECO layouts (make tile-eco top-eco) and
@@ -228,9 +248,8 @@ release:
 # counted from the window files. Each count writes every draw that it counted,
 # with its windows, to $(SIGNOFF_OUT)/drc_draws_LEVEL.json; a copy of that
 # under runs/excerpts/ is counted again, without its window files, for as
-# long as the ECO GDS is byte for byte the one that its draws judged. The
-# seeds are ranked by make drc-screen-* (run record DRC windows judged over
-# several draws); "default" is the draw of a run without --seed. To draw the
+# long as the ECO GDS is byte for byte the one that its draws judged. Only
+# draws that ran whole count; "default" is the draw of a run without --seed. To draw the
 # recorded seeds again: DRC_RECORD_TILE= DRC_SEEDS_TILE="..." and the same
 # for the top.
 DRC_RECORD_TILE ?= runs/excerpts/drc_draws_dfe_tile.json
@@ -249,29 +268,10 @@ drc-draws-top: LEVEL := hoiho_dfe
 drc-draws-top: SEEDS = $(DRC_SEEDS_TOP)
 drc-draws-top: RECORD = $(DRC_RECORD_TOP)
 drc-draws-tile drc-draws-top:
-	$(foreach seed,$(SEEDS),$(SIGNOFF) signoff/$(LEVEL)_eco.toml --only drc $(call drc_seed_option,$(seed)) \
+	$(foreach seed,$(SEEDS),$(SIGNOFF) $(call config,$(LEVEL),_eco) --only drc $(call drc_seed_option,$(seed)) \
 	    -j $(DRC_DRAW_JOBS) --out $(SIGNOFF_OUT)/drc_$(LEVEL)_seed$(seed) &&) true
 	$(drc_windows) --layout $(BUILD)/$(LEVEL)/eco/$(LEVEL).gds $(RECORD:%=--recorded %) \
 	    --record $(SIGNOFF_OUT)/drc_draws_$(LEVEL).json $(SEEDS:%=$(SIGNOFF_OUT)/drc_$(LEVEL)_seed%/drc)
-
-# Screening of seeds: each is run until its windows are cut, and the
-# stopped runs are ranked, greedily, by the windows that each adds to those
-# before it. Only seeds run whole (DRC_SEEDS_*) count.
-DRC_SCREEN_SEEDS_TILE ?= default $(shell seq 2 60)
-DRC_SCREEN_SEEDS_TOP ?= default $(shell seq 2 40)
-drc-screen-tile: LEVEL := dfe_tile
-drc-screen-tile: WINDOWS := 36
-drc-screen-tile: SCREEN = $(DRC_SCREEN_SEEDS_TILE)
-drc-screen-top: LEVEL := hoiho_dfe
-drc-screen-top: WINDOWS := 185
-drc-screen-top: SCREEN = $(DRC_SCREEN_SEEDS_TOP)
-drc-screen-tile drc-screen-top:
-	for seed in $(SCREEN); do \
-	    scripts/drc_screen.sh signoff/$(LEVEL)_eco.toml $$seed $(WINDOWS) \
-	        $(SIGNOFF_OUT)/drc_screen_$(LEVEL)_seed$$seed || exit 1; \
-	done
-	$(PYTHON_EXE) scripts/drc_windows.py -j $(DRC_DRAW_JOBS) \
-	    --candidates $(SCREEN:%=$(SIGNOFF_OUT)/drc_screen_$(LEVEL)_seed%/drc)
 
 # A whole die as one window file must not pass for a window.
 check-drc-windows-negative: $(BUILD)/dfe_tile/eco/dfe_tile.gds
@@ -323,12 +323,13 @@ check-drc-windows-record: $(BUILD)/dfe_tile/eco/dfe_tile.gds
 # The top's drop analysis is fed at the bumps' points on its M9 straps. The
 # committed map must be the one that the routed top gives.
 TOP_BUMPS := $(BUILD)/hoiho_dfe/final/hoiho_dfe.bumps.toml
+TOP_BUMP_MAP := signoff/$(call stem,hoiho_dfe).bumps.toml
 
 $(TOP_BUMPS): $(BUILD)/hoiho_dfe/final/hoiho_dfe.def scripts/bump_sources.py
 	$(PYTHON) scripts/bump_sources.py $< --out $@
 
 check-bumps: $(TOP_BUMPS)
-	@cmp $< signoff/hoiho_dfe.bumps.toml || { echo "FAIL check-bumps: signoff/hoiho_dfe.bumps.toml differs from $<"; exit 1; }
+	@cmp $< $(TOP_BUMP_MAP) || { echo "FAIL check-bumps: $(TOP_BUMP_MAP) differs from $<"; exit 1; }
 	@echo "PASS check-bumps: the committed bump map is the routed top's"
 
 # the project's own checks on the routed levels: scan shift, unknowns after
@@ -348,8 +349,14 @@ model: $(MODEL_TARGETS)
 
 check: $(CHECK_TARGETS)
 
-signoff: $(SIGNOFF_TARGETS)
+signoff-grade: $(SIGNOFF_TARGETS)
 	@test -n "$^" || { echo "signoff: no level is listed in SIGNOFF_TARGETS"; exit 1; }
+
+signoff:
+	$(foreach grade,$(ALL_GRADES),$(MAKE) signoff-grade GRADE=$(call grade_value,$(grade)) &&) true
+
+handoff:
+	$(foreach grade,$(ALL_GRADES),$(MAKE) handoff-grade GRADE=$(call grade_value,$(grade)) &&) true
 
 FORCE:
 
@@ -367,9 +374,10 @@ ci:
 	$(MAKE) equiv-tile
 	$(MAKE) early-tile early-top
 
-.PHONY: drc-draws-tile drc-draws-top drc-screen-tile drc-screen-top check-drc-windows-negative check-drc-windows-unfinished synth synth-tile synth-top equiv-tile bench model check \
+.PHONY: drc-draws-tile drc-draws-top check-drc-windows-negative check-drc-windows-unfinished synth synth-tile synth-top equiv-tile bench model check \
 	signoff FORCE ci model-test bench-tile bench-top bench-periods $(BENCH_PERIOD_RUNS) mutants-tile mutants-top \
 	early-tile early-top function-tile function-top \
-	signoff-tile signoff-top signoff-checks check-bumps signoff-tile-eco signoff-top-eco signoff-checks-eco release
+	signoff-tile signoff-top signoff-checks check-bumps signoff-tile-eco signoff-top-eco signoff-checks-eco release \
+	release-grade signoff-grade handoff
 
 include scripts/checks.mk

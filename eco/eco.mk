@@ -9,7 +9,7 @@ ECO_HOLD_MARGIN_PS := 10
 define eco_stage
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set, see tools/tools.mk))
 	@mkdir -p $(@D)
-	DESIGN=$(1) STAGE=eco BUILD_DIR=$(BUILD)/$(1) PNR_HOOKS=$(PNR_HOOKS) START=$(BUILD)/$(1)/final/$(1) \
+	DESIGN=$(1) GRADE=$(GRADE) STAGE=eco BUILD_DIR=$(BUILD)/$(1) PNR_HOOKS=$(PNR_HOOKS) START=$(BUILD)/$(1)/final/$(1) \
 	OUT_DIR=$(BUILD)/$(1)/eco SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(2) \
 	$(STAGE_TIME) -o $(BUILD)/$(1)/eco/$(1).time $(PNR_RUN) eco/leakage.tcl > $(BUILD)/$(1)/eco/$(1).log 2>&1 \
 	    || { tail -n 40 $(BUILD)/$(1)/eco/$(1).log; exit 1; }
@@ -19,7 +19,7 @@ endef
 
 # tile
 $(TILE_DIR)/eco/dfe_tile.spef: $(call sums,$(TILE_DIR)/final/dfe_tile.spef $(TILE_DIR)/final/dfe_tile.odb \
-		eco/leakage.tcl $(TILE_COMMON) constraints/dfe_tile.func.sdc constraints/dfe_tile.shift.sdc)
+		eco/leakage.tcl $(TILE_COMMON) $(call mode_sdc,dfe_tile,func) $(call mode_sdc,dfe_tile,shift))
 	$(call eco_stage,dfe_tile)
 
 $(TILE_DIR)/eco/dfe_tile.def $(TILE_DIR)/eco/dfe_tile.odb $(TILE_DIR)/eco/dfe_tile.v: $(TILE_DIR)/eco/dfe_tile.spef ;
@@ -32,8 +32,8 @@ TILE_ECO_VIEWS = $(TILE_DIR)/eco/views/dfe_tile.lef $(TILE_CORNERS:%=$(TILE_DIR)
 
 # top, timed with the tile's views from the tile's ECO
 $(TOP_DIR)/eco/hoiho_dfe.spef: $(call sums,$(TOP_DIR)/final/hoiho_dfe.spef $(TOP_DIR)/final/hoiho_dfe.odb \
-		$(TILE_ECO_VIEWS) eco/leakage.tcl $(TOP_COMMON) constraints/hoiho_dfe.func.sdc \
-		constraints/hoiho_dfe.shift.sdc)
+		$(TILE_ECO_VIEWS) eco/leakage.tcl $(TOP_COMMON) $(call mode_sdc,hoiho_dfe,func) \
+		$(call mode_sdc,hoiho_dfe,shift))
 	$(call eco_stage,hoiho_dfe,TILE_VIEWS_DIR=$(TILE_DIR)/eco/views)
 
 $(TOP_DIR)/eco/hoiho_dfe.def $(TOP_DIR)/eco/hoiho_dfe.odb $(TOP_DIR)/eco/hoiho_dfe.v: $(TOP_DIR)/eco/hoiho_dfe.spef ;
@@ -53,9 +53,12 @@ top-eco: $(TOP_DIR)/eco/hoiho_dfe.gds $(TOP_ECO_VIEWS)
 VIEW_FILES = dfe_tile/dfe_tile.lef $(TILE_CORNERS:%=dfe_tile/dfe_tile_%.lib) \
     hoiho_dfe/hoiho_dfe.lef $(TILE_CORNERS:%=hoiho_dfe/hoiho_dfe_%.lib)
 
+# Each grade's views stand in a folder of their own, views/dfe_tile_1100 for
+# the tile of the 1.1 GHz grade.
 update-views: tile-eco top-eco
-	mkdir -p views/dfe_tile views/hoiho_dfe
-	for file in $(VIEW_FILES); do level=$${file%%/*}; cp $(BUILD)/$$level/eco/views/$${file#*/} views/$$file; done
+	mkdir -p views/$(call stem,dfe_tile) views/$(call stem,hoiho_dfe)
+	for file in $(VIEW_FILES); do level=$${file%%/*}; \
+	    cp $(BUILD)/$$level/eco/views/$${file#*/} views/$${level}$(if $(GRADE),_$(GRADE))/$${file#*/} || exit 1; done
 
 # Constraints for the hand-off set, one file for each mode and corner, which
 # name the register that the port budgets count from instead of sourcing the
@@ -69,7 +72,7 @@ HANDOFF_SDCS = $(call handoff_sdc_files,dfe_tile) $(call handoff_sdc_files,hoiho
 define handoff_sdc_stage
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set, see tools/tools.mk))
 	@mkdir -p $(@D)
-	DESIGN=$(1) STAGE=handoff_sdc BUILD_DIR=$(BUILD)/$(1) CORNER=$(basename $*) MODE=$(subst .,,$(suffix $*)) $(2) \
+	DESIGN=$(1) GRADE=$(GRADE) STAGE=handoff_sdc BUILD_DIR=$(BUILD)/$(1) CORNER=$(basename $*) MODE=$(subst .,,$(suffix $*)) $(2) \
 	$(STAGE_TIME) -o $(basename $@).time $(PNR_RUN) eco/handoff_sdc.tcl > $(basename $@).log 2>&1 \
 	    || { tail -n 40 $(basename $@).log; exit 1; }
 	$(PNR_SDC_UNSTAMP) $@
@@ -77,7 +80,7 @@ define handoff_sdc_stage
 endef
 
 TILE_SDC_INPUTS = $(TILE_DIR)/eco/dfe_tile.odb $(TILE_DIR)/eco/dfe_tile.spef eco/handoff_sdc.tcl $(TILE_COMMON) \
-    $(HANDOFF_MODES:%=constraints/dfe_tile.%.sdc) /opt/signoff/sdc.tcl
+    $(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,dfe_tile,$(mode))) /opt/signoff/sdc.tcl
 
 $(TILE_DIR)/handoff_sdc/inputs.sha256: FORCE $(TILE_DIR)/eco/dfe_tile.spef
 	$(call refresh_stamp,$@,$(TILE_SDC_INPUTS),$(shell $(PNR_VERSION)))
@@ -86,7 +89,7 @@ $(TILE_DIR)/handoff_sdc/dfe_tile_%.sdc: $(TILE_DIR)/handoff_sdc/inputs.sha256
 	$(call handoff_sdc_stage,dfe_tile)
 
 TOP_SDC_INPUTS = $(TOP_DIR)/eco/hoiho_dfe.odb $(TOP_DIR)/eco/hoiho_dfe.spef $(TILE_ECO_VIEWS) eco/handoff_sdc.tcl \
-    $(TOP_COMMON) $(HANDOFF_MODES:%=constraints/hoiho_dfe.%.sdc) /opt/signoff/sdc.tcl
+    $(TOP_COMMON) $(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,hoiho_dfe,$(mode))) /opt/signoff/sdc.tcl
 
 $(TOP_DIR)/handoff_sdc/inputs.sha256: FORCE $(TOP_DIR)/eco/hoiho_dfe.spef $(TILE_ECO_VIEWS)
 	$(call refresh_stamp,$@,$(TOP_SDC_INPUTS),$(shell $(PNR_VERSION)))
@@ -103,7 +106,7 @@ handoff-sdc: $(HANDOFF_SDCS)
 # not count as a local change.
 HANDOFF := $(BUILD)/handoff
 
-handoff: tile-eco top-eco $(HANDOFF_SDCS)
+handoff-grade: tile-eco top-eco $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF)
 	for level in dfe_tile hoiho_dfe; do \
 	    out=$(HANDOFF)/$$level; eco=$(BUILD)/$$level/eco; mkdir -p $$out; \
@@ -125,4 +128,4 @@ doc/images/hoiho_dfe.release.png: $(call sums,$(TOP_DIR)/eco/hoiho_dfe.gds flow/
 	    $(LAYOUT_VIEWER) flow/picture.tcl > $(TOP_DIR)/eco/picture.log 2>&1 \
 	    || { tail -n 20 $(TOP_DIR)/eco/picture.log; exit 1; }
 
-.PHONY: tile-eco top-eco update-views handoff-sdc handoff
+.PHONY: tile-eco top-eco update-views handoff-sdc handoff-grade

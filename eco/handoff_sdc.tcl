@@ -8,7 +8,7 @@ set name ${design}_$corner.$mode
 set out_dir $stage_dir
 set stage_dir [file join $out_dir $name]
 file mkdir [file join $stage_dir reports]
-set source_sdc [file join constraints $design.$mode.sdc]
+set source_sdc [file join constraints $sdc_stem.$mode.sdc]
 
 # One corner a session, as at sign-off, where at_mean_arrival picks the
 # register nearest the mean clock arrival at that corner alone. The

@@ -22,7 +22,7 @@ read_spef -name routed $start.spef
 set ::clock_tree_built 1
 foreach mode {func shift} {
     with_output_to_variable unused { report_worst_slack -max }
-    read_sdc -mode $mode [file join constraints $design.$mode.sdc]
+    read_sdc -mode $mode [file join constraints $sdc_stem.$mode.sdc]
     foreach corner $corners {
         define_scene ${mode}_$corner -mode $mode -liberty [lib_files $corner] -spef routed
     }

@@ -8,7 +8,14 @@ set build_dir $::env(BUILD_DIR)
 set stage_dir [file join $build_dir $stage]
 file mkdir [file join $stage_dir reports]
 
+# Speed grade: GRADE is empty for the 1.0 GHz layouts and names the grade
+# otherwise (1100 for 1.1 GHz). A grade's constraints and its changes to the
+# level's settings stand in files named after the level and the grade.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set sdc_stem [expr {$grade eq "" ? $design : "${design}_$grade"}]
+
 source [file join $flow_dir $design.settings.tcl]
+if {$grade ne ""} { source [file join $flow_dir ${design}_$grade.settings.tcl] }
 
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R

@@ -17,8 +17,8 @@ STAGE_TIME = /usr/bin/time -f "%e s, %M kB"
 define layout_stage
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set, see tools/tools.mk))
 	@mkdir -p $(@D)
-	DESIGN=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v PNR_HOOKS=$(PNR_HOOKS) \
-	SDC=constraints/$(1).func.sdc $(4) \
+	DESIGN=$(1) GRADE=$(GRADE) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v PNR_HOOKS=$(PNR_HOOKS) \
+	SDC=$(call mode_sdc,$(1),func) $(4) \
 	$(STAGE_TIME) -o $(basename $@).time $(PNR_RUN) flow/$(3) > $(basename $@).log 2>&1 \
 	    || { tail -n 40 $(basename $@).log; exit 1; }
 	@echo "$(notdir $@): `cat $(basename $@).time`"
@@ -55,11 +55,12 @@ define gds_merge
 	@tail -n 1 $(basename $@).gds.log
 endef
 
-TILE_COMMON = flow/common.tcl flow/dfe_tile.settings.tcl
-TOP_COMMON = flow/common.tcl flow/hoiho_dfe.settings.tcl
+# A grade's settings file changes the level's for that grade.
+TILE_COMMON = flow/common.tcl flow/dfe_tile.settings.tcl $(if $(GRADE),flow/dfe_tile_$(GRADE).settings.tcl)
+TOP_COMMON = flow/common.tcl flow/hoiho_dfe.settings.tcl $(if $(GRADE),flow/hoiho_dfe_$(GRADE).settings.tcl)
 
 # tile
-$(call stage_db,dfe_tile,floorplan): $(call sums,$(TILE_DIR)/synth/dfe_tile.v constraints/dfe_tile.func.sdc \
+$(call stage_db,dfe_tile,floorplan): $(call sums,$(TILE_DIR)/synth/dfe_tile.v $(call mode_sdc,dfe_tile,func) \
 		$(TILE_COMMON) flow/tile_floorplan.tcl)
 	$(call layout_stage,dfe_tile,floorplan,tile_floorplan.tcl)
 
@@ -83,8 +84,8 @@ $(call stage_db,dfe_tile,grt): $(call sums,$(call stage_db,dfe_tile,cts) flow/gr
 	$(call layout_stage,dfe_tile,grt,grt.tcl)
 
 $(call stage_db,dfe_tile,shift_hold): $(call sums,$(call stage_db,dfe_tile,grt) flow/shift_hold.tcl \
-		constraints/dfe_tile.shift.sdc)
-	$(call layout_stage,dfe_tile,shift_hold,shift_hold.tcl,SDC=constraints/dfe_tile.shift.sdc)
+		$(call mode_sdc,dfe_tile,shift))
+	$(call layout_stage,dfe_tile,shift_hold,shift_hold.tcl,SDC=$(call mode_sdc,dfe_tile,shift))
 
 $(call stage_db,dfe_tile,route): $(call sums,$(call stage_db,dfe_tile,shift_hold) flow/route.tcl)
 	$(call layout_stage,dfe_tile,route,route.tcl)
@@ -99,8 +100,8 @@ $(TILE_DIR)/final/dfe_tile.gds: $(call sums,$(TILE_DIR)/final/dfe_tile.def flow/
 	$(call gds_merge,$(TILE_DIR)/final/dfe_tile.def,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef,,fakeram7_64x256)
 
 $(TILE_DIR)/timing_%/timing.txt: $(call sums,$(TILE_DIR)/final/dfe_tile.spef flow/timing.tcl \
-		constraints/dfe_tile.%.sdc)
-	$(call layout_stage,dfe_tile,timing_$*,timing.tcl,SDC=constraints/dfe_tile.$*.sdc)
+		constraints/$(call stem,dfe_tile).%.sdc)
+	$(call layout_stage,dfe_tile,timing_$*,timing.tcl,SDC=constraints/$(call stem,dfe_tile).$*.sdc)
 
 # First line of a view, naming the rule that wrote it, in place of the
 # router's own stamp. It holds no path of the build folder, so that a rebuilt
@@ -131,7 +132,7 @@ TILE_VIEWS = $(TILE_DIR)/views/dfe_tile.lef $(TILE_CORNERS:%=$(TILE_DIR)/views/d
 
 # top
 $(call stage_db,hoiho_dfe,floorplan): $(call sums,$(TOP_DIR)/synth/hoiho_dfe.v \
-		constraints/hoiho_dfe.func.sdc $(TILE_VIEWS) $(TOP_COMMON) flow/top_floorplan.tcl)
+		$(call mode_sdc,hoiho_dfe,func) $(TILE_VIEWS) $(TOP_COMMON) flow/top_floorplan.tcl)
 	$(call layout_stage,hoiho_dfe,floorplan,top_floorplan.tcl)
 
 $(call stage_db,hoiho_dfe,scan): $(call sums,$(call stage_db,hoiho_dfe,floorplan) flow/scan_swap.tcl)
@@ -154,8 +155,8 @@ $(call stage_db,hoiho_dfe,grt): $(call sums,$(call stage_db,hoiho_dfe,cts) flow/
 	$(call layout_stage,hoiho_dfe,grt,grt.tcl)
 
 $(call stage_db,hoiho_dfe,shift_hold): $(call sums,$(call stage_db,hoiho_dfe,grt) flow/shift_hold.tcl \
-		constraints/hoiho_dfe.shift.sdc)
-	$(call layout_stage,hoiho_dfe,shift_hold,shift_hold.tcl,SDC=constraints/hoiho_dfe.shift.sdc)
+		$(call mode_sdc,hoiho_dfe,shift))
+	$(call layout_stage,hoiho_dfe,shift_hold,shift_hold.tcl,SDC=$(call mode_sdc,hoiho_dfe,shift))
 
 $(call stage_db,hoiho_dfe,route): $(call sums,$(call stage_db,hoiho_dfe,shift_hold) flow/route.tcl)
 	$(call layout_stage,hoiho_dfe,route,route.tcl)
@@ -172,8 +173,8 @@ $(TOP_DIR)/final/hoiho_dfe.gds: $(call sums,$(TOP_DIR)/final/hoiho_dfe.def $(TIL
 	    $(TILE_DIR)/views/dfe_tile.lef,$(TILE_DIR)/final/dfe_tile.gds,fakeregfile_128x64|fakeram7_64x256)
 
 $(TOP_DIR)/timing_%/timing.txt: $(call sums,$(TOP_DIR)/final/hoiho_dfe.spef flow/timing.tcl \
-		constraints/hoiho_dfe.%.sdc)
-	$(call layout_stage,hoiho_dfe,timing_$*,timing.tcl,SDC=constraints/hoiho_dfe.$*.sdc)
+		constraints/$(call stem,hoiho_dfe).%.sdc)
+	$(call layout_stage,hoiho_dfe,timing_$*,timing.tcl,SDC=constraints/$(call stem,hoiho_dfe).$*.sdc)
 
 # The top's Liberty sees each tile through the tile's Liberty of the same
 # corner, from TILE_VIEWS.
@@ -184,7 +185,7 @@ $(2)/hoiho_dfe.lef: $(call sums,$(1)/hoiho_dfe.odb flow/views.tcl)
 	$$(call view_stamp,$$@,$$(hash) hoiho_dfe abstract from $(notdir $(1))/hoiho_dfe.odb by flow/views.tcl (make $(4)))
 
 $(2)/hoiho_dfe_%.lib: $(call sums,$(1)/hoiho_dfe.spef $(3)/dfe_tile_%.lib flow/views.tcl \
-		constraints/hoiho_dfe.func.sdc)
+		$(call mode_sdc,hoiho_dfe,func))
 	$$(call layout_stage,hoiho_dfe,views,views.tcl,VIEW=$$* VIEW_SOURCE=$(1) VIEWS_DIR=$(2) TILE_VIEWS_DIR=$(3))
 	$$(call view_stamp,$$@,/* hoiho_dfe timing model at the $$* corner from $(notdir $(1))/hoiho_dfe.odb and its SPEF by flow/views.tcl (make $(4)) */)
 endef

@@ -1,7 +1,8 @@
 # hoiho_dfe layout settings
 
-# The tile's views may come from another folder, such as that of an ECO.
-set tile_views [file join build dfe_tile views]
+# The tile's views are those of the same build folder (and so of the same
+# grade), or come from another folder, such as that of an ECO.
+set tile_views [file join [file dirname $build_dir] dfe_tile views]
 if {[info exists ::env(TILE_VIEWS_DIR)]} { set tile_views $::env(TILE_VIEWS_DIR) }
 set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef [file join $tile_views dfe_tile.lef]]
 set macro_libs [dict create]

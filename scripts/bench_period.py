@@ -32,15 +32,15 @@ def main():
         json.dump(design, handle, indent=2)
         handle.write("\n")
 
-    # The common file names the design, and included files may not override each other, so it
+    # The clocks file names the design, and included files may not override each other, so it
     # is copied with the design replaced and the configuration includes the copy.
-    common = f"signoff/{args.level}.common.toml"
+    common = f"signoff/{args.level}.clocks.toml"
     with open(common) as handle:
         text = handle.read()
     text, count = re.subn(r'^design = ".*"$', f'design = "{design_path}"', text, flags=re.M)
     if count != 1:
         sys.exit(f"{common}: {count} design lines, expected 1")
-    common_path = f"{args.out}/{stem}.common.toml"
+    common_path = f"{args.out}/{stem}.clocks.toml"
     with open(common_path, "w") as handle:
         handle.write(text)
 

@@ -158,7 +158,7 @@ $(POWER_WINDOWS) &: $(CHECK_LIBS_TT) $(call check_layout,dfe_tile) $(call check_
 idle_power = $(CHECK_PYTHON) scripts/idle_power.py power \
     --top-netlist $(POWER_DIR)/hoiho_dfe.v --tile-netlist $(POWER_DIR)/dfe_tile.v \
     --top-spef $(call check_spef,hoiho_dfe) --tile-spef $(call check_spef,dfe_tile) \
-    --sdc constraints/hoiho_dfe.func.sdc $(foreach lib,$(CHECK_LIBS_TT) $(CHECK_MACRO_LIBS),--lib $(lib)) \
+    --sdc $(call mode_sdc,hoiho_dfe,func) $(foreach lib,$(CHECK_LIBS_TT) $(CHECK_MACRO_LIBS),--lib $(lib)) \
     --parasitics "$(PARASITICS)" $(CLOCK_TREE) --limit-pct $(IDLE_POWER_LIMIT_PCT)
 
 check-idle-power: $(POWER_WINDOWS) $(call check_spef,hoiho_dfe) $(call check_spef,dfe_tile)
@@ -179,7 +179,7 @@ flat_timing = $(CHECK_PYTHON) scripts/flat_timing.py \
     --top-spef $(call check_spef,hoiho_dfe) \
     --corner slow=$(call comma_list,$(CHECK_LIBS_SS) $(CHECK_MACRO_LIBS)) \
     --corner fast=$(call comma_list,$(CHECK_LIBS_FF) $(CHECK_MACRO_LIBS)) \
-    --mode func=constraints/hoiho_dfe.func.sdc --mode shift=constraints/hoiho_dfe.shift.sdc \
+    --mode func=$(call mode_sdc,hoiho_dfe,func) --mode shift=$(call mode_sdc,hoiho_dfe,shift) \
     --parasitics "$(PARASITICS)" $(CLOCK_TREE) --sessions $(THREADS)
 
 check-flat-timing: $(CHECK_LIBS_SS) $(CHECK_LIBS_FF) $(call check_layout,dfe_tile) $(call check_layout,hoiho_dfe) \
@@ -200,7 +200,7 @@ LIBERTY_ARCS_TOP_NETLIST ?= $(call check_netlist,hoiho_dfe)
 LIBERTY_ARCS_TILE_NETLIST ?= $(call check_netlist,dfe_tile)
 LIBERTY_ARCS_TOP_SPEF ?= $(call check_spef,hoiho_dfe)
 LIBERTY_ARCS_TILE_SPEF ?= $(call check_spef,dfe_tile)
-LIBERTY_ARCS_SDC ?= constraints/hoiho_dfe.func.sdc
+LIBERTY_ARCS_SDC ?= $(call mode_sdc,hoiho_dfe,func)
 LIBERTY_ARCS_INPUTS = $(LIBERTY_ARCS_TOP_NETLIST) $(LIBERTY_ARCS_TILE_NETLIST) $(LIBERTY_ARCS_TOP_SPEF) \
     $(LIBERTY_ARCS_TILE_SPEF) $(CHECK_LIBS_SS) $(CHECK_LIBS_TT) $(CHECK_LIBS_FF) \
     $(foreach corner,slow typical fast,$(LIBERTY_ARCS_VIEWS)/hoiho_dfe_$(corner).lib)
@@ -235,9 +235,9 @@ check-liberty-arcs-negative: $(LIBERTY_ARCS_INPUTS)
 
 # utilization, skew and insertion delay of each level
 level_figures = $(CHECK_PYTHON) scripts/level_figures.py
-TILE_FIGURE_INPUTS := $(call comma_list,$(TILE_CHECK_LEFS)):$(call comma_list,$(CHECK_LIBS_SS) $(RAM_LIB)):constraints/dfe_tile.func.sdc
+TILE_FIGURE_INPUTS := $(call comma_list,$(TILE_CHECK_LEFS)):$(call comma_list,$(CHECK_LIBS_SS) $(RAM_LIB)):$(call mode_sdc,dfe_tile,func)
 TOP_FIGURE_INPUTS := $(call comma_list,$(TOP_CHECK_LEFS)):$(call comma_list,$(CHECK_LIBS_SS) $(REGFILE_LIB) \
-    $(CHECK_TILE_VIEWS)/dfe_tile_slow.lib):constraints/hoiho_dfe.func.sdc
+    $(CHECK_TILE_VIEWS)/dfe_tile_slow.lib):$(call mode_sdc,hoiho_dfe,func)
 
 check-level-figures: $(CHECK_LIBS_SS) $(call check_layout,dfe_tile) $(call check_layout,hoiho_dfe)
 	$(level_figures) --build $(BUILD) --work $(CHECKS)/level_figures $(TREE_STAGE) \
@@ -255,20 +255,20 @@ check-level-figures-negative: $(CHECK_LIBS_SS) $(call check_layout,dfe_tile)
 	@echo "PASS check-level-figures-negative: a cut placed DEF fails the measurement"
 
 # hand-off constraints, read alone, against the block's own
-handoff_sdc = $(CHECK_PYTHON) scripts/handoff_sdc.py --timer "$(PNR_RUN)" --handoff $(HANDOFF) \
+handoff_sdc = $(CHECK_PYTHON) scripts/handoff_sdc.py --timer "$(PNR_RUN)" --handoff $(HANDOFF) $(GRADE:%=--grade %) \
     --corner slow=$(call comma_list,$(CHECK_LIBS_SS)) --corner typical=$(call comma_list,$(CHECK_LIBS_TT)) \
     --corner fast=$(call comma_list,$(CHECK_LIBS_FF)) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
     --memory dfe_tile=$(RAM_LIB),$(RAM_LEF) --memory hoiho_dfe=$(REGFILE_LIB),$(REGFILE_LEF)
 HANDOFF_SDC_CASES := dfe_tile.func dfe_tile.shift hoiho_dfe.func hoiho_dfe.shift
 
-check-handoff-sdc: handoff $(CHECK_LIBS_SS) $(CHECK_LIBS_TT) $(CHECK_LIBS_FF)
+check-handoff-sdc: handoff-grade $(CHECK_LIBS_SS) $(CHECK_LIBS_TT) $(CHECK_LIBS_FF)
 	$(handoff_sdc) $(foreach case,$(HANDOFF_SDC_CASES),--case $(case)) --work $(CHECKS)/handoff_sdc
 
 # The tile's functional SDC from constraints/ stands in for its hand-off SDC.
-check-handoff-sdc-negative: handoff $(CHECK_LIBS_SS) $(CHECK_LIBS_TT) $(CHECK_LIBS_FF)
+check-handoff-sdc-negative: handoff-grade $(CHECK_LIBS_SS) $(CHECK_LIBS_TT) $(CHECK_LIBS_FF)
 	rm -rf $(CHECKS)/handoff_sdc_negative
 	mkdir -p $(CHECKS)/handoff_sdc_negative
-	! $(handoff_sdc) --case dfe_tile.func=constraints/dfe_tile.func.sdc --work $(CHECKS)/handoff_sdc_negative \
+	! $(handoff_sdc) --case dfe_tile.func=$(call mode_sdc,dfe_tile,func) --work $(CHECKS)/handoff_sdc_negative \
 	    | tee $(CHECKS)/handoff_sdc_negative/check.log
 	grep -q '^FAIL handoff_sdc: .*dfe_tile func slow: the hand-off SDC did not read (.*couldn.t read file "/opt/signoff/sdc.tcl"' \
 	    $(CHECKS)/handoff_sdc_negative/check.log

@@ -110,12 +110,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("draws", nargs="*", help="drc folders of sign-off runs")
     parser.add_argument("--at-least", type=float, default=0.0, help="coverage in percent to reach")
-    parser.add_argument("--candidates", nargs="+", default=[],
-                        help="drc folders of runs stopped once their windows were cut; "
-                             "not counted, only ranked by the windows that they would add")
-    parser.add_argument("--given", nargs="+", default=[],
-                        help="candidates already chosen: ranked first, in this order, and the "
-                             "others after them")
     parser.add_argument("-j", type=int, default=1, help="processes that read window files")
     parser.add_argument("--cache", help="file that keeps where each window file was placed")
     parser.add_argument("--layout", help="the GDS that the draws judged; needed by --record and --recorded")
@@ -131,7 +125,7 @@ def main():
         with open(args.cache) as handle:
             CACHE.update(json.load(handle))
 
-    if not args.draws and not args.candidates and not args.recorded:
+    if not args.draws and not args.recorded:
         fail("no drc folder given")
     layout_sha256 = None
     if args.record or args.recorded:
@@ -167,18 +161,6 @@ def main():
             judged |= set(cells)
             print(f"recorded {draw['draw']}: {len(cells)} windows, {len(new)} new, "
                   f"{len(judged)} of {columns * rows} so far")
-    if die is None and not args.draws:
-        # ranking only: the die and its grid come from the first candidate
-        paths = sorted(glob.glob(os.path.join(args.candidates[0], "window*.gds")))
-        if not paths:
-            fail(f"no window file in candidate {args.candidates[0]}")
-        layout = db.Layout()
-        layout.read(paths[0])
-        die = layout.top_cell().dbbox()
-        columns = math.ceil(round(die.width() / WINDOW_UM, 6))
-        rows = math.ceil(round(die.height() / WINDOW_UM, 6))
-        pitch_x = die.width() / columns
-        pitch_y = die.height() / rows
     for folder in args.draws:
         paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
         if not paths:
@@ -223,32 +205,6 @@ def main():
         print("  " + "".join(symbols[first[c, row]] if (c, row) in first else "." for c in range(columns)))
     if draw_cells and missing:
         print("not judged (column, row): " + " ".join(f"{c},{r}" for c, r in missing))
-    if args.candidates:
-        # Greedy order of the stopped draws: each next one adds the most
-        # windows that neither the counted draws nor those before it hold.
-        candidates = {}
-        for folder in args.candidates:
-            paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
-            if not paths:
-                fail(f"no window file in candidate {folder}")
-            layout = db.Layout()
-            layout.read(paths[0])
-            if layout.top_cell().dbbox() != die:
-                fail(f"candidate {folder} holds another die than the first folder")
-            candidates[folder] = set(folder_cells(folder, paths, columns, rows, pitch_x, pitch_y))
-        covered = set(judged)
-        given = list(args.given)
-        if set(given) - set(candidates):
-            fail(f"--given names folders that are not candidates: {sorted(set(given) - set(candidates))}")
-        while candidates:
-            if given:
-                folder = given.pop(0)
-            else:
-                folder = max(sorted(candidates), key=lambda f: len(candidates[f] - covered))
-            gain = candidates.pop(folder) - covered
-            covered |= gain
-            print(f"candidate {folder}: {len(gain)} new, {len(covered)} of {columns * rows} "
-                  f"({100.0 * len(covered) / (columns * rows):.1f}%) with those above")
     if args.cache:
         with open(args.cache, "w") as handle:
             json.dump(CACHE, handle)
@@ -266,10 +222,6 @@ def main():
         lines += [" ]", "}"]
         with open(args.record, "w") as handle:
             handle.write("\n".join(lines) + "\n")
-    if not draw_cells:
-        # no draw ran to its verdict, so nothing is counted and nothing passes
-        print(f"drc windows: ranking of {len(args.candidates)} stopped runs only, no draw counted")
-        sys.exit(0)
     verdict = "PASS" if coverage >= args.at_least else "FAIL"
     print(f"{verdict} drc windows: {len(judged)} of {columns * rows} judged, {coverage:.1f}% "
           f"(at least {args.at_least:g}%)")

@@ -176,6 +176,7 @@ def main():
                         help="LEVEL.MODE, or LEVEL.MODE=SDC to read that file at every corner in place of the hand-off's")
     parser.add_argument("--handoff", required=True, help="the hand-off folder")
     parser.add_argument("--constraints", default="constraints", help="folder of the sign-off's SDC files")
+    parser.add_argument("--grade", default="", help="speed grade whose SDC files (LEVEL_GRADE.MODE.sdc) to compare with")
     parser.add_argument("--corner", action="append", default=[], help="CORNER=LIB,LIB,... of the kit")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the kit")
     parser.add_argument("--memory", action="append", default=[], help="LEVEL=LIB,LEF of the level's memory")
@@ -184,6 +185,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     options = parser.parse_args()
 
+    grade = f"_{options.grade}" if options.grade else ""
     options.corners = {name: libs.split(",") for name, libs in (entry.split("=", 1) for entry in options.corner)}
     options.memory = {level: views.split(",") for level, views in (entry.split("=", 1) for entry in options.memory)}
     cases = []
@@ -203,7 +205,7 @@ def main():
     inputs = options.lef + [lib for corner in CORNERS for lib in options.corners[corner]]
     for level, mode, files in cases:
         inputs += options.memory[level] + list(files.values())
-        inputs.append(os.path.join(options.constraints, f"{level}.{mode}.sdc"))
+        inputs.append(os.path.join(options.constraints, f"{level}{grade}.{mode}.sdc"))
         for corner in CORNERS:
             found = level_files(level, corner, options.handoff)
             inputs += [found["netlist"], found["spef"]] + found["lefs"] + found["libs"]
@@ -214,7 +216,7 @@ def main():
     os.makedirs(options.work, exist_ok=True)
     print(f"{LABEL}: {', '.join(f'{level} {mode}' for level, mode, _ in cases)} at {', '.join(CORNERS)}, "
           f"from {options.handoff}")
-    print(f"  against {options.constraints}/LEVEL.MODE.sdc with the sign-off's procedures, one corner a session")
+    print(f"  against {options.constraints}/LEVEL{grade}.MODE.sdc with the sign-off's procedures, one corner a session")
     print(f"  bound: {BOUND_PS:.1f} ps on every port's setup and hold slack")
 
     failures = []
@@ -226,7 +228,7 @@ def main():
             failures += [f"{where}: {fault}" for fault in standing_alone(lines)]
             sessions = {}
             for name, sdc in (("handoff", files[corner]),
-                              ("signoff", os.path.join(options.constraints, f"{level}.{mode}.sdc"))):
+                              ("signoff", os.path.join(options.constraints, f"{level}{grade}.{mode}.sdc"))):
                 code, results, written, log, seconds = run_session(name, level, mode, corner, sdc, options)
                 print(f"  {where} {name}: {'timed out' if code is None else f'exit {code}'} in {seconds:.0f} s, "
                       f"see {log}")

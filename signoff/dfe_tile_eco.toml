@@ -1,4 +1,4 @@
-include = ["signoff/dfe_tile.limits.toml", "signoff/dfe_tile.common.toml"]
+include = ["signoff/dfe_tile.limits.toml", "signoff/dfe_tile.common.toml", "signoff/dfe_tile.clocks.toml"]
 
 [files]
 synth = "build/dfe_tile/synth/dfe_tile.v"

@@ -1,15 +1,6 @@
-# hoiho_dfe sign-off settings shared by the closed layout and its ECO
+# hoiho_dfe sign-off settings shared by both grades, their closed layouts and ECOs
 
-design = "designs/hoiho_dfe.json"
 patience = 4
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hoiho_dfe.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hoiho_dfe.shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

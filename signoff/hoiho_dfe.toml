@@ -1,4 +1,4 @@
-include = ["signoff/hoiho_dfe.limits.toml", "signoff/hoiho_dfe.bumps.toml", "signoff/hoiho_dfe.common.toml"]
+include = ["signoff/hoiho_dfe.limits.toml", "signoff/hoiho_dfe.bumps.toml", "signoff/hoiho_dfe.common.toml", "signoff/hoiho_dfe.clocks.toml"]
 
 [vars]
 layout = "build"                # another build folder for a trial layout, by -D layout=...

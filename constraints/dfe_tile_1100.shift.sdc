@@ -1,0 +1,1 @@
+dfe_tile.shift.sdc

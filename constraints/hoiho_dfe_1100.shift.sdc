@@ -1,0 +1,1 @@
+hoiho_dfe.shift.sdc

@@ -1,0 +1,1 @@
+# dfe_tile layout settings of the 1.1 GHz grade, read after the level's own
