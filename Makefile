@@ -252,8 +252,8 @@ release:
 # draws that ran whole count; "default" is the draw of a run without --seed. To draw the
 # recorded seeds again: DRC_RECORD_TILE= DRC_SEEDS_TILE="..." and the same
 # for the top.
-DRC_RECORD_TILE ?= runs/excerpts/drc_draws_dfe_tile.json
-DRC_RECORD_TOP ?= runs/excerpts/drc_draws_hoiho_dfe.json
+DRC_RECORD_TILE ?= runs/excerpts/drc_draws_$(call stem,dfe_tile).json
+DRC_RECORD_TOP ?= runs/excerpts/drc_draws_$(call stem,hoiho_dfe).json
 DRC_SEEDS_TILE ?=
 DRC_SEEDS_TOP ?=
 DRC_WINDOWS_AT_LEAST := 90
@@ -332,6 +332,22 @@ check-bumps: $(TOP_BUMPS)
 	@cmp $< $(TOP_BUMP_MAP) || { echo "FAIL check-bumps: $(TOP_BUMP_MAP) differs from $<"; exit 1; }
 	@echo "PASS check-bumps: the committed bump map is the routed top's"
 
+# How much of the tile's port budgets the routed top uses, for the
+# specification's derivation of them (Timing budgets). The tile's mean clock
+# arrival comes from its sign-off report; the result is a report, not a check.
+TILE_BUDGETS := $(BUILD)/hoiho_dfe/final/tile_budgets.txt
+tile_latency_ps = $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1]))["figures"]["clock_arrival_clk_func_SS_ns"]; \
+    print(1000 * (value["value"] if isinstance(value, dict) else value))'
+
+$(TILE_BUDGETS): $(BUILD)/hoiho_dfe/final/hoiho_dfe.spef $(SIGNOFF_OUT)/dfe_tile/report.json scripts/tile_budgets.tcl
+	latency=$$($(tile_latency_ps) $(SIGNOFF_OUT)/dfe_tile/report.json) && \
+	DESIGN=hoiho_dfe GRADE=$(GRADE) STAGE=budgets BUILD_DIR=$(BUILD)/hoiho_dfe SDC=$(call mode_sdc,hoiho_dfe,func) \
+	    TILE_LATENCY_PS=$$latency OUT=$@ $(PNR_RUN) scripts/tile_budgets.tcl > $(@:.txt=.log) 2>&1 \
+	    || { tail -n 20 $(@:.txt=.log); exit 1; }
+	@cat $@
+
+tile-budgets: $(TILE_BUDGETS)
+
 # the project's own checks on the routed levels: scan shift, unknowns after
 # reset, Vt mix, idle power, flat timing, the figures across the levels and
 # the top's Liberty views against flat timing
@@ -361,23 +377,27 @@ handoff:
 FORCE:
 
 # continuous integration, the README's test command: the function checks at
-# both levels, the flow through placement, equivalence of the placed tile,
-# early sign-off of every level and the floorplan targets
+# both levels, the bench at 0.8 ns and with each grade's configuration, the
+# flow through placement, equivalence of the placed tile, early sign-off of
+# every level of every grade and the floorplan targets. The grades' bench
+# runs stand in for the bench at 0.909 ns.
 ci:
 	$(MAKE) model-test
 	$(MAKE) function-tile function-top
-	$(MAKE) $(filter-out %-1000,$(BENCH_PERIOD_RUNS))
+	$(MAKE) $(filter %-0800,$(BENCH_PERIOD_RUNS))
+	$(foreach grade,$(GRADES),$(MAKE) bench-tile bench-top GRADE=$(grade) &&) true
 	$(MAKE) tile-place top-place
 	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-negative
 	$(MAKE) check-xcheck check-xcheck-negative check-vt-mix check-vt-mix-negative
 	$(MAKE) check-scan-tile check-scan-negative
 	$(MAKE) equiv-tile
 	$(MAKE) early-tile early-top
+	$(foreach grade,$(GRADES),$(MAKE) early-tile early-top GRADE=$(grade) &&) true
 
 .PHONY: drc-draws-tile drc-draws-top check-drc-windows-negative check-drc-windows-unfinished synth synth-tile synth-top equiv-tile bench model check \
 	signoff FORCE ci model-test bench-tile bench-top bench-periods $(BENCH_PERIOD_RUNS) mutants-tile mutants-top \
 	early-tile early-top function-tile function-top \
-	signoff-tile signoff-top signoff-checks check-bumps signoff-tile-eco signoff-top-eco signoff-checks-eco release \
+	signoff-tile signoff-top signoff-checks check-bumps tile-budgets signoff-tile-eco signoff-top-eco signoff-checks-eco release \
 	release-grade signoff-grade handoff
 
 include scripts/checks.mk

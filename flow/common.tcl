@@ -83,6 +83,38 @@ proc keep_port_buffers {} {
     }
 }
 
+# Signal pins where a LEF abstract of the same outline has them, for a
+# grade that must drop into another's place. Every signal pin must be found
+# there, on one rectangle.
+proc place_pins_from_lef {lef} {
+    set block [ord::get_db_block]
+    set channel [open $lef]
+    set shapes [dict create]
+    set pin ""
+    foreach line [split [read $channel] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            PIN { set pin [lindex $words 1] }
+            LAYER { set layer [lindex $words 1] }
+            RECT { if {$pin ne ""} { dict lappend shapes $pin [list $layer {*}[lrange $words 1 4]] } }
+            END { if {[lindex $words 1] eq $pin} { set pin "" } }
+        }
+    }
+    close $channel
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        if {![dict exists $shapes $name]} { error "$lef has no pin $name" }
+        if {[llength [dict get $shapes $name]] != 1} { error "$lef: pin $name has more than one rectangle" }
+        lassign [lindex [dict get $shapes $name] 0] layer x1 y1 x2 y2
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        incr count
+    }
+    puts "placed $count pins as in $lef"
+}
+
 proc stage_file {stage_name extension} {
     global build_dir design
     return [file join $build_dir $stage_name $design.$stage_name.$extension]

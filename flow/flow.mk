@@ -55,9 +55,12 @@ define gds_merge
 	@tail -n 1 $(basename $@).gds.log
 endef
 
-# A grade's settings file changes the level's for that grade.
-TILE_COMMON = flow/common.tcl flow/dfe_tile.settings.tcl $(if $(GRADE),flow/dfe_tile_$(GRADE).settings.tcl)
-TOP_COMMON = flow/common.tcl flow/hoiho_dfe.settings.tcl $(if $(GRADE),flow/hoiho_dfe_$(GRADE).settings.tcl)
+# A grade's settings file changes the level's for that grade, and its pins
+# come from the committed abstract of release 1.0.
+TILE_COMMON = flow/common.tcl flow/dfe_tile.settings.tcl \
+    $(if $(GRADE),flow/dfe_tile_$(GRADE).settings.tcl views/dfe_tile/dfe_tile.lef)
+TOP_COMMON = flow/common.tcl flow/hoiho_dfe.settings.tcl \
+    $(if $(GRADE),flow/hoiho_dfe_$(GRADE).settings.tcl views/hoiho_dfe/hoiho_dfe.lef)
 
 # tile
 $(call stage_db,dfe_tile,floorplan): $(call sums,$(TILE_DIR)/synth/dfe_tile.v $(call mode_sdc,dfe_tile,func) \

@@ -176,7 +176,11 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     if {[$bterm getName] ni $placed} { error "pin [$bterm getName] has no region" }
 }
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+if {[info exists pin_lef]} {
+    place_pins_from_lef $pin_lef
+} else {
+    place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+}
 
 check_macros
 

@@ -274,13 +274,31 @@ check-handoff-sdc-negative: handoff-grade $(CHECK_LIBS_SS) $(CHECK_LIBS_TT) $(CH
 	    $(CHECKS)/handoff_sdc_negative/check.log
 	@echo "PASS check-handoff-sdc-negative: the sign-off's own SDC stops where it sources the procedure file"
 
+# A grade's abstracts keep the size and every pin of release 1.0's committed
+# ones, so that the grade drops into 1.0's place.
+same_pins = $(CHECK_PYTHON) scripts/same_pins.py --label grade_pins
+
+check-grade-pins: tile-eco top-eco
+	@test -n "$(GRADE)" || { echo "FAIL grade_pins: GRADE names no grade"; exit 1; }
+	$(same_pins) views/dfe_tile/dfe_tile.lef $(BUILD)/dfe_tile/eco/views/dfe_tile.lef
+	$(same_pins) views/hoiho_dfe/hoiho_dfe.lef $(BUILD)/hoiho_dfe/eco/views/hoiho_dfe.lef
+
+# The committed tile abstract with wr_data[0] moved one track east
+check-grade-pins-negative:
+	mkdir -p $(CHECKS)/grade_pins_negative
+	awk '/^  PIN wr_data\[0\]$$/{moved=1} moved && $$1 == "RECT" {$$2 = sprintf("%.3f", $$2 + 0.144); $$4 = sprintf("%.3f", $$4 + 0.144); moved=0} {print}' \
+	    views/dfe_tile/dfe_tile.lef > $(CHECKS)/grade_pins_negative/dfe_tile.lef
+	! $(same_pins) views/dfe_tile/dfe_tile.lef $(CHECKS)/grade_pins_negative/dfe_tile.lef | tee $(CHECKS)/grade_pins_negative/check.log
+	grep -q '^  pin wr_data\[0\] at' $(CHECKS)/grade_pins_negative/check.log
+	@echo "PASS check-grade-pins-negative: an abstract with one pin moved fails the check"
+
 PROJECT_CHECKS := check-scan check-xcheck check-vt-mix check-idle-power check-flat-timing check-level-figures \
-    check-liberty-arcs
+    check-liberty-arcs $(if $(GRADE),check-grade-pins)
 PROJECT_CHECK_NEGATIVES := $(addsuffix -negative,check-scan check-xcheck check-vt-mix check-idle-power \
-    check-flat-timing check-level-figures check-liberty-arcs)
+    check-flat-timing check-level-figures check-liberty-arcs check-grade-pins)
 
 project-checks: $(PROJECT_CHECKS)
 project-check-negatives: $(PROJECT_CHECK_NEGATIVES)
 
-.PHONY: $(PROJECT_CHECKS) $(PROJECT_CHECK_NEGATIVES) check-scan-tile check-scan-top project-checks \
+.PHONY: $(PROJECT_CHECKS) $(PROJECT_CHECK_NEGATIVES) check-grade-pins check-scan-tile check-scan-top project-checks \
     project-check-negatives check-handoff-sdc check-handoff-sdc-negative
