@@ -121,8 +121,8 @@ handoff-grade: tile-eco top-eco $(HANDOFF_SDCS)
 	    find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > MANIFEST
 	@cat $(HANDOFF)/MANIFEST
 
-# Picture of the released top, from the ECO's DEF
-doc/images/hoiho_dfe.release.png: $(call sums,$(TOP_DIR)/eco/hoiho_dfe.gds flow/picture.tcl $(TOP_COMMON))
+# Picture of the released top, from the ECO's DEF, one for each grade
+doc/images/$(call stem,hoiho_dfe).release.png: $(call sums,$(TOP_DIR)/eco/hoiho_dfe.gds flow/picture.tcl $(TOP_COMMON))
 	@mkdir -p $(@D)
 	DESIGN=hoiho_dfe DEF=$(TOP_DIR)/eco/hoiho_dfe.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(LAYOUT_VIEWER) flow/picture.tcl > $(TOP_DIR)/eco/picture.log 2>&1 \

@@ -2,6 +2,7 @@
 
 set platform_dir $::env(PLATFORM_DIR)
 set design $::env(DESIGN)
+set build_dir [file dirname [file dirname $::env(DEF)]]
 source [file join [file dirname [info script]] $design.settings.tcl]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -231,7 +231,12 @@ check-liberty-arcs-negative: $(LIBERTY_ARCS_INPUTS)
 	! $(liberty_arcs) $(call liberty_arcs_views,$(CHECKS)/liberty_arcs_negative/views) \
 	    --work $(CHECKS)/liberty_arcs_negative/work | tee $(CHECKS)/liberty_arcs_negative/missing.log
 	grep -q '^FAIL liberty_arcs hoiho_dfe: missing input .*hoiho_dfe_typical.lib' $(CHECKS)/liberty_arcs_negative/missing.log
-	@echo "PASS check-liberty-arcs-negative: a slowed clock-to-output arc and a missing view both fail the check"
+	awk '/^\*D_NET/ && !dropped {skip=1} !skip {print} skip && /^\*END/ {skip=0; dropped=1}' \
+	    $(LIBERTY_ARCS_TOP_SPEF) > $(CHECKS)/liberty_arcs_negative/hoiho_dfe.spef
+	! $(liberty_arcs) $(call liberty_arcs_views,$(LIBERTY_ARCS_VIEWS)) --top-spef $(CHECKS)/liberty_arcs_negative/hoiho_dfe.spef \
+	    --work $(CHECKS)/liberty_arcs_negative/spef | tee $(CHECKS)/liberty_arcs_negative/spef.log
+	grep -q 'loaded drivers without parasitics' $(CHECKS)/liberty_arcs_negative/spef/slow/flat.log
+	@echo "PASS check-liberty-arcs-negative: a slowed clock-to-output arc, a missing view and a net without parasitics all fail the check"
 
 # utilization, skew and insertion delay of each level
 level_figures = $(CHECK_PYTHON) scripts/level_figures.py

@@ -12,14 +12,31 @@ if {[llength $tiles] == 0} { error "no dfe_tile instance in hoiho_dfe" }
 read_spef $::env(TOP_SPEF)
 foreach tile $tiles { read_spef -path [get_full_name $tile] $::env(TILE_SPEF) }
 
+# An output that drives no load (a full adder's unused carry) has no net in
+# the SPEF and needs none, so only loaded drivers count.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> open]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "no parasitic annotation report"
 }
-if {$open + $partial} { error "$open drivers without parasitics, $partial with part of them" }
+set unloaded 0
+set section ""
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} continue
+    if {$section ne "unannotated" || ![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} { error "unannotated driver $name not found" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0 || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+        && [llength [get_ports -quiet -of_objects $net]] == 0)} {
+        incr unloaded
+    }
+}
+set open [expr {$open - $unloaded}]
+puts "parasitics: $unloaded unannotated drivers drive no load"
+if {$open + $partial} { error "$open loaded drivers without parasitics, $partial with part of them" }
 
 # The constraints as the views saw them. The port delays and drivers go, since
 # the model takes its own ideal ones, and so do the exceptions with -to or

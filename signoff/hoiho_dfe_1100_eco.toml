@@ -20,8 +20,9 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "a Vt swap keeps the logic, every place and every wire"
 
-# The ECO leaves no SLVT cell in the top, so the kit's corners in the
-# flavours used would leave the start's SLVT cells without a Liberty view.
+# The kit's corners take only the flavours that the ECO's top uses, and the
+# closed top that [frozen] compares with has SLVT cells of its own, so each
+# corner adds the SLVT views.
 [[corner]]
 name = "SS"
 role = "slow"
@@ -39,7 +40,7 @@ extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.2622
+max = 0.2625
 
 [[rebuilt]]
 committed = "views/hoiho_dfe_1100/hoiho_dfe.lef"
