@@ -6,20 +6,109 @@ hardened ``dfe_tile`` instances, two ``fakeregfile_128x64`` memories and its
 own logic. The chip places it four times, once for each quarter of the line.
 Its ports, registers and resets are given in the Hoiho-DFE interface, and its
 structure, floorplan and clocking in the Hoiho-DFE specification. These notes
-give what the chip team needs around them, for release 1.0.
+give what the chip team needs around them, for both speed grades of the
+block, release 1.0 at 1.0 GHz and release 1.1 at 1.1 GHz.
+
+Speed grades
+------------
+
+The block ships in two speed grades, built side by side from the same RTL and
+the same floorplans. They differ in the period of the core clock ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - Release
+     - 1.0, with its layouts unchanged
+     - 1.1
+   * - ``clk``, functional
+     - 1.0 GHz (1.0 ns)
+     - 1.1 GHz (0.909 ns)
+   * - ``cfg_clk``, functional
+     - 250 MHz (4.0 ns), asynchronous to ``clk``
+     - 250 MHz (4.0 ns), asynchronous to ``clk``
+   * - Shift mode
+     - both clocks at 10 ns
+     - both clocks at 10 ns
+   * - Make variable ``GRADE``
+     - empty
+     - ``1100``
+   * - Build folders
+     - ``build/dfe_tile/``, ``build/hoiho_dfe/``
+     - ``build/1100/dfe_tile/``, ``build/1100/hoiho_dfe/``
+   * - Hand-off sets
+     - ``build/handoff/``, checked by ``build/handoff/MANIFEST``
+     - ``build/1100/handoff/``, checked by ``build/1100/handoff/MANIFEST``
+   * - Committed views
+     - ``views/dfe_tile/``, ``views/hoiho_dfe/``
+     - ``views/dfe_tile_1100/``, ``views/hoiho_dfe_1100/``
+   * - Functional constraints
+     - ``constraints/hoiho_dfe.func.sdc``, ``constraints/dfe_tile.func.sdc``
+     - ``constraints/hoiho_dfe_1100.func.sdc``,
+       ``constraints/dfe_tile_1100.func.sdc``
+   * - Sign-off configurations
+     - ``signoff/dfe_tile.toml``, ``signoff/dfe_tile_eco.toml``,
+       ``signoff/hoiho_dfe.toml``, ``signoff/hoiho_dfe_eco.toml``
+     - ``signoff/dfe_tile_1100.toml``, ``signoff/dfe_tile_1100_eco.toml``,
+       ``signoff/hoiho_dfe_1100.toml``, ``signoff/hoiho_dfe_1100_eco.toml``
+
+Both grades have the same abstract footprint and pins, at both levels. The
+outlines are those of release 1.0 (tile ``dfe_tile`` 88.56 x 88.56 um, top
+``hoiho_dfe`` 416.016 x 213.3 um), the floorplans of the 1.1 GHz grade place
+every signal pin where the release 1.0 abstracts have it, and the blockages
+and supply pins are the same as well. This is checked by
+``make check-grade-pins GRADE=1100``, which ``make signoff`` runs among the
+1.1 GHz grade's project checks. It fails unless the grade's rebuilt
+abstracts have the size of the committed release 1.0 abstracts and every
+signal and supply pin with the same shapes. A chip can therefore change
+grade without routing to the block again. At the block's boundary only the
+timing and the timing views differ between the grades. The port budgets are
+the same in both (see Port budgets).
+
+The cell names ``hoiho_dfe`` and ``dfe_tile`` are the same in both grades
+too, and a tool cannot tell the files of one grade from those of the other.
+A chip that changes grade must therefore swap all of the block's files
+together (views, netlists, parasitics, constraints and GDS), and the files
+of the two grades must never be mixed in one chip database. A grade's top,
+for example, must be used with that same grade's tile netlist, parasitics
+and views.
+
+Choose the grade from the chip's core clock, the clock on ``clk``. Each
+grade is signed off at its own period only, and the views of the 1.0 GHz
+grade must never be used for a 1.1 GHz clock. Take the whole hand-off set of the chosen grade, or the
+committed views of that grade's folders, and check it against that grade's
+``MANIFEST`` (see Deliverables). Time the block with that grade's
+constraints.
+
+Below, figures given for release 1.0 or for runs ``release_1_0`` and
+``release_1_0_1`` are those of the 1.0 GHz grade. Where a section gives only
+those, they do not hold for the 1.1 GHz grade unless the section says so.
 
 Deliverables
 ------------
 
-Release 1.0 hands over one set of files for each level, built by
-``make handoff`` into ``build/handoff/hoiho_dfe/`` and
-``build/handoff/dfe_tile/``. Both sets come from the databases of the leakage
+Each grade hands over one set of files for each level. ``make handoff``
+builds the sets of both grades, one after the other. The 1.0 GHz grade's go
+into ``build/handoff/hoiho_dfe/`` and ``build/handoff/dfe_tile/``, and the
+1.1 GHz grade's into ``build/1100/handoff/hoiho_dfe/`` and
+``build/1100/handoff/dfe_tile/``. ``make handoff-grade GRADE=1100`` builds
+only the 1.1 GHz grade's sets, and ``make handoff-grade`` with no ``GRADE``
+only the 1.0 GHz grade's. All sets come from the databases of the leakage
 ECO (stage ``eco``, ``eco/leakage.tcl``). The ECO starts from the routed and
-signed-off levels in ``build/LEVEL/final/``, swaps cells for cells of the
-same footprint and a higher threshold voltage wherever the setup slack stays
-at 20 ps or more, and places the fill again. It changes no wire, pin or
-outline, and the ECO's sign-off configurations check that against the routed
-level.
+signed-off levels in ``build/LEVEL/final/`` (``build/1100/LEVEL/final/`` for
+the 1.1 GHz grade), swaps cells for cells of the same footprint and a higher
+threshold voltage wherever the setup slack stays at 20 ps or more, and places
+the fill again. It changes no wire, pin or outline, and the ECO's sign-off
+configurations check that against the routed level.
+
+The file names inside a set are the same in both grades. The last column of
+the table gives the 1.0 GHz grade's folders. The 1.1 GHz grade's lie below
+``build/1100/`` instead of ``build/``, for example
+``build/1100/hoiho_dfe/eco/``.
 
 .. list-table:: Hand-off set of ``hoiho_dfe``
    :header-rows: 1
@@ -59,19 +148,29 @@ needed as well for flat timing or simulation of the netlist, since the top's
 netlist refers to the tile. The corners are SS at 0.63 V and 100 C (slow), TT
 at 0.70 V and 25 C (typical) and FF at 0.77 V and 0 C (fast).
 
-``build/handoff/MANIFEST`` covers both levels. Its first line names the commit
-that the set was built from, followed by "with local changes" when the work
-tree differed from it in more than ``runs/signoff.csv``. Every further line
-gives the sha256 of one file and its path below ``build/handoff``, so a
-received set can be checked in that folder with
-``tail -n +2 MANIFEST | sha256sum -c``.
+Each grade has one ``MANIFEST`` for both levels, ``build/handoff/MANIFEST``
+for the 1.0 GHz grade and ``build/1100/handoff/MANIFEST`` for the 1.1 GHz
+grade. Its first line names the commit that the set was built from, followed
+by "with local changes" when the work tree differed from it in more than
+``runs/signoff.csv``. Every further line gives the sha256 of one file and its
+path below the grade's hand-off folder (``build/handoff`` or
+``build/1100/handoff``), so a received set can be checked in that folder with
+``tail -n +2 MANIFEST | sha256sum -c``. The file names are the same in both
+grades, so a file's grade shows only in the ``MANIFEST`` whose sha256 it
+matches.
 
-The LEF and Liberty files of both levels are also committed in
-``views/dfe_tile/`` and ``views/hoiho_dfe/``. ``make update-views`` copies them
-from the ECO's build folders, and the ``[[rebuilt]]`` entries of
-``signoff/dfe_tile_eco.toml`` and ``signoff/hoiho_dfe_eco.toml`` fail the
-sign-off when a committed view differs from the rebuilt one. The views in the
-repository are therefore the ones of the hand-off set of the same commit.
+The LEF and Liberty files of both levels are also committed, those of the
+1.0 GHz grade in ``views/dfe_tile/`` and ``views/hoiho_dfe/`` and those of the
+1.1 GHz grade in ``views/dfe_tile_1100/`` and ``views/hoiho_dfe_1100/``, under
+the same file names. ``make update-views`` copies the 1.0 GHz grade's from
+the ECO's build folders and ``make update-views GRADE=1100`` the 1.1 GHz
+grade's. The ``[[rebuilt]]`` entries of ``signoff/dfe_tile_eco.toml`` and
+``signoff/hoiho_dfe_eco.toml``, and of ``signoff/dfe_tile_1100_eco.toml`` and
+``signoff/hoiho_dfe_1100_eco.toml`` for the 1.1 GHz grade, fail the sign-off
+when a committed view differs from the rebuilt one. The views in the
+repository are therefore the ones of the hand-off sets of the same commit,
+and each can be checked against the line of its grade's ``MANIFEST`` that
+names the same file.
 
 Instantiation
 -------------
@@ -127,6 +226,9 @@ Placing the block
    * - Halo, recommended
      - 2.16 um on every side
 
+The 1.1 GHz grade has the same outline, core, rows, blockage and grid, and
+every item of the table holds for it too.
+
 A rotation by 90 degrees is not allowed. The block's rows run east to west,
 its west and east pins are on M4 and its north pins on M5, which are the
 kit's horizontal and vertical layers, and only the four orientations above
@@ -143,7 +245,7 @@ The abstract obstructs every layer from M1 to M9 over the whole outline, so
 the chip routes no wire across the block. The block uses M1 to M7 for its
 signals and M8 and M9 only for its grid. The strap pairs leave about 8.3 um
 of every 12.5 um free on M8 and M9, but routing there would need an abstract
-with cut-outs, which release 1.0 does not have.
+with cut-outs, which neither grade has.
 
 We recommend a halo of 2.16 um on every side, in which the chip places no
 cells. The block's signal pins are 0.096 um apart, on every second M4 or M5
@@ -227,7 +329,8 @@ Adjacent pins of a group are 0.096 um apart unless the table gives a gap.
        x 299.436 ``scan_out`` and then ``scan_in`` of chains 7, 6, 15, 14.
 
 The sample and decision pins lie level with the spine, which runs from
-y 89.64 to 123.66 um between the two rows of tiles.
+y 89.64 to 123.66 um between the two rows of tiles. The 1.1 GHz grade has
+every pin of the table at the same place (see Speed grades).
 
 Power
 -----
@@ -276,9 +379,11 @@ abstract and run over the whole height of the block.
 The drop analysis feeds the block from VDD and VSS bumps on a 50 um grid for
 each net, with the VSS rows 25 um above the VDD rows. Each bump is modelled as
 the points of its M9 strap under a 16 um pad, nine points 2 um apart. The
-list is ``signoff/hoiho_dfe.bumps.toml``, which ``check-bumps`` holds equal to
-the one that the routed top gives. A chip bump map that differs from it
-should be checked against the block's drop again.
+list is ``signoff/hoiho_dfe.bumps.toml``, and
+``signoff/hoiho_dfe_1100.bumps.toml`` for the 1.1 GHz grade, with the same
+bumps. ``check-bumps`` holds each equal to the one that the grade's routed
+top gives. A chip bump map that differs from it should be checked against the
+block's drop again.
 
 .. list-table:: Bumps assumed by the drop analysis
    :header-rows: 1
@@ -320,11 +425,13 @@ chip.
      - 1.251% (8.76 mV)
      - 1.71%
 
-The figures are those of the sign-off of both ECO configurations, on the
-workload's power of 109.8 mW for the whole block, tiles and memories
-included. The top's worst nodes lie at the two reorder memories by the east
-edge, VDD at (410.756, 140.640) um and VSS at (410.756, 72.576) um, and the
-power of those memories is an estimate (see Estimates).
+The figures are those of the sign-off of both ECO configurations of the
+1.0 GHz grade, on the workload's power of 109.8 mW for the whole block, tiles
+and memories included. The top's worst nodes lie at the two reorder memories
+by the east edge, VDD at (410.756, 140.640) um and VSS at (410.756, 72.576) um,
+and the power of those memories is an estimate (see Estimates). The 1.1 GHz
+grade has the same grid and bumps, and its sign-off configurations hold its
+drop to the same shares of the same limit.
 
 The block needs no clock stop in the chip's low-power modes. With
 ``smp_valid`` low and ``clk`` running, it draws at most 15% of its full-load
@@ -343,19 +450,20 @@ Clocks
      - Pin
      - Pin capacitance
    * - ``clk``
-     - 1.0 GHz
+     - 1.0 GHz, or 1.1 GHz in the 1.1 GHz grade
      - 10 ns
      - north edge, x 206.412 um, in the middle channel
-     - 11.3 to 11.7 fF
+     - 11.3 to 11.7 fF, or 11.7 to 12.2 fF in the 1.1 GHz grade
    * - ``cfg_clk``
      - 250 MHz, asynchronous to ``clk``
      - 10 ns, in phase with ``clk``
      - north edge, x 18.060 um, over the west column
-     - 2.8 to 3.3 fF
+     - 2.8 to 3.3 fF in both grades
 
-The pin capacitances are those of the three timing views of run
-``release_1_0``. The two clocks have no timing path between them other than
-the synchronized ones, and the block bounds its crossings internally.
+The pin capacitances are those of the three timing views of each grade, run
+``release_1_0`` for the 1.0 GHz grade. The two clocks have no timing path
+between them other than the synchronized ones, and the block bounds its
+crossings internally.
 
 We measured the insertion delay from each clock pin to its sinks on the
 block's database after the leakage ECO with its extracted parasitics, in one
@@ -417,6 +525,12 @@ and 168.8 to 203.8 ps (fast) for ``clk``, and 196.8 to 229.2 ps, 147.2 to
 170.4 ps and 118.4 to 139.0 ps for ``cfg_clk``. Their minimum is the earliest
 register's early arrival, which lies below the late figures in the table.
 
+The table and these figures are those of the 1.0 GHz grade. The 1.1 GHz
+grade has a clock tree of its own, and its timing views carry its latency in
+the same tables. With no slew they read 281.5 to 341.0 ps (slow), 210.9 to
+257.4 ps (typical) and 170.9 to 209.7 ps (fast) for ``clk``, and 202.4 to
+239.9 ps, 153.0 to 180.1 ps and 122.6 to 146.4 ps for ``cfg_clk``.
+
 Resets
 ------
 
@@ -430,82 +544,121 @@ coefficients from the configuration side before it raises ``smp_ready``, so
 ``cfg_clk`` must run and ``cfg_rst_n`` be released for the core to start.
 
 In functional timing each raw reset wire is bounded to one core period
-(1.0 ns) and its hold check is dropped. The views give ``rst_n`` and
-``cfg_rst_n`` setup arcs only, because the synchronizers that they enter need
-no hold check.
+(1.0 ns, or 909 ps in the 1.1 GHz grade) and its hold check is dropped. The
+views give ``rst_n`` and ``cfg_rst_n`` setup arcs only, because the
+synchronizers that they enter need no hold check.
 
 Port budgets
 ------------
 
-The budgets are locked in the top's sign-off limits
-(``signoff/hoiho_dfe.limits.toml``, ``[[timing.port]]``), and the constraint
-files carry the same values. Each budget is the time that the chip's logic and
-wires outside the block may take, counted from the mean clock arrival at the
-block's port registers. The block's timing takes every input as driven by
-``BUFx4_ASAP7_75t_R`` and every output as loading 10 fF.
+The budgets are locked in the ``[[timing.port]]`` entries of the top's
+sign-off limits, ``signoff/hoiho_dfe.limits.toml`` for the 1.0 GHz grade and
+``signoff/hoiho_dfe_1100.limits.toml`` for the 1.1 GHz grade. The constraint
+files carry the same values. Each budget is the time that the chip's logic
+and wires outside the block may take, counted from the mean clock arrival at
+the block's port registers. The budgets keep their absolute values in the
+1.1 GHz grade. What is left inside the block is the period less the budget
+and the setup uncertainty (30 ps on ``clk``, 120 ps on ``cfg_clk``), so the
+shorter period of the 1.1 GHz grade shortens only the block's share. The
+block's timing takes every input as driven by ``BUFx4_ASAP7_75t_R`` and every
+output as loading 10 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 24 18 18
+   :widths: 28 18 10 10 17 17
 
    * - Ports
      - Clock
      - Input
      - Output
+     - Left inside, 1.0 GHz grade
+     - Left inside, 1.1 GHz grade
    * - ``smp_valid``, ``smp_data``
      - ``clk``
      - 400 ps
      -
+     - 570 ps
+     - 479 ps
    * - ``smp_ready``
      - ``clk``
      -
      - 400 ps
+     - 570 ps
+     - 479 ps
    * - ``dec_ready``
      - ``clk``
      - 400 ps
      -
+     - 570 ps
+     - 479 ps
    * - ``dec_valid``, ``dec_data``
      - ``clk``
      -
      - 500 ps
+     - 470 ps
+     - 379 ps
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - ``cfg_clk``
      - 1.8 ns
      -
+     - 2.08 ns
+     - 2.08 ns
    * - ``cfg_ack``, ``cfg_rdata``
      - ``cfg_clk``
      -
      - 1.8 ns
+     - 2.08 ns
+     - 2.08 ns
    * - every port, shift mode
      - ``cfg_clk`` for the ``cfg_`` ports and ``cfg_rst_n``, ``clk`` for
        the rest
      - 4 ns
      - 4 ns
+     - about 5.9 ns
+     - about 5.9 ns
 
 Minimum delays are 0, and the block meets hold by itself at each port.
 ``smp_ready``, ``dec_valid``, ``dec_data``, ``cfg_ack`` and ``cfg_rdata`` come
 straight from flops. In functional mode the resets and the scan ports have no
 budget against a clock. Inside the block their wires are bounded to one core
-period (1.0 ns), and ``scan_en`` is held at 0.
+period (1.0 ns, or 909 ps in the 1.1 GHz grade), and ``scan_en`` is held at 0.
+
+The tile's ports, inside the top, have 600 ps each way outside the tile in
+both grades, counted from the mean clock arrival at the tile's registers. The
+tile keeps 1000 - 600 - 30 = 370 ps inside in the 1.0 GHz grade and
+909 - 600 - 30 = 279 ps in the 1.1 GHz grade (the Hoiho-DFE specification,
+section Timing budgets, gives what the 600 ps cover).
 
 Constraints
 -----------
 
-The block's own constraint files, ``constraints/hoiho_dfe.func.sdc`` and
-``constraints/hoiho_dfe.shift.sdc`` and the tile's two, take the reference of
-every port budget from ``at_mean_arrival``, a procedure of the sign-off that
-they source from ``/opt/signoff/sdc.tcl``. Once the clock tree is built it
-gives the clock with ``-reference_pin`` and the clock pin of the register
-nearest the mean clock arrival. A timer without that file stops at the
-``source`` line or, where a missing file is only a warning, at the first port
-delay. So the hand-off set carries constraints that stand alone, one file for
-each level, mode and corner.
+Each grade has its own functional constraints. Those of the 1.1 GHz grade,
+``constraints/hoiho_dfe_1100.func.sdc`` and
+``constraints/dfe_tile_1100.func.sdc``, differ from the 1.0 GHz grade's in the
+period of ``clk``, 909 ps, and in the top's bounds of one core period on the
+asynchronous crossings, the raw resets and the scan ports, which are 909 ps
+too. Shift runs at 100 MHz in both grades, so the 1.1 GHz grade's shift
+constraints are links to those of the 1.0 GHz grade
+(``constraints/hoiho_dfe_1100.shift.sdc`` to ``hoiho_dfe.shift.sdc``, and the
+same for the tile).
 
-``make handoff`` writes them with ``eco/handoff_sdc.tcl``. For each file, a
-session of the layout tool reads the ECO's database with the libraries of one
-corner and the ECO's parasitics, marks the clock tree as built, reads the
-block's own SDC as the sign-off does and writes back what the timer holds
-with ``write_sdc``. Each port delay then names its register, for example::
+The block's own constraint files of both grades
+(``constraints/hoiho_dfe.func.sdc``, ``constraints/hoiho_dfe.shift.sdc``, the
+tile's two and their 1.1 GHz counterparts) take the reference of every port
+budget from ``at_mean_arrival``, a procedure of the sign-off that they source
+from ``/opt/signoff/sdc.tcl``. Once the clock tree is built it gives the
+clock with ``-reference_pin`` and the clock pin of the register nearest the
+mean clock arrival. A timer without that file stops at the ``source`` line
+or, where a missing file is only a warning, at the first port delay. So each
+hand-off set carries constraints that stand alone, one file for each level,
+mode and corner.
+
+``make handoff`` writes them with ``eco/handoff_sdc.tcl``, for each grade from
+that grade's own constraints. For each file, a session of the layout tool
+reads the grade's ECO database with the libraries of one corner and the ECO's
+parasitics, marks the clock tree as built, reads the block's own SDC as the
+sign-off does and writes back what the timer holds with ``write_sdc``. Each
+port delay then names its register, for example::
 
    set_input_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_distributor.wr_data[142]$_DFF_P_/CLK}] [get_ports {smp_valid}]
 
@@ -517,7 +670,7 @@ to 21 ps. Most of that was on the outputs, where the clock path that the
 launching register shares with the reference register sets how much
 pessimism the timer removes. That is why each corner has a file of its own.
 
-.. list-table:: Reference registers on the ECO databases of release 1.0
+.. list-table:: Reference registers on the ECO databases of release 1.0 (1.0 GHz grade)
    :header-rows: 1
    :widths: 13 11 40 36
 
@@ -553,7 +706,8 @@ pessimism the timer removes. That is why each corner has a file of its own.
 Both modes of a level use the same registers. The sign-off extracts its own
 parasitics, on which it may pick a neighbour of these. In the tile's slow
 session of the ECO configuration in release 1.0 it picked
-``u_row_queue.g_slot[4].row[87]$_DFF_P_``.
+``u_row_queue.g_slot[4].row[87]$_DFF_P_``. The 1.1 GHz grade's files name the
+registers that the procedure picks on that grade's own databases.
 
 The hand-off files hold the same clocks, uncertainties, derates, case
 analysis, drivers, loads, exceptions and budgets as the block's own, in the
@@ -595,12 +749,12 @@ written values, to four decimals of a ps. It stays far below what a real
 change does. With the register for all three corners above, the largest
 difference of each level, mode and corner lay between 0.29 and 21 ps, and a
 ``set_load`` lost on one tile output moved that output's setup slack by
-25 ps. ``make signoff`` runs the check after ``make handoff``,
-and ``make check-handoff-sdc-negative`` feeds it the tile's own functional
-SDC, which stops at its ``source`` line. Writing the twelve files takes about
-35 s and the check about 40 s.
+25 ps. ``make signoff`` runs the check on each grade's hand-off sets after
+it builds them, and ``make check-handoff-sdc-negative`` feeds it the tile's
+own functional SDC, which stops at its ``source`` line. Writing the twelve
+files of the 1.0 GHz grade takes about 35 s and the check about 40 s.
 
-.. list-table:: Port slacks under the hand-off files against the block's own, release 1.0
+.. list-table:: Port slacks under the hand-off files against the block's own, release 1.0 (1.0 GHz grade)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -626,15 +780,16 @@ the case analysis holds, and ``cfg_wdata[15:12]``, which drive nothing.
 Timing views
 ------------
 
-The Liberty views of ``hoiho_dfe`` are written from the top's database after
-the leakage ECO, one corner at a time, from the functional constraints
-without their driving cells. Each tile is seen through its own Liberty view of
-the same corner. The setup and hold values of the inputs carry the block's
-on-chip variation derates. The clock-to-output delays carry none, because the
-chip's derates apply to them as to any cell delay. An output pin's
-capacitance is that of its net inside the block, which the chip's timer adds
-to the load outside. For example, ``scan_out[14]`` has the largest, 12.3 fF in
-the views of run ``release_1_0``, and is timed at 22.3 fF with 10 fF outside.
+Each grade's Liberty views of ``hoiho_dfe`` are written from that grade's top
+database after the leakage ECO, one corner at a time, from the functional
+constraints without their driving cells. Each tile is seen through its own
+Liberty view of the same grade and corner. The setup and hold values of the
+inputs carry the block's on-chip variation derates. The clock-to-output delays
+carry none, because the chip's derates apply to them as to any cell delay. An
+output pin's capacitance is that of its net inside the block, which the chip's
+timer adds to the load outside. For example, ``scan_out[14]`` has the largest,
+12.3 fF in the views of run ``release_1_0``, and is timed at 22.3 fF with
+10 fF outside.
 
 Every output has clock-to-output arcs, and every input but the clocks has setup
 and hold arcs against ``clk`` or ``cfg_clk``, with three exceptions. ``scan_en``
@@ -642,12 +797,12 @@ has no arc, since the functional constraints hold it at 0, and neither has
 ``cfg_wdata[15:12]``, which drives nothing. ``rst_n`` and ``cfg_rst_n`` have
 setup arcs only. The views cover the functional mode alone, so shift timing
 at the chip needs the netlist and parasitics with the shift constraints of
-the hand-off set.
+the grade's hand-off set.
 
 The project check ``check-liberty-arcs`` compares every port arc of the three
 views with flat timing of both levels, and fails any arc that differs from
 flat timing by more than 2 ps plus 0.5% of the flat value. ``make signoff``
-runs it on the views of the ECO.
+runs it on the views of each grade's ECO.
 
 Scan
 ----
@@ -659,7 +814,7 @@ lockup latch (``DLLx1`` on ``clk``) and a share of the ``cfg_clk`` flops. Shift
 with both clocks at 10 ns, in phase, and ``scan_en`` high. The clock gates
 pass the clock while ``scan_en`` is high. In functional mode ``scan_en`` must
 be held at 0, which the functional constraints assume. The shift mode's
-constraints are ``hoiho_dfe_CORNER.shift.sdc`` of the hand-off set.
+constraints are ``hoiho_dfe_CORNER.shift.sdc`` of the grade's hand-off set.
 
 .. list-table:: Chains of the netlists after the leakage ECO, run ``release_1_0``
    :header-rows: 1
@@ -710,7 +865,8 @@ A few figures rest on models or checks that the kit cannot make exact.
    * - Power and static drop
      - 3 mW for each ``fakeram7_64x256`` and 1.5 mW for each
        ``fakeregfile_128x64``, from the Hoiho-DFE specification (section
-       Power)
+       Power), and 3.3 mW and 1.65 mW in the 1.1 GHz grade, scaled with the
+       clock
      - the drop figures and the 0.110 W of the trial are estimates, and the
        top's worst drop lies at the reorder memories
    * - Layout of the memories
@@ -726,11 +882,11 @@ A few figures rest on models or checks that the kit cannot make exact.
      - not checked
    * - DRC
      - the sign-off deck, run on draws of each die's 10 um windows. Over
-       all draws it judged 74 of the tile's 81 windows (91.4%, ten draws)
-       and 837 of the top's 924 (90.6%, twenty-one draws), with no marker
-       in any (run record DRC windows judged over several draws). The
-       markers of rules that the kit's own blocks break too are left
-       unjudged.
+       all draws on the 1.0 GHz grade's layouts it judged 74 of the tile's
+       81 windows (91.4%, ten draws) and 837 of the top's 924 (90.6%,
+       twenty-one draws), with no marker in any (run record DRC windows
+       judged over several draws). The markers of rules that the kit's own
+       blocks break too are left unjudged.
      - the chip's own DRC should cover the rest of the block: the top's
        windows not judged, listed in that run record, and the seven
        windows of each tile over its memory
@@ -738,10 +894,14 @@ A few figures rest on models or checks that the kit cannot make exact.
 Status
 ------
 
-This is release 1.0.1 of the notes. Its layouts are those of release 1.0,
-byte for byte. The hand-off set, the committed views and the figures of the
-placement, pins, grid, clocks and scan chains come from the layouts after
-the leakage ECO (runs ``release_1_0`` and ``release_1_0_1``), and so do the
-drop figures, from the sign-off of both ECO configurations. Release 1.0.1
-adds the hand-off constraints for each corner (Constraints). The README keeps the
-sign-off verdicts of both levels and of their ECO configurations.
+These notes cover release 1.1, which adds the 1.1 GHz grade beside the
+1.0 GHz grade (Speed grades). The 1.0 GHz grade's layouts are those of
+release 1.0, byte for byte, as in release 1.0.1. Its hand-off set, its
+committed views and the figures of the placement, pins, grid, clocks and
+scan chains come from its layouts after the leakage ECO (runs
+``release_1_0`` and ``release_1_0_1``), and so do the drop figures, from the
+sign-off of both ECO configurations. Release 1.0.1 added the hand-off
+constraints for each corner (Constraints). The 1.1 GHz grade's pin
+capacitances and clock latencies in these notes come from its committed
+views, whose abstracts are those of release 1.0 (Speed grades). The README
+keeps the sign-off verdicts of both levels and of their ECO configurations.

@@ -647,19 +647,28 @@ decisions are 1111 until the first commit.
 Clocking
 --------
 
+The block comes in two speed grades, which differ only in the period of
+``clk``. Release 1.0 is the 1.0 GHz grade and release 1.1 adds the 1.1 GHz
+grade. Both are built from the same RTL, on the same outlines and with the
+same pins, and each has its own layouts, constraints and sign-off
+configurations. Every other target holds for both.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 20 44
+   :widths: 14 18 18 16 34
 
    * - Clock
-     - Functional
+     - Functional, 1.0 GHz grade
+     - Functional, 1.1 GHz grade
      - Shift
      - Setup and hold uncertainty
    * - ``clk``
      - 1.0 GHz (1.0 ns)
+     - 1.1 GHz (0.909 ns)
      - 100 MHz (10 ns)
      - 30 ps and 8 ps
    * - ``cfg_clk``
+     - 250 MHz (4.0 ns)
      - 250 MHz (4.0 ns)
      - 100 MHz (10 ns)
      - 120 ps and 8 ps
@@ -687,7 +696,7 @@ The two clocks are asynchronous in functional mode. The crossings are:
      - two-flop reset synchronizers
 
 The crossing wires and both raw resets are bounded to one core period
-(1.0 ns) with their hold checks dropped. One core period keeps the committed
+(1.0 ns, or 0.909 ns in the 1.1 GHz grade) with their hold checks dropped. One core period keeps the committed
 set's wires shorter than the two cycles that the request spends in its
 synchronizer. The refresh request falls at the confirmation, long before the
 acknowledge falls. The configuration side cannot see a stale refresh after
@@ -722,38 +731,47 @@ output drives 10 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 34
+   :widths: 28 12 16 26 18
 
    * - Ports
      - Clock
      - Budget outside
-     - Left inside the block
+     - Left inside, 1.0 GHz
+     - Left inside, 1.1 GHz
    * - ``smp_valid``, ``smp_data`` (in)
      - ``clk``
      - 400 ps
      - 570 ps to the ingress registers
+     - 479 ps
    * - ``smp_ready`` (out)
      - ``clk``
      - 400 ps
      - 570 ps from its flop
+     - 479 ps
    * - ``dec_valid``, ``dec_data`` (out)
      - ``clk``
      - 500 ps
      - 470 ps from the output flops
+     - 379 ps
    * - ``dec_ready`` (in)
      - ``clk``
      - 400 ps
      - 570 ps into the reorder's output control
+     - 479 ps
    * - ``cfg_`` ports (in and out)
      - ``cfg_clk``
      - 1.8 ns
+     - 2.08 ns
      - 2.08 ns
    * - every port, shift mode
      - both
      - 4 ns (40% of 10 ns)
      - about 5.9 ns
+     - about 5.9 ns
 
-The inside figure is the period less the budget and the setup uncertainty.
+The budgets keep their absolute values in the 1.1 GHz grade, so the block
+gives up the 91 ps of the shorter period. The inside figure is the period
+less the budget and the setup uncertainty.
 The block's targets give ``dec_ready`` no budget, and it takes the sample
 input's. The scan ports in functional mode carry no data, and are bounded to
 one core period instead.
@@ -789,6 +807,48 @@ the tile meets hold by itself. In shift mode each tile port has 4 ns, as
 at the top. If placement shows that the write bus misses, a register bank at
 mid-spine is added, which costs one cycle of latency from the 30 spare
 cycles.
+
+In the 1.1 GHz grade the top still takes 600 ps outside the tile each way,
+and the tile keeps 909 - 600 - 30 = 279 ps. We checked that against the
+top's routed layout of the grade (``make tile-budgets GRADE=1100``, run
+``grade_1100_closing``). It measures, for each tile pin, how long after the
+mean clock arrival at the tile's registers the top's data arrive (inputs),
+or how long before the next such edge, less the uncertainty, the top needs
+them (outputs). It takes the tile's mean arrival from the tile's sign-off
+(211.4 ps from its clock port), which counts the port's driving cell, so
+the inputs read up to about 15 ps low and the outputs as much high.
+
+.. list-table:: Budget used by the top of the 1.1 GHz grade, worst tile, SS
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Tile pins
+     - Used of 600 ps
+     - Worst pin
+   * - ``wr_data`` (in)
+     - 526 ps
+     - ``u_tile7/wr_data[78]``
+   * - ``coef_data`` (in)
+     - 471 ps
+     - ``u_tile7/coef_data[7]``
+   * - ``blk_start`` (in)
+     - 438 ps
+     - ``u_tile0/blk_start``
+   * - other inputs
+     - at most 430 ps
+     -
+   * - ``dec_valid``, ``dec_bits`` (out)
+     - 394 ps
+     - ``u_tile4/dec_valid``
+   * - ``blk_free`` (out)
+     - 189 ps
+     - ``u_tile2/blk_free``
+
+The write data use most of the budget, because they leave flops behind the
+distributor's clock gate, which clock them later than the tile. Even with
+the driver's 15 ps added they stay about 60 ps inside it. The tile's
+sign-off times its own pin paths against the 279 ps that are left, so the
+budgets stand as for 1.0.
 
 Floorplan
 ---------
@@ -872,6 +932,12 @@ collectors, the two reorder memories and the output flops beside the
 ``dec_`` pins. The memories stand against the east edge, one on each side of
 the spine, with their pins facing west into the collectors, and the spine's
 east end stays free for the output flops.
+
+The 1.1 GHz grade keeps the pins of release 1.0 at both levels. Its
+floorplans place every signal pin on the shape that the committed release 1.0
+abstract gives it, instead of placing pins from the grade's own netlist, so
+that the grade drops into 1.0's place. The project check
+``check-grade-pins`` holds the grade's abstracts to 1.0's.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -975,6 +1041,35 @@ figures are the sign-off's of run ``release_1_0``, and the ECO met both
 targets there (0.1342 and 0.2619 mW). A block then saves about 56 uW at TT,
 and about seven times as much at SS.
 
+The 1.1 GHz grade gets targets of its own, derived from its own closed
+layouts with the same margins. Each is the ECO's own estimate after the
+swaps plus the gap between the sign-off's figure and the ECO's estimate on
+the closed layout, rounded up. The closed figures are the sign-off's of run
+``grade_1100_closing``.
+
+.. list-table:: Leakage targets of the 1.1 GHz grade after the ECO, at TT
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Closed
+     - Target
+     - Derivation
+   * - ``dfe_tile``
+     - 0.1420 mW
+     - at most 0.137 mW
+     - the ECO's estimate goes from 0.1408 to 0.1352 mW (2,316 cells
+       swapped), and the sign-off reads the closed tile 1.2 uW higher
+   * - ``hoiho_dfe``
+     - 0.2686 mW
+     - at most 0.2625 mW
+     - the ECO's estimate goes from 0.2684 to 0.2620 mW (1,311 cells
+       swapped), and the sign-off reads the closed top 0.2 uW higher
+
+The grade's closed levels use more SLVT and LVT than 1.0's, so the ECO has
+more to take back. The top saves 6.4 uW of its 10.4 uW of cell leakage
+here, against 0.7 uW at 1.0 GHz.
+
 Idle power, with ``smp_valid`` low and the clock running at the block pin,
 must be at most 15% of the full-load standard-cell power. With the source
 stopped the tiles drain and stop, and each datapath register sits behind a
@@ -1026,8 +1121,8 @@ measured against each.
      - at most 320 cycles
      - sign-off goal of the top
    * - Timing, both modes, SS, TT and FF, extracted
-     - no negative setup or hold slack, ``clk`` at 1.0 GHz and ``cfg_clk``
-       at 250 MHz
+     - no negative setup or hold slack, ``clk`` at 1.0 GHz (1.1 GHz in the
+       1.1 GHz grade) and ``cfg_clk`` at 250 MHz
      - sign-off of each level, flat timing
    * - Static drop per rail
      - tile 1.0%, top 2.0%, 3% together
@@ -1046,7 +1141,9 @@ measured against each.
      - at least 30% of the cells of each level
      - project check
    * - Leakage after the ECO, at TT
-     - tile at most 0.135 mW, top at most 0.2622 mW (Leakage recovery)
+     - tile at most 0.135 mW, top at most 0.2622 mW; in the 1.1 GHz
+       grade tile at most 0.137 mW, top at most 0.2625 mW (Leakage
+       recovery)
      - sign-off goals of the ECO configurations
    * - Line and branch coverage
      - 90%

@@ -37,3 +37,7 @@ drc_windows,2026-12-21 65c94d6,dfe_tile_eco,drc,,,,,0,,,ten whole draws on seeds
 drc_windows,2026-12-21 65c94d6,hoiho_dfe_eco,drc,,,,,0,,,fifteen whole draws on seeds ranked by 40 stopped runs: 761 of 924 windows judged (82.4%); no marker; six more ranked to reach 90.6%
 drc_windows,2026-12-21 3236a87,hoiho_dfe_eco,drc,,,,,0,,,six further whole draws (seeds 12 38 9 20 27 32) counted with the record of fifteen: 837 of 924 windows judged (90.6%); no marker
 release_1_0_1_repeat,2026-12-21 ad30fc8,all,signoff,,,,,0,,,fresh clone: make -j3 signoff SIGNOFF PASS at all four configurations (lock n/a outside the project folder) and make release passed; hand-off file hashes equal to release 1.0.1
+grade_1100_first,2026-12-22 b163b3d,dfe_tile_1100,grt,26.2,0,10.3,,,18565,3124.9,1.1 GHz grade with the 1.0 flow; pins placed from its own netlist; tile sign-off setup +42.1 ps hold +7.4 ps; discarded for the pins
+grade_1100_first,2026-12-22 b163b3d,hoiho_dfe_1100,grt,15.3,0,11.8,,,16432,2530.7,worst path dec_ready into the reorder; pins placed from its own netlist; discarded for the pins
+grade_1100_closing,2026-12-22 4bd0618,dfe_tile_1100,grt,18.1,0,10.0,,,18765,3132.0,pins of release 1.0; sign-off setup +25.5 ps hold +7.6 ps; ECO +23.2 ps and 0.1357 mW
+grade_1100_closing,2026-12-22 4bd0618,hoiho_dfe_1100,grt,30.8,0,11.3,,,16468,2547.4,pins of release 1.0; sign-off without DRC setup +42.1 ps hold +9.5 ps; ECO +21.5 ps and 0.2623 mW
