@@ -5,6 +5,7 @@ set design $::env(DESIGN)
 set platform_dir $::env(PLATFORM_DIR)
 set root [file dirname [file dirname [file normalize [info script]]]]
 set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/$design/place/$design.place.def"}]
+set build_dir [file dirname [file dirname $def_file]]
 source [file join $root flow $design.settings.tcl]
 
 # targets
