@@ -885,7 +885,10 @@ A few figures rest on models or checks that the kit cannot make exact.
        all draws on the 1.0 GHz grade's layouts it judged 74 of the tile's
        81 windows (91.4%, ten draws) and 837 of the top's 924 (90.6%,
        twenty-one draws), with no marker in any (run record DRC windows
-       judged over several draws). The markers of rules that the kit's own
+       judged over several draws). On the 1.1 GHz grade's layouts the
+       draws so far judged 75 of the tile's 81 windows (92.6%) and 533 of
+       the top's 924 (57.7%), with no marker (run record DRC windows judged
+       on the 1.1 GHz grade). The markers of rules that the kit's own
        blocks break too are left unjudged.
      - the chip's own DRC should cover the rest of the block: the top's
        windows not judged, listed in that run record, and the seven

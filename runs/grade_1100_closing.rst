@@ -71,7 +71,8 @@ pin on the shape of the committed 1.0 abstract, and ``check-grade-pins``
 holds them there. With 1.0's pins the tile lost 8 ps at global route
 (+26.2 to +18.1 ps) and the top gained (+15.3 to +30.8 ps). That first
 build's sign-off runs of the tile (setup +42.1 ps, hold +7.4 ps) and of
-its ECO (leakage 0.1361 mW) and three DRC draws of its top were discarded.
+its ECO (leakage 0.1361 mW) were discarded, and three DRC draws started on
+its top were stopped.
 
 Tile budgets
 ------------
