@@ -26,8 +26,7 @@ judged release 1.0's dies, in the order of the ranking recorded for 1.0
 nearly the same windows on a layout of the same die. It does so only
 nearly: the tile's seed 10 judged 34 of the 36 windows that it judged on
 1.0's tile, and seed 29 33 of 36. The tile's draws took 465 to 1,937 s each
-at three jobs, the top's 4,656 to 5,660 s, beside the release run and
-continuous integration.
+at three jobs, beside the release run and continuous integration.
 
 Draws and windows
 -----------------
@@ -46,16 +45,17 @@ Draws and windows
      - 75 of 81 (92.6%)
      - none
    * - ``hoiho_dfe``
-     - seeds 10, 14, 20, 37, 34 and 24, and the default draw of the release
-       run's ``hoiho_dfe_1100_eco``
-     - 533 of 924 (57.7%)
+     - seeds 10, 14, 20, 37, 34 and 24, the default draw of the release
+       run's ``hoiho_dfe_1100_eco``, and seeds 7, 21, 28, 6, 15, 32, 40
+       and 8
+     - 761 of 924 (82.4%)
      - none
 
 The tile's six windows left lie over the memory and in the north-east
 corner, as on 1.0's tile. The top's 90% is not reached. Each of its draws
-took 4,656 to 5,660 s at three jobs beside the release run, and the seven
-that finished judged 533 windows between them. Its draws of seeds 7, 21,
-28, 6 and 15 were still running when the count was taken.
+took 4,656 to 5,660 s at three jobs beside the release run, and 1,822 to
+1,862 s at three jobs, five at a time, after it. Its draws of seeds 12, 27,
+38, 29 and 11 were still running when the count was taken.
 
 Each level's counted draws are recorded with their windows in
 ``runs/excerpts/drc_draws_dfe_tile_1100.json`` and
@@ -81,26 +81,25 @@ window (0 is the first draw counted, a dot a window not judged):
 
 ::
 
-  .1...650466.34331.5.52.....4.12.22........
-  00......2..3.4....1010.....22.41..1111.6.3
-  52....0....3.04.26436.1..0..04.10.......35
-  35...2..45.5.32.50.03..6.....2...3..3..2.0
-  2115...2.5...210.....1..3...1.42205..603.0
-  .63.23...4.55........53.004.40444...14.3.2
-  503414...253..12..0....40..0.....0.1.3.061
-  .6...05...3..52.13..11.003..321..0...53.20
-  ...10..64601..433654..452....1.042..211100
-  3000001200000000040522200131010.0100000001
-  0.0000031000000000121110313200111620000000
+  81.7.650466934331.5.52.7.c.4c12.229b....e.
+  007e...d2..3.4de..1010.d7d922.41..1111.6.3
+  52b9980.c8e3a04726436.1bb08804.10.e8dc8.35
+  358.827.4585832b50.03ad6eb.8.27b.3a938d2.0
+  21158..2a5d.8210.a.791..38.71.42205..60390
+  .63.23b7.4.55.9db.9..539004a40444b8.14.3a2
+  503414..8253aa12.b0be..40e.0..9.b0.1c3.061
+  a68.b05b7.3c.52c13a.1170039.321ae0b.c53e20
+  dca10a764601.7433654.b452.b7.1.042.a211100
+  300000120000000004052220013101070100000001
+  080000031000000000121110313200111620000000
   040000020001000000261001002032021040000000
   000000012100000000030510001100250011000000
-  0..440....2...1....1500..1.254...534161.02
-  4..442.5023..5.....3...5.0503...3....43.03
-  3.10.26543...2402.0....0.30.1.3.40..1.2400
-  ..64....5.0.6..02.0.51464...64.10.4..5.1..
-  4446.2.25......5..53.1.31...1.04.0.5.....0
-  2.14...55......26........2.4..6..5.5..33.6
-  5.0.0...2.12..3.2.23...6.10101...301105..1
-  ..0...02.4..15.623..0.4.2..2334.6......1..
-  ..2313.40.......1.116.0..0.40....0...2523.
-
+  0..44089e.2b..19.a.1500be1b2548.c534161a02
+  4.9442c50238.58.7c93...570503..83d8..43.03
+  3a10.26543.c.2402.0d9790a30.1.3.409a1b2400
+  9b64d.7.590.6.b02c0a51464.8.64.10e4895.1..
+  444682925.dc.a757e53d1.3178.1.04b0.5c887.0
+  2814e..55.7a.d.26c.b9da7.2.4.868.5.5..33c6
+  5.0.0..82d12793.2e23..96b1010177a3011057.1
+  9807790274.c157623ed0.472ca233486....791c.
+  ed2313.40ca.d.9e1711670.d0.40.ec80..c2523.

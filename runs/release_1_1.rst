@@ -118,10 +118,11 @@ within 0.1 ps of the block's own constraints.
 Not done here
 -------------
 
-- DRC draws of the grade's top have judged 533 of its 924 windows
-  (57.7%), short of the 90% that the grade asks for. The draws take about
-  an hour and a half each beside the release run, and the rest are left to
-  the next session (run record ``drc_windows_1100``). The tile's draws
+- DRC draws of the grade's top have judged 761 of its 924 windows
+  (82.4%) in fifteen draws, short of the 90% that the grade asks for. The
+  draws took about an hour and a half each beside the release run and half
+  an hour after it, and the rest are left to later draws (run record
+  ``drc_windows_1100``). The tile's draws
   judged 75 of its 81 windows (92.6%).
 - The memories' figures are estimates, and ASAP7 has no LVS deck and no
   antenna rules, as for 1.0.
