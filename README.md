@@ -30,7 +30,9 @@ versions and the step each one runs are listed in
 
 ## Status
 
-Release 1.1 is signed off at both levels of both grades. One
+Release 1.1 passes the sign-off at both levels of both grades, and one
+item of it is open: the DRC windows judged on the 1.1 GHz grade's top are
+short of 90% (below). One
 `make -j3 signoff SIGNOFF_FLAGS=--record`, started on an empty build folder
 at commit 69a8114 (run record [runs/release_1_1.rst](runs/release_1_1.rst)),
 rebuilt both levels of both grades to GDS, ran the leakage ECO of each, and
