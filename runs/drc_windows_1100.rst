@@ -46,16 +46,17 @@ Draws and windows
      - none
    * - ``hoiho_dfe``
      - seeds 10, 14, 20, 37, 34 and 24, the default draw of the release
-       run's ``hoiho_dfe_1100_eco``, and seeds 7, 21, 28, 6, 15, 32, 40
-       and 8
-     - 761 of 924 (82.4%)
+       run's ``hoiho_dfe_1100_eco``, and seeds 7, 21, 28, 6, 15, 32, 40,
+       8, 12, 27, 38, 29 and 11
+     - 827 of 924 (89.5%)
      - none
 
 The tile's six windows left lie over the memory and in the north-east
 corner, as on 1.0's tile. The top's 90% is not reached. Each of its draws
 took 4,656 to 5,660 s at three jobs beside the release run, and 1,822 to
-1,862 s at three jobs, five at a time, after it. Its draws of seeds 12, 27,
-38, 29 and 11 were still running when the count was taken.
+1,862 s at three jobs, five at a time, after it. The top is five windows
+short of 90% (832 of 924). The next seeds of 1.0's ranking are 5, 25
+and 18.
 
 Each level's counted draws are recorded with their windows in
 ``runs/excerpts/drc_draws_dfe_tile_1100.json`` and
@@ -81,25 +82,25 @@ window (0 is the first draw counted, a dot a window not judged):
 
 ::
 
-  81.7.650466934331.5.52.7.c.4c12.229b....e.
-  007e...d2..3.4de..1010.d7d922.41..1111.6.3
-  52b9980.c8e3a04726436.1bb08804.10.e8dc8.35
-  358.827.4585832b50.03ad6eb.8.27b.3a938d2.0
-  21158..2a5d.8210.a.791..38.71.42205..60390
-  .63.23b7.4.55.9db.9..539004a40444b8.14.3a2
-  503414..8253aa12.b0be..40e.0..9.b0.1c3.061
-  a68.b05b7.3c.52c13a.1170039.321ae0b.c53e20
-  dca10a764601.7433654.b452.b7.1.042.a211100
+  81h7.650466934331h5.52g7.c.4c12i229bghjie.
+  007e.g.d2.h3f4de..1010.d7d922.41hg1111.6g3
+  52b9980.c8e3a04726436f1bb08804j10he8dc8.35
+  358f827.4585832b50j03ad6eb.8.27b.3a938d2.0
+  21158gi2a5dg8210ja.791.f38.71f42205.h60390
+  .63.23b7.4.55.9dbi9gh539004a40444b8.14f3a2
+  503414..8253aa12jb0beg.40ej0..9.b0.1c3.061
+  a68fb05b7h3c.52c13a.1170039.321ae0bgc53e20
+  dca10a764601i7433654hb452jb7.1.042.a211100
   300000120000000004052220013101070100000001
   080000031000000000121110313200111620000000
   040000020001000000261001002032021040000000
   000000012100000000030510001100250011000000
-  0..44089e.2b..19.a.1500be1b2548.c534161a02
-  4.9442c50238.58.7c93...570503..83d8..43.03
-  3a10.26543.c.2402.0d9790a30.1.3.409a1b2400
-  9b64d.7.590.6.b02c0a51464.8.64.10e4895.1..
-  444682925.dc.a757e53d1.3178.1.04b0.5c887.0
-  2814e..55.7a.d.26c.b9da7.2.4.868.5.5..33c6
+  0..44089e.2b.h19.ai1500be1b2548.c534161a02
+  4f9442c50238.58.7c93.ih570503g.83d8..43.03
+  3a10j26543ic.2402.0d9790a30.1.3.409a1b2400
+  9b64d.7.590j6ib02c0a51464.8.64j10e4895.1.h
+  444682925jdc.a757e53d1.3178.1f04b0g5c887i0
+  2814ef.55.7afd.26c.b9da7i2.4.868i5.5ff33c6
   5.0.0..82d12793.2e23..96b1010177a3011057.1
-  9807790274.c157623ed0.472ca233486....791c.
-  ed2313.40ca.d.9e1711670.d0.40.ec80..c2523.
+  9807790274gc157623ed0.472ca233486..f.791c.
+  ed2313.40ca.d.9e1711670fd0.40iec80g.c2523.

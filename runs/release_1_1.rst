@@ -118,8 +118,8 @@ within 0.1 ps of the block's own constraints.
 Not done here
 -------------
 
-- DRC draws of the grade's top have judged 761 of its 924 windows
-  (82.4%) in fifteen draws, short of the 90% that the grade asks for. The
+- DRC draws of the grade's top have judged 827 of its 924 windows
+  (89.5%) in twenty draws, short of the 90% that the grade asks for. The
   draws took about an hour and a half each beside the release run and half
   an hour after it, and the rest are left to later draws (run record
   ``drc_windows_1100``). The tile's draws

@@ -42,7 +42,7 @@ grade_1100_first,2026-12-22 b163b3d,hoiho_dfe_1100,grt,15.3,0,11.8,,,16432,2530.
 grade_1100_closing,2026-12-22 4bd0618,dfe_tile_1100,grt,18.1,0,10.0,,,18765,3132.0,pins of release 1.0; sign-off setup +25.5 ps hold +7.6 ps; ECO +23.2 ps and 0.1357 mW
 grade_1100_closing,2026-12-22 4bd0618,hoiho_dfe_1100,grt,30.8,0,11.3,,,16468,2547.4,pins of release 1.0; sign-off without DRC setup +42.1 ps hold +9.5 ps; ECO +21.5 ps and 0.2623 mW
 drc_windows_1100,2026-12-22 4bd0618,dfe_tile_1100_eco,drc,,,,,0,,,twelve whole draws and the release run's default draw: 75 of 81 windows judged (92.6%); no marker
-drc_windows_1100,2026-12-22 4bd0618,hoiho_dfe_1100_eco,drc,,,,,0,,,fourteen whole draws and the release run's default draw: 761 of 924 windows judged (82.4%); no marker; short of 90%
+drc_windows_1100,2026-12-22 4bd0618,hoiho_dfe_1100_eco,drc,,,,,0,,,nineteen whole draws and the release run's default draw: 827 of 924 windows judged (89.5%); no marker; five windows short of 90%
 release_1_1,2026-12-22 69a8114,all,signoff,,,,,0,,,make -j3 signoff: SIGNOFF PASS at all eight configurations in 6404 s; make release: PASS at the four ECO configurations in 2933 s; 1.0 hand-off hashes equal to 1.0.1
 ci_1_1,2026-12-22 69a8114,all,ci,,,,,,,,fresh clone: bash .ci/run stopped at check-floorplan-top (settings sourced without a build folder)
 ci_1_1,2026-12-22 b9f2a16,all,ci,,,,,,,,fresh clone with an empty home folder: bash .ci/run passed in 1265 s beside the release run
