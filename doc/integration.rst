@@ -886,9 +886,9 @@ A few figures rest on models or checks that the kit cannot make exact.
        81 windows (91.4%, ten draws) and 837 of the top's 924 (90.6%,
        twenty-one draws), with no marker in any (run record DRC windows
        judged over several draws). On the 1.1 GHz grade's layouts the
-       draws so far judged 75 of the tile's 81 windows (92.6%) and 827 of
-       the top's 924 (89.5%), with no marker (run record DRC windows judged
-       on the 1.1 GHz grade). The markers of rules that the kit's own
+       draws judged 75 of the tile's 81 windows (92.6%, thirteen draws)
+       and 861 of the top's 924 (93.2%, twenty-five draws), with no
+       marker (run record DRC windows judged on the 1.1 GHz grade). The markers of rules that the kit's own
        blocks break too are left unjudged.
      - the chip's own DRC should cover the rest of the block: the top's
        windows not judged, listed in that run record, and the seven

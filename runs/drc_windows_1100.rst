@@ -47,16 +47,28 @@ Draws and windows
    * - ``hoiho_dfe``
      - seeds 10, 14, 20, 37, 34 and 24, the default draw of the release
        run's ``hoiho_dfe_1100_eco``, and seeds 7, 21, 28, 6, 15, 32, 40,
-       8, 12, 27, 38, 29 and 11
-     - 827 of 924 (89.5%)
+       8, 12, 27, 38, 29, 11, 5, 25, 18, 13 and 23
+     - 861 of 924 (93.2%)
      - none
 
 The tile's six windows left lie over the memory and in the north-east
-corner, as on 1.0's tile. The top's 90% is not reached. Each of its draws
-took 4,656 to 5,660 s at three jobs beside the release run, and 1,822 to
-1,862 s at three jobs, five at a time, after it. The top is five windows
-short of 90% (832 of 924). The next seeds of 1.0's ranking are 5, 25
-and 18.
+corner, as on 1.0's tile. The top's first twenty draws took 4,656 to
+5,660 s each at three jobs beside the release run, and 1,822 to 1,862 s
+at three jobs, five at a time, after it; they judged 827 windows (89.5%),
+five short of 90%. Five further draws, seeds 5, 25, 18, 13 and 23 (the
+next of 1.0's ranking), ran at three jobs, five at a time, on an otherwise
+idle machine in 1,911 to 2,014 s each, added 9, 9, 6, 5 and 5 windows,
+and brought the top to 861 of 924 (93.2%), with no marker in any. The 63
+windows left, as column and row counted from the south-west corner
+(``make drc-draws-top GRADE=1100`` lists them again), are
+
+::
+
+  1,8 2,8 3,16 4,21 5,2 6,0 6,15 7,5 7,15 7,19 8,16 9,3 9,20 10,16 11,0
+  12,4 12,6 12,7 14,3 15,2 15,7 16,8 17,20 18,17 19,14 20,2 20,7 21,1
+  21,2 22,4 22,15 22,20 24,21 25,5 26,0 26,3 26,17 26,21 27,5 28,13
+  28,15 28,18 29,6 29,15 30,13 31,6 31,15 32,18 33,1 34,3 34,13 34,15
+  35,7 35,17 38,5 38,20 39,7 40,2 40,5 40,18 41,0 41,1 41,21
 
 Each level's counted draws are recorded with their windows in
 ``runs/excerpts/drc_draws_dfe_tile_1100.json`` and
@@ -82,25 +94,25 @@ window (0 is the first draw counted, a dot a window not judged):
 
 ::
 
-  81h7.650466934331h5.52g7.c.4c12i229bghjie.
-  007e.g.d2.h3f4de..1010.d7d922.41hg1111.6g3
-  52b9980.c8e3a04726436f1bb08804j10he8dc8.35
-  358f827.4585832b50j03ad6eb.8.27b.3a938d2.0
-  21158gi2a5dg8210ja.791.f38.71f42205.h60390
-  .63.23b7.4.55.9dbi9gh539004a40444b8.14f3a2
-  503414..8253aa12jb0beg.40ej0..9.b0.1c3.061
-  a68fb05b7h3c.52c13a.1170039.321ae0bgc53e20
+  81h7.650466934331h5l52g7.c.4c12i229bghjie.
+  007ekgld2.h3f4dek.1010.d7d922m41hg1111.6g3
+  52b9980.c8e3a04726436f1bb08804j10he8dc8k35
+  358f827k4585832b50j03ad6ebm8.27b.3a938d2.0
+  21158gi2a5dg8210ja.791of38.71f42205.h60390
+  l63.23b7.4.55m9dbi9gh539004a40444b8l14f3a2
+  503414..8253aa12jb0beg.40ej0..9.b0.1c3o061
+  a68fb05b7h3cl52c13a.1170039n321ae0bgc53e20
   dca10a764601i7433654hb452jb7.1.042.a211100
   300000120000000004052220013101070100000001
   080000031000000000121110313200111620000000
   040000020001000000261001002032021040000000
   000000012100000000030510001100250011000000
-  0..44089e.2b.h19.ai1500be1b2548.c534161a02
-  4f9442c50238.58.7c93.ih570503g.83d8..43.03
-  3a10j26543ic.2402.0d9790a30.1.3.409a1b2400
-  9b64d.7.590j6ib02c0a51464.8.64j10e4895.1.h
-  444682925jdc.a757e53d1.3178.1f04b0g5c887i0
-  2814ef.55.7afd.26c.b9da7i2.4.868i5.5ff33c6
-  5.0.0..82d12793.2e23..96b1010177a3011057.1
-  9807790274gc157623ed0.472ca233486..f.791c.
-  ed2313.40ca.d.9e1711670fd0.40iec80g.c2523.
+  0..44089en2bkh19.ai1500be1b2548kc534161a02
+  4f9442c50238.58.7c93.ih570503gn83d8.l43.03
+  3a10j26543ic.2402o0d9790a30o1.3.409a1b2400
+  9b64dl7.590j6ib02c0a51464.8.64j10e4895.1.h
+  444682925jdc.a757e53d1.3178n1f04b0g5c887i0
+  2814efk55.7afd.26cmb9da7i2.4n868i5.5ff33c6
+  5l0m0.l82d12793.2e23..96b1010177a3011057.1
+  9807790274gc157623ed0.472ca233486.ofk791c.
+  ed2313.40ca.dm9e1711670fd0.40iec80gkc2523.

@@ -118,11 +118,11 @@ within 0.1 ps of the block's own constraints.
 Not done here
 -------------
 
-- DRC draws of the grade's top have judged 827 of its 924 windows
-  (89.5%) in twenty draws, short of the 90% that the grade asks for. The
-  draws took about an hour and a half each beside the release run and half
-  an hour after it, and the rest are left to later draws (run record
-  ``drc_windows_1100``). The tile's draws
+- By the end of the release run's session, DRC draws of the grade's top
+  had judged 827 of its 924 windows (89.5%) in twenty draws, short of the
+  90% that the grade asks for. Five further draws on the same GDS, run in
+  the next session, brought it to 861 of 924 (93.2%) with no marker (run
+  record ``drc_windows_1100``), which closes this item. The tile's draws
   judged 75 of its 81 windows (92.6%).
 - The memories' figures are estimates, and ASAP7 has no LVS deck and no
   antenna rules, as for 1.0.

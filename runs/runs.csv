@@ -46,3 +46,4 @@ drc_windows_1100,2026-12-22 4bd0618,hoiho_dfe_1100_eco,drc,,,,,0,,,nineteen whol
 release_1_1,2026-12-22 69a8114,all,signoff,,,,,0,,,make -j3 signoff: SIGNOFF PASS at all eight configurations in 6404 s; make release: PASS at the four ECO configurations in 2933 s; 1.0 hand-off hashes equal to 1.0.1
 ci_1_1,2026-12-22 69a8114,all,ci,,,,,,,,fresh clone: bash .ci/run stopped at check-floorplan-top (settings sourced without a build folder)
 ci_1_1,2026-12-22 b9f2a16,all,ci,,,,,,,,fresh clone with an empty home folder: bash .ci/run passed in 1265 s beside the release run
+drc_windows_1100,2026-12-22 deffc13,hoiho_dfe_1100_eco,drc,,,,,0,,,seeds 5 25 18 13 23 added on the same GDS (sha256 19f4596c...): 861 of 924 windows judged (93.2%) in twenty-five draws; no marker

@@ -30,9 +30,7 @@ versions and the step each one runs are listed in
 
 ## Status
 
-Release 1.1 passes the sign-off at both levels of both grades, and one
-item of it is open: the DRC windows judged on the 1.1 GHz grade's top are
-short of 90% (below). One
+Release 1.1 passes the sign-off at both levels of both grades. One
 `make -j3 signoff SIGNOFF_FLAGS=--record`, started on an empty build folder
 at commit 69a8114 (run record [runs/release_1_1.rst](runs/release_1_1.rst)),
 rebuilt both levels of both grades to GDS, ran the leakage ECO of each, and
@@ -85,7 +83,7 @@ Changes since release 1.0.1:
   sign-off of each grade's levels, in place of the bench at 0.909 ns.
 
 Draws of the sign-off's DRC on the 1.1 GHz grade's ECO layouts have judged
-75 of the tile's 81 windows (92.6%) and 827 of the top's 924 (89.5%), with
+75 of the tile's 81 windows (92.6%) and 861 of the top's 924 (93.2%), with
 no marker ([runs/drc_windows_1100.rst](runs/drc_windows_1100.rst)). The
 1.0 GHz grade's draws, 91.4% and 90.6%, still count, since its GDS is the
 same ([runs/drc_windows.rst](runs/drc_windows.rst)).
@@ -96,13 +94,9 @@ the bench.
 
 Open, and written down where it applies:
 
-- The 1.1 GHz grade's top is short of the 90% of DRC windows that the
-  grade asks for. Its twenty counted draws, which took 30 to 95 minutes
-  each, judged 89.5%, five windows short, and more are needed. The record counts again for as
-  long as the GDS is the same, so further draws add to it.
 - DRC draws left 87 of the 1.0 GHz top's 924 windows and 7 of its tile's 81
-  unjudged (the tile's over the memory), and 6 of the 1.1 GHz tile's. The
-  chip's own DRC should cover them.
+  unjudged (the tile's over the memory), and 63 of the 1.1 GHz top's and 6
+  of its tile's. The chip's own DRC should cover them.
 - The memories' figures are estimates (below). ASAP7 has no LVS deck and
   no antenna rules.
 - Mutant survivors that no sequence at the top's ports can reach remain in
@@ -141,7 +135,7 @@ after the leakage ECO, second.
 | Top's Liberty views against flat timing (`check-liberty-arcs`) | within 2 ps + 0.5% on every port arc | passed, three corners | passed, three corners |
 | Scan (`check-scan`) | every flop, 2 chains a tile, 16 at the top | 4,102 tile flops in 2 chains; 36,711 flops in 16 top chains | the same chains and flops |
 | Pins (`check-grade-pins`) | the grade's abstracts equal 1.0's | | 301 tile and 374 top pins, same shapes |
-| DRC windows judged, ECO layouts | 90% of each die | tile 91.4%, top 90.6% | tile 92.6% (75 of 81), top 89.5% (827 of 924), open |
+| DRC windows judged, ECO layouts | 90% of each die | tile 91.4%, top 90.6% | tile 92.6% (75 of 81), top 93.2% (861 of 924) |
 | Die area | tile at most 7,843 um2, top at most 88,737 um2 | tile 7,842.9 um2 (88.56 x 88.56 um), top 88,736.2 um2 (416.016 x 213.3 um) | the same outlines |
 | Cells, placed | | 18,244 a tile and 16,117 in the top, 162,069 in all; 2,015 and 196 swapped by the ECO | 18,765 a tile and 16,916 in the top, 167,036 in all; 2,316 and 1,311 swapped by the ECO |
 
