@@ -47,3 +47,4 @@ release_1_1,2026-12-22 69a8114,all,signoff,,,,,0,,,make -j3 signoff: SIGNOFF PAS
 ci_1_1,2026-12-22 69a8114,all,ci,,,,,,,,fresh clone: bash .ci/run stopped at check-floorplan-top (settings sourced without a build folder)
 ci_1_1,2026-12-22 b9f2a16,all,ci,,,,,,,,fresh clone with an empty home folder: bash .ci/run passed in 1265 s beside the release run
 drc_windows_1100,2026-12-22 deffc13,hoiho_dfe_1100_eco,drc,,,,,0,,,seeds 5 25 18 13 23 added on the same GDS (sha256 19f4596c...): 861 of 924 windows judged (93.2%) in twenty-five draws; no marker
+ci_1_1,2026-12-22 54f30e6,all,ci,,,,,,,,fresh clone with an empty home folder: bash .ci/run passed in 1002 s
