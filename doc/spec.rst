@@ -350,6 +350,12 @@ configuration reset. The ``STATUS`` bit is set by the commit and clears once
 the core reports that all tiles have taken the set. The refresh after a
 core reset is a transfer too, but it leaves the bit alone.
 
+From metal revision 1 on, the read decode has one more address, 0x52,
+which reads the constant ``ID``. Its value is the grade's (0xD501 or
+0xD511), and revision 0 reads 0 there like any unused address. The metal
+change builds the decode from spare cells of the port's groups and joins
+it into the D inputs of the read data registers whose ``ID`` bit is 1.
+
 dfe_coef_bcast
 ~~~~~~~~~~~~~~
 
@@ -652,6 +658,13 @@ The block comes in two speed grades, which differ only in the period of
 grade. Both are built from the same RTL, on the same outlines and with the
 same pins, and each has its own layouts, constraints and sign-off
 configurations. Every other target holds for both.
+
+Release 1.2 puts spare cells into the base layers of both grades (see Spare
+cells) and adds a metal revision of each grade's top, revision 1, which
+adds the ``ID`` register of the interface description. Revision 0 is the
+base layers with release 1.0.1's and 1.1's logic. The RTL of revision 1 is
+the frozen RTL with one patch for each grade, and the two patches differ
+only in the value of ``ID``, whose ``GRADE`` field names the grade.
 
 .. list-table::
    :header-rows: 1
@@ -970,6 +983,120 @@ on a strap of its net. The supply pins are on M9. Over the reorder memories
 the M5 straps are 0.216 um wide on a 1.08 um pitch, since each memory draws
 its 2.1 mA through the M4 bars of one 8.4 x 33.6 um outline.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells in their base layers, so that a fix after
+tape-out needs new metal and via masks only. The fixes that we expect are
+small: a changed address decode, an extra term in a control equation, a
+register bit or a gated enable. Each takes a handful of gates and at most a
+flop or two, close to the logic that it changes. The spares therefore come
+in groups, each with a full set of gate types, and each level has a group
+within reach of every control and register region and, in the tile, of the
+FIR output and the decision stages.
+
+.. list-table:: Cells of one spare group, all RVT
+   :header-rows: 1
+   :widths: 40 15 20
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 0.350
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - 0.321
+   * - ``INVx2``
+     - 2
+     - 0.117
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0.292
+   * - ``AO22x1`` (a 2:1 mux with one of the inverters)
+     - 1
+     - 0.131
+   * - ``XOR2x1``
+     - 1
+     - 0.175
+   * - ``BUFx2``
+     - 1
+     - 0.073
+   * - ``DFFHQNx1``
+     - 1
+     - 0.292
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 3 and 1
+     - 0.175
+   * - Group
+     - 18
+     - 1.925
+
+ASAP7's library has no 2:1 mux cell, so the group's ``AO22x1`` and an
+inverter make one. The group holds three low ties, so that no tie drives
+more than 11 inputs, and one high tie, which an ECO needs for the unused
+input of a NAND or an AOI.
+
+The count is about 1% of each level's cell area, which covers a few fixes of
+the size above in every region at a cost that timing and routing do not
+notice. The routed cell areas of release 1.1 were 3,077 um2 for the tile and
+2,534 um2 for the top (1.0 GHz grade), so the tile gets 30.8 / 1.925 = 16
+groups and the top 25.3 / 1.925 = 13, plus one more for the scheduler,
+whose registers spread along the spine.
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Level
+     - Region (groups)
+     - Cells and area
+   * - ``dfe_tile``
+     - ``u_ctrl`` (1), ``u_coef`` (3), ``u_row_queue`` (3), ``u_fir`` (4),
+       ``u_slicer`` (3), ``u_decision`` (2)
+     - 16 groups, 288 cells, 30.8 um2
+   * - ``hoiho_dfe``
+     - ``u_cfg_port`` (3), ``u_coef_bcast`` (2), ``u_ingress`` (2),
+       ``u_distributor`` (1), ``u_scheduler`` (2), ``u_reorder`` (2),
+       ``u_collector*`` (2)
+     - 14 groups, 252 cells, 26.9 um2
+
+The flow finds each region by its cells' names, which synthesis keeps for
+registers, and cuts it west to east into as many shares as it has groups.
+Each group sits, on one row, at the free span nearest the centre of its
+share. In the tile the centres come from the quick wire-length pass of
+global placement. The top's regions move far between passes, so the top
+runs a trial of the main pass first, and the main pass then starts from the
+trial's places. Either way the spares are locked before the main global
+placement, so the placer works around them, and no spare moves after that.
+
+Every input of a spare is tied to a low tie cell of its own group, and every
+output is left open. The flop's clock pin is the one exception. It is on
+its region's clock (``cfg_clk`` in the register port's groups, ``clk``
+elsewhere), so that the flop is timed and the clock tree balances it; a
+flop with a tied clock would be an unclocked register. The spares' names
+begin with ``spare_`` and give the region and group, such as
+``spare_cfg_port_0_nand2x1_1``. The spare gates and their tie nets are
+marked dont_touch, so that repair neither resizes nor buffers them. The
+flops stay free, since the tree builder stops at a dont_touch register.
+
+Spare flops stay out of the scan chains. They are plain ``DFFHQNx1`` flops,
+not scan flops, and both the floorplan check and the scan shift check name
+them as spares instead of counting them as registers left off a chain.
+
+The floorplan check holds the placed spares to this plan. Each group must
+have exactly its cells, all RVT and locked, with inputs on its own ties and
+outputs open. The spare area must be 0.8% to 1.3% of the level's other cell
+area, and each share of each region must have its group within 10 um
+(Manhattan distance from the share's centre to the group's centre). A
+group's row is 7.1 um long, so a fix within 10 um of its group reaches it
+in local wiring.
+
+The spares' own leakage is about 0.9 nW a group at TT in the library's
+averages, 15 nW in the tile and 13 nW in the top, which no leakage figure
+of this specification resolves.
+
 Power
 -----
 
@@ -1199,7 +1326,9 @@ mixed two sets is caught.
    * - ``cfg_reset``
      - Register map, configuration resets swept around a commit, a request
        held across a reset, a reset while ``cfg_ack`` is high, and both
-       resets
+       resets. In metal revision 1 it also reads ``ID`` and checks every
+       bit, writes ``ID`` and checks that nothing changed, and reads ``ID``
+       in each cycle around the end of a configuration reset
    * - ``core_reset``
      - Core resets alone in mid-traffic, with a sample offered and a
        register read in the first cycles after each. Then a commit written

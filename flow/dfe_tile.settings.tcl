@@ -40,6 +40,21 @@ set scan_chains 2
 set scan_chain_script tile_chains.tcl
 set scan_columns_per_chain 6
 
+# Spare cells: one group near each share of a region, RVT, about 1% of the
+# cell area (specification, Floorplan). Each region: name, cells, groups, clock.
+set spare_group {NAND2x1 2 NOR2x1 2 NAND3x1 1 NOR3x1 1 INVx2 2 AOI22x1 1 OAI22x1 1 AO22x1 1 XOR2x1 1 BUFx2 1
+    DFFHQNx1 1}
+set spare_ties_low 3
+set spare_trial_placement 0
+set spare_regions {
+    ctrl      u_ctrl.*      1 clk
+    coef      u_coef.*      3 clk
+    row_queue u_row_queue.* 3 clk
+    fir       u_fir.*       4 clk
+    slicer    u_slicer.*    3 clk
+    decision  u_decision.*  2 clk
+}
+
 # placement
 set place_density 0.68
 set place_padding 1

@@ -74,7 +74,7 @@ $(call stage_db,dfe_tile,pdn): $(call sums,$(call stage_db,dfe_tile,scan) flow/t
 	$(call layout_stage,dfe_tile,pdn,tile_pdn.tcl)
 
 $(call stage_db,dfe_tile,gplace): $(call sums,$(call stage_db,dfe_tile,pdn) flow/gplace.tcl \
-		flow/scan_stitch.tcl flow/tile_chains.tcl)
+		flow/scan_stitch.tcl flow/tile_chains.tcl flow/spares.tcl $(TILE_COMMON))
 	$(call layout_stage,dfe_tile,gplace,gplace.tcl)
 
 $(call stage_db,dfe_tile,place): $(call sums,$(call stage_db,dfe_tile,gplace) flow/place.tcl)
@@ -145,7 +145,7 @@ $(call stage_db,hoiho_dfe,pdn): $(call sums,$(call stage_db,hoiho_dfe,scan) flow
 	$(call layout_stage,hoiho_dfe,pdn,top_pdn.tcl)
 
 $(call stage_db,hoiho_dfe,gplace): $(call sums,$(call stage_db,hoiho_dfe,pdn) flow/gplace.tcl \
-		flow/scan_stitch.tcl flow/top_chains.tcl)
+		flow/scan_stitch.tcl flow/top_chains.tcl flow/spares.tcl $(TOP_COMMON))
 	$(call layout_stage,hoiho_dfe,gplace,gplace.tcl)
 
 $(call stage_db,hoiho_dfe,place): $(call sums,$(call stage_db,hoiho_dfe,gplace) flow/place.tcl)
@@ -265,4 +265,23 @@ check-floorplan-negative: $(call stage_db,dfe_tile,place)
 	    echo "check-floorplan-negative: the check passed a moved pin"; exit 1; fi
 	grep "FAIL pin_sides" $(BUILD)/dfe_tile/negative/check.log
 
-.PHONY: check-floorplan-negative
+# The spare-cell checks must fail on a tile whose control group is moved to
+# the south-west corner, and on one whose spare XOR of a FIR group is LVT.
+check-floorplan-spares-negative: $(call stage_db,dfe_tile,place)
+	mkdir -p $(BUILD)/dfe_tile/negative
+	awk '/^    - spare_ctrl_0_/{sub(/\( [0-9]+ [0-9]+ \)/, "( 2000 1350 )")} {print}' \
+	    $(TILE_DIR)/place/dfe_tile.place.def > $(BUILD)/dfe_tile/negative/moved_spares.def
+	test "$$(diff $(TILE_DIR)/place/dfe_tile.place.def $(BUILD)/dfe_tile/negative/moved_spares.def | grep -c '^>')" = 18
+	if DESIGN=dfe_tile DEF=$(BUILD)/dfe_tile/negative/moved_spares.def $(LAYOUT_VIEWER) scripts/check_floorplan.tcl \
+	    > $(BUILD)/dfe_tile/negative/moved_spares.log 2>&1; then \
+	    echo "check-floorplan-spares-negative: the check passed a moved spare group"; exit 1; fi
+	grep "FAIL spare_spread" $(BUILD)/dfe_tile/negative/moved_spares.log
+	sed -E 's/^(    - spare_fir_0_xor2x1_0 XOR2x1_ASAP7_75t_)R /\1L /' \
+	    $(TILE_DIR)/place/dfe_tile.place.def > $(BUILD)/dfe_tile/negative/lvt_spare.def
+	test "$$(diff $(TILE_DIR)/place/dfe_tile.place.def $(BUILD)/dfe_tile/negative/lvt_spare.def | grep -c '^>')" = 1
+	if DESIGN=dfe_tile DEF=$(BUILD)/dfe_tile/negative/lvt_spare.def $(LAYOUT_VIEWER) scripts/check_floorplan.tcl \
+	    > $(BUILD)/dfe_tile/negative/lvt_spare.log 2>&1; then \
+	    echo "check-floorplan-spares-negative: the check passed an LVT spare"; exit 1; fi
+	grep "FAIL spare_cells" $(BUILD)/dfe_tile/negative/lvt_spare.log
+
+.PHONY: check-floorplan-negative check-floorplan-spares-negative

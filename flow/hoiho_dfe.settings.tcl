@@ -53,6 +53,25 @@ set scan_chain_script top_chains.tcl
 set scan_columns_per_chain 2
 set lockup_master DLLx1_ASAP7_75t_R
 
+# Spare cells: one group near each share of a region, RVT, about 1% of the
+# cell area (specification, Floorplan). Each region: name, cells, groups, clock.
+set spare_group {NAND2x1 2 NOR2x1 2 NAND3x1 1 NOR3x1 1 INVx2 2 AOI22x1 1 OAI22x1 1 AO22x1 1 XOR2x1 1 BUFx2 1
+    DFFHQNx1 1}
+set spare_ties_low 3
+set spare_trial_placement 1
+set spare_regions {
+    cfg_port    u_cfg_port.*    3 cfg_clk
+    coef_bcast  u_coef_bcast.*  2 clk
+    ingress     u_ingress.*     2 clk
+    distributor u_distributor.* 1 clk
+    scheduler   u_scheduler.*   2 clk
+    reorder     u_reorder.*     2 clk
+    collector   u_collector*    2 clk
+}
+
+# Metal revision: the layers on which the ECO may route its nets
+set metal_eco_layers M2-M5
+
 # placement
 set place_density 0.45
 set place_padding 1

@@ -11,9 +11,11 @@ source [file join $root flow $design.settings.tcl]
 # targets
 set target(dfe_tile) {
     utilization {55 62} chains 2 top_signal_layer M6 pin_sides {* top}
+    spare_area_pct {0.8 1.3} spare_reach_um 10
 }
 set target(hoiho_dfe) {
     utilization {} chains 16 top_signal_layer M7
+    spare_area_pct {0.8 1.3} spare_reach_um 10
     pin_sides {smp_* left dec_* right cfg_* top scan_* top}
     channel_max 10.0
 }
@@ -241,16 +243,23 @@ proc is_buffer {inst} {
 }
 proc master_of {inst} { return [[$inst getMaster] getName] }
 
+# Spare flops stay off the chains by plan, and are named here.
 set flops {}
 set plain {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set name [master_of $inst]
     if {[regexp {^SDFH} $name]} { lappend flops $inst; continue }
+    if {[regexp {^(DFF|ASYNC_DFF|SDFL|DHL)} $name] && [string match spare_* [$inst getName]]} {
+        lappend spare_flops [$inst getName]
+        continue
+    }
     if {[regexp {^(DFF|ASYNC_DFF|SDFL|DHL)} $name]} { lappend plain [$inst getName] }
     if {[regexp {^DLL} $name] && ![string match *lockup* [$inst getName]]} { lappend plain [$inst getName] }
 }
 verdict scan_flops [expr {[llength $plain] == 0 && [llength $flops] > 0}] \
     "[llength $flops] scan flops, [llength $plain] other registers [lrange $plain 0 4]"
+puts "INFO spare flops off the chains: [llength $spare_flops] ([lrange [lsort -dictionary $spare_flops] 0 3] ...)"
 
 # the port that a pin's net comes from, through buffers and inverters
 proc source_port {iterm} {
@@ -361,6 +370,135 @@ puts [join $chain_report \n]
 set missing [expr {[llength $flops] - $chained}]
 verdict scan_chains [expr {$complete == $goal(chains) && $missing == 0}] \
     "$complete of $goal(chains) chains complete, $missing scan flops on no chain"
+
+# Spare cells against the plan in the settings: each region's groups, each
+# group's cells, RVT, locked, inputs on the group's own tie cells (a flop's
+# clock on the region's clock), outputs open, and a group within reach of
+# each share of its region.
+proc spare_share_centres {pattern count} {
+    set members {}
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [$inst getName]]} { lappend members $inst }
+    }
+    set sorted [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $members]
+    set size [expr {int(ceil(double([llength $sorted]) / $count))}]
+    set centres {}
+    for {set share 0} {$share < $count} {incr share} {
+        set part [lrange $sorted [expr {$share * $size}] [expr {($share + 1) * $size - 1}]]
+        set x 0.0
+        set y 0.0
+        foreach inst $part {
+            set box [$inst getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        if {[llength $part]} { lappend centres [list [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]] }
+    }
+    return $centres
+}
+
+set planned_cells [dict create TIELOx1 $spare_ties_low TIEHIx1 1]
+foreach {cell count} $spare_group { dict incr planned_cells $cell $count }
+set group_size [tcl::mathop::+ {*}[dict values $planned_cells]]
+set planned_groups 0
+foreach {region pattern count clock} $spare_regions { incr planned_groups $count }
+
+set spare_area 0.0
+set other_area 0.0
+set spare_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILL* [$master getName]]} continue
+    set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_cells $inst
+        set spare_area [expr {$spare_area + $cell_area}]
+    } else {
+        set other_area [expr {$other_area + $cell_area}]
+    }
+}
+set share_pct [expr {$other_area > 0 ? 100.0 * $spare_area / $other_area : 0}]
+lassign $goal(spare_area_pct) low high
+verdict spare_count [expr {[llength $spare_cells] == $planned_groups * $group_size && $share_pct >= $low && $share_pct <= $high}] \
+    [format "%d cells in %d groups of %d planned, %.2f um2, %.2f%% of the other cells' area, target %s-%s%%" \
+        [llength $spare_cells] $planned_groups $group_size $spare_area $share_pct $low $high]
+
+set faults {}
+foreach {region pattern count clock} $spare_regions {
+    for {set index 0} {$index < $count} {incr index} {
+        set group spare_${region}_$index
+        set found [dict create]
+        set members {}
+        foreach inst $spare_cells {
+            if {[string match ${group}_* [$inst getName]]} { lappend members $inst }
+        }
+        foreach inst $members {
+            set master [master_of $inst]
+            if {![regexp {^(.*)_ASAP7_75t_R$} $master -> cell]} { lappend faults "[$inst getName] is $master, not RVT"; continue }
+            dict incr found $cell
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} { lappend faults "[$inst getName] is not fixed" }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isOutputSignal]} {
+                    if {[string match TIE* $cell]} continue
+                    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                        lappend faults "[$inst getName]/$pin drives a load"
+                    }
+                    continue
+                }
+                if {[[$inst getMaster] isSequential] && $pin eq "CLK"} {
+                    if {[clock_port $iterm] ne $clock} { lappend faults "[$inst getName]/CLK not on $clock" }
+                    continue
+                }
+                set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                if {$driver eq "NULL" || ![string match ${group}_tielo* [[$driver getInst] getName]]} {
+                    lappend faults "[$inst getName]/$pin not on a tie cell of $group"
+                }
+            }
+        }
+        set missing {}
+        dict for {cell have} [dict merge [dict map {cell wanted} $planned_cells {expr 0}] $found] {
+            set wanted [expr {[dict exists $planned_cells $cell] ? [dict get $planned_cells $cell] : 0}]
+            if {$have != $wanted} { lappend missing "$cell $have of $wanted" }
+        }
+        if {[llength $missing]} { lappend faults "$group: $missing" }
+    }
+}
+verdict spare_cells [expr {[llength $faults] == 0}] "[llength $faults] faults [lrange $faults 0 4]"
+
+set far {}
+set reach_report {}
+foreach {region pattern count clock} $spare_regions {
+    set groups {}
+    for {set index 0} {$index < $count} {incr index} {
+        set x 0.0
+        set y 0.0
+        set members 0
+        foreach inst $spare_cells {
+            if {![string match spare_${region}_${index}_* [$inst getName]]} continue
+            set box [$inst getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr members
+        }
+        if {$members} { lappend groups [list [expr {$x / $members}] [expr {$y / $members}]] }
+    }
+    foreach centre [spare_share_centres $pattern $count] {
+        set nearest 1e30
+        foreach group $groups {
+            set distance [um [expr {abs([lindex $group 0] - [lindex $centre 0]) + abs([lindex $group 1] - [lindex $centre 1])}]]
+            set nearest [expr {min($nearest, $distance)}]
+        }
+        lappend reach_report [format "%s %.1f" $region $nearest]
+        if {$nearest > $goal(spare_reach_um)} { lappend far [format "%s share at (%.1f %.1f) %.1f um" $region \
+            [um [lindex $centre 0]] [um [lindex $centre 1]] $nearest] }
+    }
+}
+puts "INFO spare reach in um (Manhattan, group centre to share centre): [join $reach_report {, }]"
+verdict spare_spread [expr {[llength $far] == 0}] \
+    "[llength $far] region shares farther than $goal(spare_reach_um) um from a group [lrange $far 0 3]"
 
 if {$failures} {
     puts "check_floorplan: $design has $failures failures"

@@ -205,15 +205,24 @@ def trace_module(module, modules, cells, traced):
     for chain in chains:
         for name, kind in chain.flops:
             seen.setdefault((name, kind), []).append(chain.index)
+    # Spare flops stay off the chains by plan; any other flop without scan fails.
     expected = []
+    spares = []
+    problems = []
     for instance in module.instances:
+        cell = cells.get(instance.master)
         if instance.master in modules:
             expected += [(instance.name, f"chain {child_index}") for child_index in range(len(traced[instance.master]))]
-        elif is_scan_flop(cells.get(instance.master)):
+        elif is_scan_flop(cell):
             expected.append((instance.name, instance.master))
-    problems = [f"{name} ({kind}) is on {len(seen.get((name, kind), []))} chains"
-                for name, kind in expected if len(seen.get((name, kind), [])) != 1]
-    return chains, problems
+        elif cell is not None and cell.flop is not None:
+            if instance.name.startswith("spare_"):
+                spares.append(instance.name)
+            else:
+                problems.append(f"{instance.name} ({instance.master}) is a flop without scan")
+    problems += [f"{name} ({kind}) is on {len(seen.get((name, kind), []))} chains"
+                 for name, kind in expected if len(seen.get((name, kind), [])) != 1]
+    return chains, problems, spares
 
 
 def write_bench(path, module, clocks, chain_count, cycles):
@@ -349,7 +358,9 @@ def main():
     traced = {}
     failures = []
     for name in order:
-        chains, problems = trace_module(modules[name], modules, cells, traced)
+        chains, problems, spares = trace_module(modules[name], modules, cells, traced)
+        if spares:
+            print(f"  {name}: {len(spares)} spare flops off the chains by plan: {' '.join(sorted(spares))}")
         traced[name] = chains
         for chain in chains:
             state = f"error: {chain.error}" if chain.error else \
@@ -360,7 +371,7 @@ def main():
         for problem in problems[:10]:
             print(f"  {name}: {problem}")
         if problems:
-            print(f"  {name}: {len(problems)} scan flops or chains off their single chain")
+            print(f"  {name}: {len(problems)} flops or chains off their single chain")
             failures.append(f"{name} chain membership")
     top = modules[options.top]
     chains = traced[options.top]
