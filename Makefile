@@ -32,6 +32,7 @@ PYTHON ?= python3
 include tools/tools.mk
 -include flow/flow.mk
 include eco/eco.mk
+include eco/metal.mk
 
 # kit: ASAP7 at the slow corner (SS, 0.63 V, 100 C), unpacked at run time
 KIT := $(BUILD)/kit

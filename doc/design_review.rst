@@ -145,3 +145,79 @@ budgets, the IR split and the scan chain lengths.
      - The read waits one cycle. The memory's behavioural model returns
        unknown data on such a collision, so a missed case fails the bench.
      - ``output``, and the model's collision behaviour
+
+Metal revision 1
+----------------
+
+The change that adds ``ID`` in metal revision 1 was reviewed once, against
+the specification and the interface description only, by working cases
+through the two RTL patches. It found no fault in the logic: the decode
+answers at 0x52 alone, both grades' values match the field table, a read
+in the first cycle after a configuration reset gives ``ID``, and a write to
+``ID`` is acknowledged without loading a register, marking the staged set
+written or starting a transfer. Rows M1 to M5 are what it found around the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The two grades' patches differ in the ``ID`` value, so the grades no
+       longer share one RTL as the specification said, and one tree can
+       hold only one grade's patch.
+     - medium
+     - Kept as one patch a grade, each applied by make to its own copy. The
+       specification (Clocking) now says that revision 1's RTL differs
+       between grades in the ``ID`` value alone, and a check holds each
+       patch to exactly the ``ID`` lines.
+     - ``check-metal-patch`` and its negative run, and sign-off ``equiv``
+       and ``rtl`` of each grade's metal configuration
+   * - M2
+     - Bits 15 to 12 of ``cfg_rdata`` are constant 0 in revision 0. If
+       synthesis had removed their registers, bits 15, 14 and 12 of ``ID``
+       would need spare flops, clocked by the read gate and put on a scan
+       chain, which metal alone cannot do.
+     - high
+     - None needed. Synthesis keeps every register as written, so the
+       registers exist in the routed tops with D on a low tie. The ECO
+       moves those D pins to the decode.
+     - sign-off ``equiv`` and ``rtl`` of the metal configurations, and the
+       bench run ``cfg_reset`` with ``ID``
+   * - M3
+     - The specification did not say that the top has spare cells, or what
+       the change needs from them. The new path from ``cfg_addr`` to
+       ``cfg_rdata`` is shallower than the read mux, so hold there needs a
+       look.
+     - medium
+     - Floorplan, Spare cells gives the plan, with three groups at the
+       register port. Hold of the new paths is judged by the sign-off's
+       timing of the metal configurations at the fast corner.
+     - ``check-floorplan`` (spare counts and spread), sign-off ``slack``
+   * - M4
+     - The specification did not mention ``ID`` in ``dfe_cfg_port`` or in
+       the bench's runs, nor define release 1.2, and the bench had no way to
+       know which ``ID`` to expect.
+     - low
+     - The specification describes release 1.2 (Clocking), ``ID`` in
+       ``dfe_cfg_port`` and in the run ``cfg_reset``. Each grade's bench
+       patch carries its grade's value.
+     - the bench patches of both grades
+   * - M5
+     - The interface description left software without a meaning for
+       ``GRADE`` values 2 to 15, for ``REV`` 0 with the block code, or for
+       where revision 0's grade comes from, and said that ``ID`` reads the
+       same "in every cycle", though ``cfg_rdata`` is valid only with
+       ``cfg_ack``.
+     - low
+     - Identification now reserves those values, says that ``REV`` counts
+       metal revisions of these base layers, points revision 0 to the
+       chip's own records and speaks of reads. The transfer paragraph now
+       says that every access but a commit with effect is served during a
+       transfer.
+     - text only

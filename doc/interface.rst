@@ -216,10 +216,67 @@ the refresh after a core reset (see below).
      - R
      - Bit 0, ``commit_pending``: 1 from a commit with effect until every
        tile has taken that set. Other bits read 0.
+   * - 0x52
+     - ``ID``
+     - R
+     - Identification, from metal revision 1 on (see Identification below):
+       bits 15:8 the block code 0xD5, bits 7:4 the speed grade (0 for the
+       1.0 GHz grade, 1 for the 1.1 GHz grade), bits 3:0 the metal revision.
+       Writes are acknowledged and ignored. Revision 0 reads 0 here.
    * - others
      - 
      - 
      - Read 0; writes are acknowledged and ignored.
+
+Identification
+~~~~~~~~~~~~~~~
+
+``ID`` (0x52) tells firmware which block, speed grade and metal revision it
+talks to. It is a constant: every read of it gives the same value, from a
+request raised in the first cycle after a configuration reset ends. A write
+to it is acknowledged and changes nothing, and it takes no part in commits
+or transfers.
+
+.. list-table:: ``ID`` fields
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Value
+   * - 15:8
+     - ``BLOCK``
+     - 0xD5, the code of this block
+   * - 7:4
+     - ``GRADE``
+     - 0 for the 1.0 GHz grade, 1 for the 1.1 GHz grade
+   * - 3:0
+     - ``REV``
+     - the metal revision: 1 for the revision that adds ``ID``
+
+.. list-table:: ``ID`` of each revision and grade
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Revision
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - 0 (base layers of release 1.2, no ``ID``)
+     - 0x0000
+     - 0x0000
+   * - 1 (metal-only change)
+     - 0xD501
+     - 0xD511
+
+Revision 0 has no ``ID`` register: 0x52 is one of the "others" and reads 0.
+Software reads 0 at 0x52 as revision 0, whose grade it cannot tell from the
+register; the chip's own records must give it. Any value with ``BLOCK`` =
+0xD5 is revision ``REV`` of the grade that ``GRADE`` gives. ``GRADE`` values
+2 to 15 and ``REV`` 0 with ``BLOCK`` = 0xD5 are reserved, and software treats
+them, like any nonzero value with another ``BLOCK``, as a block it does not
+know. ``REV`` counts metal revisions of these base layers. Revision 1 changes
+only metal and via layers of the top level; its base layers, pins and timing
+views' ports are those of revision 0.
 
 The port keeps two sets in the ``cfg_clk`` domain: the staged set, which the
 ``TAP`` and ``THR`` registers read and write, and the committed set, which
@@ -232,8 +289,8 @@ and starts a transfer of the committed set to the core. While a transfer is
 in flight, the committed set does not change: a commit is acknowledged only
 when the transfer has finished, and then takes effect. The refresh after a
 core reset is such a transfer too, and it does not set ``commit_pending``.
-Register reads and writes of ``TAP`` and ``THR`` are served during a
-transfer.
+Every access other than a commit with effect, reads and writes of ``TAP``,
+``THR``, ``STATUS`` and ``ID`` included, is served during a transfer.
 
 In the core, a transferred set is broadcast to the pending set of every tile
 and armed there. Each tile takes an armed set at the first symbol of the next

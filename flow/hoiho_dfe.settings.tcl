@@ -69,8 +69,8 @@ set spare_regions {
     collector   u_collector*    2 clk
 }
 
-# Metal revision: the layers on which the ECO may route its nets
-set metal_eco_layers M2-M5
+# metal revision: calls of the detailed router on the changed nets
+set metal_eco_route_calls 6
 
 # placement
 set place_density 0.45

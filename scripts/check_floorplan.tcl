@@ -397,6 +397,20 @@ proc spare_share_centres {pattern count} {
     return $centres
 }
 
+# A metal revision's check names the spares that its ECO wired (SPARES_USED,
+# the ECO's report); those keep their place and kind but not their ties.
+set spares_used {}
+if {[info exists ::env(SPARES_USED)]} {
+    if {![file exists $::env(SPARES_USED)]} { puts "FAIL no ECO report at $::env(SPARES_USED)"; exit 1 }
+    set channel [open $::env(SPARES_USED)]
+    foreach line [split [read $channel] \n] {
+        if {[lindex $line 0] eq "spare"} { lappend spares_used [lindex $line 1] }
+    }
+    close $channel
+    if {![llength $spares_used]} { puts "FAIL the ECO report $::env(SPARES_USED) names no spare"; exit 1 }
+    puts "INFO [llength $spares_used] spares wired by the ECO: [lsort -dictionary $spares_used]"
+}
+
 set planned_cells [dict create TIELOx1 $spare_ties_low TIEHIx1 1]
 foreach {cell count} $spare_group { dict incr planned_cells $cell $count }
 set group_size [tcl::mathop::+ {*}[dict values $planned_cells]]
@@ -437,6 +451,7 @@ foreach {region pattern count clock} $spare_regions {
             if {![regexp {^(.*)_ASAP7_75t_R$} $master -> cell]} { lappend faults "[$inst getName] is $master, not RVT"; continue }
             dict incr found $cell
             if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} { lappend faults "[$inst getName] is not fixed" }
+            if {[$inst getName] in $spares_used} continue
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {POWER GROUND}} continue
                 set net [$iterm getNet]

@@ -7,7 +7,7 @@
 include tools/sim_xcheck.mk
 
 # An ECO's layouts are checked in a folder of their own.
-CHECKS := $(BUILD)/checks$(if $(filter eco,$(CHECK_STAGE)),/eco)
+CHECKS := $(BUILD)/checks$(if $(filter eco metal,$(CHECK_STAGE)),/$(CHECK_STAGE))
 CHECK_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 comma := ,
 empty :=
@@ -37,6 +37,19 @@ CHECK_TOP_VIEWS := $(BUILD)/hoiho_dfe/eco/views
 PARASITICS := extracted parasitics of the routed levels after the leakage ECO
 CLOCK_TREE := --clock-tree
 TREE_STAGE := --tree-stage eco
+else ifeq ($(CHECK_STAGE),metal)
+# metal revision 1: the top of the metal ECO over the tile of the leakage ECO
+check_stage_of = $(if $(filter hoiho_dfe,$(1)),metal,eco)
+check_netlist = $(BUILD)/$(1)/$(call check_stage_of,$(1))/$(1).v
+check_def = $(BUILD)/$(1)/$(call check_stage_of,$(1))/$(1).def
+check_layout = $(call check_netlist,$(1)) $(call check_def,$(1))
+check_spef = $(BUILD)/$(1)/$(call check_stage_of,$(1))/$(1).spef
+CHECK_TILE_VIEWS := $(BUILD)/dfe_tile/eco/views
+CHECK_TOP_VIEWS := $(BUILD)/hoiho_dfe/metal/views
+PARASITICS := extracted parasitics of the metal revision's top and the leakage ECO's tile
+CLOCK_TREE := --clock-tree
+TREE_STAGE := --tree-stage dfe_tile=eco --tree-stage hoiho_dfe=metal
+CHECK_RTL := $(BUILD)/metal/rtl_tree
 else
 check_netlist = $(BUILD)/$(1)/place/$(1).place.v
 check_def = $(BUILD)/$(1)/place/$(1).place.def
@@ -111,8 +124,11 @@ check-scan-negative: $(CHECK_LIBS_TT) $(call check_layout,dfe_tile)
 # four-state run from unknown registers
 xcheck = $(CHECK_PYTHON) scripts/xcheck.py $(foreach model,$(MACRO_MODELS),--macro-model $(model))
 
-check-xcheck:
-	$(xcheck) --rtl rtl --file-list $(CHECKS)/xcheck/files.f \
+# The metal revision's check runs on its patched RTL.
+CHECK_RTL ?= rtl
+
+check-xcheck: $(if $(filter metal,$(CHECK_STAGE)),metal-rtl-tree)
+	$(xcheck) --rtl $(CHECK_RTL) --file-list $(CHECKS)/xcheck/files.f \
 	    --simulator "$(call sim_four_state,$(CHECKS)/xcheck/files.f,xcheck_bench,1)"
 
 # The ingress loses its reset, so its valid flags stay unknown.

@@ -14,7 +14,7 @@ TREE_STAGES = ("final", "route", "cts")
 
 
 def stage_def(build, level, stage):
-    name = f"{level}.def" if stage in ("final", "eco") else f"{level}.{stage}.def"
+    name = f"{level}.def" if stage in ("final", "eco", "metal") else f"{level}.{stage}.def"
     return os.path.join(build, level, stage, name)
 
 
@@ -24,7 +24,8 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="NAME:LEFS:LIBS:SDC, lists split by commas")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--tree-stage", help="the stage after the clock tree to measure, such as final or eco")
+    parser.add_argument("--tree-stage", action="append", default=[],
+                        help="the stage after the clock tree to measure, such as final or eco, or LEVEL=STAGE")
     options = parser.parse_args()
     os.makedirs(options.work, exist_ok=True)
 
@@ -39,8 +40,10 @@ def main():
 
         # utilization of the placed level
         runs = [("place", stage_def(options.build, level, "place"), False)]
-        if options.tree_stage:
-            tree = options.tree_stage
+        named = [stage.split("=", 1)[1] for stage in options.tree_stage if stage.startswith(f"{level}=")]
+        plain = [stage for stage in options.tree_stage if "=" not in stage]
+        if named or plain:
+            tree = (named or plain)[-1]
         else:
             tree = next((stage for stage in TREE_STAGES if os.path.isfile(stage_def(options.build, level, stage))), None)
         if tree:

@@ -1,0 +1,152 @@
+# Metal revision 1 of the top: the ID register at 0x52
+#
+# The grade's RTL patch and bench patch are applied to copies under
+# $(BUILD)/metal, which the designs/hoiho_dfe*_metal.json descriptions read.
+# The frozen RTL and bench stay as they are.
+
+METAL := $(BUILD)/metal
+METAL_RTL_PATCH := eco/$(call stem,id_register).rtl.patch
+METAL_TB_PATCH := eco/$(call stem,id_register).tb.patch
+METAL_CFG_PORT := $(METAL)/rtl/top/dfe_cfg_port.sv
+METAL_BENCH_FILES := tb/hoiho_dfe_tb.sv tb/hoiho_dfe_reference.sv
+METAL_BENCH := $(addprefix $(METAL)/,$(METAL_BENCH_FILES))
+METAL_ID_VALUE_1100 := 0xd511
+METAL_ID_VALUE := $(if $(GRADE),$(METAL_ID_VALUE_$(GRADE)),0xd501)
+
+# $(call apply_patch,PATCH,FROM,WORK_DIR,FILES) copies FILES from folder FROM
+# into WORK_DIR and applies PATCH there with patch -p1. It fails unless every
+# hunk applies at its own line numbers and the patch touches no other file.
+# patch accepts a hunk at an offset without fuzz, so its log must name the
+# patched files and nothing else.
+apply_patch = rm -rf $(3) && mkdir -p $(3) && \
+    for file in $(4); do mkdir -p $(3)/$$(dirname $$file) && cp $(2)/$$file $(3)/$$file || exit 1; done && \
+    patch -d $(3) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- < $(1) > $(3)/patch.log 2>&1 && \
+    grep -q '^patching file ' $(3)/patch.log && \
+    ! grep -q -v -x -F $(foreach file,$(4),-e 'patching file $(file)') $(3)/patch.log \
+    || { cat $(3)/patch.log; echo "FAIL $(1) does not apply cleanly to $(4)"; exit 1; }
+
+# The bench patch comes with the bench's tests of ID. Until it is there, the
+# bench target fails, and no bench copy is left for the sign-off to read.
+$(METAL_RTL_PATCH) $(METAL_TB_PATCH):
+	@rm -f $(if $(filter $@,$(METAL_TB_PATCH)),$(METAL_BENCH),$(METAL_CFG_PORT))
+	@echo "FAIL metal: $@ does not exist, so the $(if $(filter $@,$(METAL_TB_PATCH)),bench,RTL) of metal revision 1 cannot be made"
+	@exit 1
+
+# patched copies
+$(METAL_CFG_PORT): $(call sums,rtl/top/dfe_cfg_port.sv $(METAL_RTL_PATCH))
+	$(call apply_patch,$(METAL_RTL_PATCH),.,$(METAL)/patch_rtl,rtl/top/dfe_cfg_port.sv)
+	mkdir -p $(@D)
+	mv $(METAL)/patch_rtl/rtl/top/dfe_cfg_port.sv $@
+
+$(METAL_BENCH) &: $(call sums,$(METAL_BENCH_FILES) $(METAL_TB_PATCH))
+	$(call apply_patch,$(METAL_TB_PATCH),.,$(METAL)/patch_tb,$(METAL_BENCH_FILES))
+	mkdir -p $(METAL)/tb
+	for file in $(METAL_BENCH_FILES); do mv $(METAL)/patch_tb/$$file $(METAL)/$$file || exit 1; done
+
+metal-rtl: $(METAL_CFG_PORT)
+metal-tb: $(METAL_BENCH)
+metal-sources: metal-rtl metal-tb
+
+# Synthesis of the patched top, with the recipe, libraries, constraints and
+# black box of the base top's (synth-top in the Makefile). The Makefile sets
+# those variables after it includes this file, so the kit libraries are named
+# in a second expansion of the stamp's prerequisites.
+METAL_SYNTH := $(BUILD)/hoiho_dfe/metal_synth
+METAL_SOURCES = $(patsubst rtl/top/dfe_cfg_port.sv,$(METAL_CFG_PORT),$(TOP_SOURCES))
+
+.SECONDEXPANSION:
+
+$(METAL_SYNTH)/inputs.sha256: FORCE $$(TOP_LIBS) $(METAL_CFG_PORT)
+	$(if $(filter $(METAL_CFG_PORT),$(METAL_SOURCES)),,$(error TOP_SOURCES has no rtl/top/dfe_cfg_port.sv to replace))
+	$(call refresh_stamp,$@,$(METAL_SOURCES) $(TOP_SDC) $(TOP_LIBS) $(TOP_LEFS) $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl,\
+	    $(DONT_USE_CELLS) $(TOP_BLACKBOXES) $(THREADS) $(shell $(SYNTH_VERSION)))
+
+$(METAL_SYNTH)/hoiho_dfe.v: $(METAL_SYNTH)/inputs.sha256
+	$(call synth_netlist,hoiho_dfe,$(@D),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(DONT_USE_CELLS),$(METAL_SOURCES),$(TOP_BLACKBOXES))
+
+synth-top-metal: $(METAL_SYNTH)/hoiho_dfe.v
+	@cat $(METAL_SYNTH)/cells.txt
+
+# The patched port may differ from the frozen one by the grade's ID lines only.
+metal_patch_check = $(PYTHON) scripts/metal_patch.py --base rtl/top/dfe_cfg_port.sv --patched $(1) --id $(2)
+
+check-metal-patch: $(METAL_CFG_PORT)
+	$(call metal_patch_check,$<,$(METAL_ID_VALUE))
+
+# Three bad inputs: a scratch patch that also moves COMMIT to 0x53 must fail
+# the check, and so must the other grade's ID. The grade's patch on a port
+# with one more line at its head must fail to apply.
+METAL_NEGATIVE := $(BUILD)/checks/metal_patch_negative
+METAL_OTHER_PATCH := eco/id_register$(if $(GRADE),,_1100).rtl.patch
+
+check-metal-patch-negative: $(METAL_CFG_PORT) $(METAL_OTHER_PATCH)
+	rm -rf $(METAL_NEGATIVE)
+	mkdir -p $(METAL_NEGATIVE)/a/rtl/top $(METAL_NEGATIVE)/b/rtl/top
+	cp rtl/top/dfe_cfg_port.sv $(METAL_NEGATIVE)/a/rtl/top/
+	sed "s/COMMIT_ADDR = 8'h50;/COMMIT_ADDR = 8'h53;/" $(METAL_CFG_PORT) > $(METAL_NEGATIVE)/b/rtl/top/dfe_cfg_port.sv
+	cd $(METAL_NEGATIVE) && ! diff -u a/rtl/top/dfe_cfg_port.sv b/rtl/top/dfe_cfg_port.sv > scratch.patch
+	$(call apply_patch,$(METAL_NEGATIVE)/scratch.patch,.,$(METAL_NEGATIVE)/scratch,rtl/top/dfe_cfg_port.sv)
+	! $(call metal_patch_check,$(METAL_NEGATIVE)/scratch/rtl/top/dfe_cfg_port.sv,$(METAL_ID_VALUE)) \
+	    | tee $(METAL_NEGATIVE)/scratch.log
+	grep -q "^  line .* added: .*COMMIT_ADDR = 8'h53;" $(METAL_NEGATIVE)/scratch.log
+	grep -q '^FAIL check-metal-patch: ' $(METAL_NEGATIVE)/scratch.log
+	$(call apply_patch,$(METAL_OTHER_PATCH),.,$(METAL_NEGATIVE)/other,rtl/top/dfe_cfg_port.sv)
+	! $(call metal_patch_check,$(METAL_NEGATIVE)/other/rtl/top/dfe_cfg_port.sv,$(METAL_ID_VALUE)) \
+	    | tee $(METAL_NEGATIVE)/other.log
+	grep -q '^FAIL check-metal-patch: ' $(METAL_NEGATIVE)/other.log
+	mkdir -p $(METAL_NEGATIVE)/shifted/rtl/top
+	{ echo '// one more line'; cat rtl/top/dfe_cfg_port.sv; } > $(METAL_NEGATIVE)/shifted/rtl/top/dfe_cfg_port.sv
+	! ( $(call apply_patch,$(METAL_RTL_PATCH),$(METAL_NEGATIVE)/shifted,$(METAL_NEGATIVE)/offset,rtl/top/dfe_cfg_port.sv) ) \
+	    | tee $(METAL_NEGATIVE)/offset.log
+	grep -q '^Hunk #1 succeeded at .* (offset 1 line)' $(METAL_NEGATIVE)/offset.log
+	grep -q '^FAIL .* does not apply cleanly' $(METAL_NEGATIVE)/offset.log
+	@echo "PASS check-metal-patch-negative: a patch that changes COMMIT_ADDR and the other grade's ID fail the check, and an offset hunk fails to apply"
+
+.PHONY: metal-rtl metal-tb metal-sources synth-top-metal check-metal-patch check-metal-patch-negative
+
+# Metal ECO of the released top: the leakage ECO's database, rewired on its
+# spare cells (eco/metal.tcl). The tile stays the leakage ECO's.
+$(TOP_DIR)/metal/hoiho_dfe.spef: $(call sums,$(TOP_DIR)/eco/hoiho_dfe.odb $(TILE_ECO_VIEWS) eco/metal.tcl $(TOP_COMMON))
+	$(if $(PNR_RUN),,$(error PNR_RUN is not set, see tools/tools.mk))
+	@mkdir -p $(@D)
+	DESIGN=hoiho_dfe GRADE=$(GRADE) STAGE=metal BUILD_DIR=$(TOP_DIR) PNR_HOOKS=$(PNR_HOOKS) START=$(TOP_DIR)/eco/hoiho_dfe \
+	OUT_DIR=$(TOP_DIR)/metal ID_VALUE=$(METAL_ID_VALUE) TILE_VIEWS_DIR=$(TILE_DIR)/eco/views \
+	$(STAGE_TIME) -o $(TOP_DIR)/metal/hoiho_dfe.time $(PNR_RUN) eco/metal.tcl > $(TOP_DIR)/metal/hoiho_dfe.log 2>&1 \
+	    || { tail -n 40 $(TOP_DIR)/metal/hoiho_dfe.log; exit 1; }
+	@grep -E '^eco: [0-9]+ spares' $(TOP_DIR)/metal/hoiho_dfe.log
+	@echo "hoiho_dfe metal: `cat $(TOP_DIR)/metal/hoiho_dfe.time`"
+
+$(TOP_DIR)/metal/hoiho_dfe.def $(TOP_DIR)/metal/hoiho_dfe.odb $(TOP_DIR)/metal/hoiho_dfe.v: $(TOP_DIR)/metal/hoiho_dfe.spef ;
+
+$(TOP_DIR)/metal/hoiho_dfe.gds: $(call sums,$(TOP_DIR)/metal/hoiho_dfe.def $(TILE_DIR)/eco/dfe_tile.gds \
+		$(TILE_DIR)/eco/views/dfe_tile.lef flow/gds_merge.py)
+	$(call gds_merge,$(TOP_DIR)/metal/hoiho_dfe.def,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	    $(TILE_DIR)/eco/views/dfe_tile.lef,$(TILE_DIR)/eco/dfe_tile.gds,fakeregfile_128x64|fakeram7_64x256)
+
+$(eval $(call top_view_rules,$(TOP_DIR)/metal,$(TOP_DIR)/metal/views,$(TILE_DIR)/eco/views,top-metal))
+TOP_METAL_VIEWS = $(TOP_DIR)/metal/views/hoiho_dfe.lef $(TILE_CORNERS:%=$(TOP_DIR)/metal/views/hoiho_dfe_%.lib)
+
+top-metal: $(TOP_DIR)/metal/hoiho_dfe.gds $(TOP_METAL_VIEWS)
+
+.PHONY: top-metal
+
+# The whole RTL of revision 1, for checks that read a folder of it
+METAL_RTL_TREE := $(METAL)/rtl_tree
+
+$(METAL_RTL_TREE)/top/dfe_cfg_port.sv: $(METAL_CFG_PORT) $(call sums,$(sort $(wildcard rtl/*.sv rtl/*/*.sv)))
+	rm -rf $(METAL_RTL_TREE)
+	mkdir -p $(METAL_RTL_TREE)
+	cp -r rtl/. $(METAL_RTL_TREE)/
+	cp $(METAL_CFG_PORT) $@
+
+metal-rtl-tree: $(METAL_RTL_TREE)/top/dfe_cfg_port.sv
+
+.PHONY: metal-rtl-tree
+
+# floorplan and scan targets of the metal revision's top; the spares that the
+# ECO wired are named by its report
+check-floorplan-metal: $(TOP_DIR)/metal/hoiho_dfe.def
+	DESIGN=hoiho_dfe DEF=$< SPARES_USED=$(TOP_DIR)/metal/reports/metal_eco.txt \
+	    $(LAYOUT_VIEWER) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-metal
