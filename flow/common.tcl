@@ -236,6 +236,15 @@ proc set_route_settings {} {
     }
 }
 
+# Both modes hold scan_en by case analysis, which hides its tree from repair,
+# but sign-off still limits its slew. Repair sees it free, in functional mode.
+proc repair_design_with_scan_enable {} {
+    set scan_enable [get_ports scan_en]
+    unset_case_analysis $scan_enable
+    repair_design
+    set_case_analysis 0 $scan_enable
+}
+
 proc set_cell_choice {} {
     global dont_use_cells
     set_dont_use $dont_use_cells

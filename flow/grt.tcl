@@ -21,7 +21,7 @@ file rename -force $reports/timing.txt $reports/timing_before.txt
 
 # repair
 global_route -start_incremental
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

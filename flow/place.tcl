@@ -13,7 +13,7 @@ report_worst_slack -max > [file join $stage_dir reports global_place_slack.txt]
 
 # electrical repair
 buffer_ports
-repair_design
+repair_design_with_scan_enable
 foreach flavor $flavors {
     repair_tie_fanout -separation 2 */TIELOx1_ASAP7_75t_$flavor/L
     repair_tie_fanout -separation 2 */TIEHIx1_ASAP7_75t_$flavor/H
