@@ -205,13 +205,15 @@ early-top: $(TOP_SYNTH)/hoiho_dfe.v
 BENCH_TARGETS ?= bench-tile bench-top
 MODEL_TARGETS ?= model-test
 CHECK_TARGETS ?= equiv-tile check-floorplan-tile check-floorplan-top check-xcheck check-vt-mix check-scan-tile
-SIGNOFF_TARGETS ?= signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-checks signoff-checks-eco \
-    handoff-grade check-handoff-sdc check-handoff-sdc-negative
+SIGNOFF_TARGETS ?= signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-top-metal signoff-checks \
+    signoff-checks-eco signoff-checks-metal handoff-grade check-handoff-sdc check-handoff-sdc-negative \
+    handoff-metal check-handoff-sdc-metal
 
 # Whole sign-off of each level, the tile first: the top's check of its
 # hardened blocks reads the tile's report from build/signoff/dfe_tile. The
 # leakage ECO of each level has a configuration of its own. One whole run
-# goes at a time, in the order tile, tile ECO, top, top ECO.
+# goes at a time, in the order tile, tile ECO, top, top ECO and the top of
+# metal revision 1 (eco/metal.mk).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the release bars
 # (make release) then compare with.
 SIGNOFF_FLAGS ?=
@@ -234,6 +236,7 @@ signoff-top-eco: signoff-top top-eco
 release-grade:
 	$(SIGNOFF) $(call config,dfe_tile,_eco) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_dfe_tile_eco
 	$(SIGNOFF) $(call config,hoiho_dfe,_eco) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_hoiho_dfe_eco
+	$(MAKE) release-metal
 
 # make signoff, release and handoff serve every grade, 1.0 GHz first, one
 # after the other; the -grade targets serve the one that GRADE names.
@@ -373,14 +376,15 @@ signoff:
 	$(foreach grade,$(ALL_GRADES),$(MAKE) signoff-grade GRADE=$(call grade_value,$(grade)) &&) true
 
 handoff:
-	$(foreach grade,$(ALL_GRADES),$(MAKE) handoff-grade GRADE=$(call grade_value,$(grade)) &&) true
+	$(foreach grade,$(ALL_GRADES),$(MAKE) handoff-grade handoff-metal GRADE=$(call grade_value,$(grade)) &&) true
 
 FORCE:
 
 # continuous integration, the README's test command: the function checks at
 # both levels, the bench at 0.8 ns and with each grade's configuration, the
 # flow through placement, equivalence of the placed tile, early sign-off of
-# every level of every grade and the floorplan targets. The grades' bench
+# every level of every grade, the floorplan targets with the spare cells, and
+# the patches, design description and bench of each grade's metal revision. The grades' bench
 # runs stand in for the bench at 0.909 ns.
 ci:
 	$(MAKE) model-test
@@ -388,7 +392,9 @@ ci:
 	$(MAKE) $(filter %-0800,$(BENCH_PERIOD_RUNS))
 	$(foreach grade,$(GRADES),$(MAKE) bench-tile bench-top GRADE=$(grade) &&) true
 	$(MAKE) tile-place top-place
-	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-negative
+	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-negative check-floorplan-spares-negative
+	$(foreach grade,$(ALL_GRADES),$(MAKE) check-metal-patch check-metal-patch-negative bench-top-metal \
+	    GRADE=$(call grade_value,$(grade)) &&) true
 	$(MAKE) check-xcheck check-xcheck-negative check-vt-mix check-vt-mix-negative
 	$(MAKE) check-scan-tile check-scan-negative
 	$(MAKE) equiv-tile

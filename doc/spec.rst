@@ -1205,6 +1205,58 @@ themselves, the control flops and leakage. The figure is taken from the
 activity of the bench run ``workload``, which marks a full-load window and
 an idle window, and is to be measured.
 
+Metal revision
+--------------
+
+Revision 1 of each grade changes the released top, the database after the
+leakage ECO, in metal and vias only. It adds the ``ID`` register of the
+interface description, and the tile stays as released, with its spares
+unused. The ECO finds every object by query: the read data registers of the
+register port by name, the address bits at the ``cfg_addr`` port buffers,
+the configuration reset at its synchronizer's output, and the spares among
+the port's three groups, the nearest free one of each kind.
+
+.. list-table:: Spares wired by the metal ECO
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Function
+     - Cells
+   * - ``cfg_addr`` = 0x52 and out of reset (``hit_n`` low)
+     - ``NAND3x1`` on bits 6, 4 and 1, two ``NOR3x1`` on bits 7, 5, 3
+       and on bits 2, 0 with the ``NAND3``, and a ``NAND3x1`` that joins
+       them with the running level of the configuration reset
+   * - Bits 0, 8 and 10 (and 4 in the 1.1 GHz grade)
+     - an ``INVx2`` on the old D and a ``NAND2x1`` with ``hit_n``, each, so
+       that D becomes old D or hit
+   * - Bits 12, 14 and 15, whose D was tied low
+     - one ``INVx2`` that gives hit, on all three D pins
+
+That is 11 spares in the 1.0 GHz grade and 13 in the 1.1 GHz grade. The
+read data registers still load 0 in reset, because hit includes the reset,
+and the old D already does. The running level (high out of reset) is taken
+from the net of the reset synchronizer's buffer tree whose driver is
+nearest the read data registers. The synchronizer's own output is a weak
+flop output, and a branch from it to the spares broke the slew limit (0.45
+ns against 0.32 ns) in the first trial.
+
+The router routes the changed nets, 32 and 36 of them, and makes way by
+moving wires of other nets. We give every other net the last say, and still
+a few hundred nets near the register port move, on M1 to M7 and their vias.
+So revision 1 changes the masks of M1 to M7 and V1 to V6. M8, M9 and their
+vias V7 to V9, which carry only the supply, stay as they are, as do every
+cell, place, fill cell and the clock tree. A narrower set of masks would
+need a router that holds other nets' wires in place, which ours does not;
+giving it fewer layers makes it route every net with wire above them
+anew.
+
+The metal configurations hold this with a frozen table on the leakage ECO's
+DEF (ports, clock tree, placement, base layers, pins, pin order and outline,
+and the layers M8, M9, V0 and V7 to V9) and with goals of their own: no cell
+added, removed, moved or resized. Every limit and goal of the leakage ECO's
+configuration holds for revision 1 as well, leakage included, since the
+same cells are there.
+
 Test
 ----
 

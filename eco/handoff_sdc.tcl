@@ -15,7 +15,8 @@ set source_sdc [file join constraints $sdc_stem.$mode.sdc]
 # parasitics go in ahead of the constraints, also as at sign-off, so that
 # the arrivals that choose the register are the routed ones.
 read_libs $corner
-set eco [file join $build_dir eco $design]
+set source_stage [expr {[info exists ::env(SOURCE_STAGE)] ? $::env(SOURCE_STAGE) : "eco"}]
+set eco [file join $build_dir $source_stage $design]
 read_db $eco.odb
 read_spef $eco.spef
 set ::clock_tree_built 1
@@ -45,7 +46,7 @@ set lines [lmap line $lines {
 set mode_name [dict get {func functional shift "scan shift"} $mode]
 set channel [open [file join $out_dir $name.sdc] w]
 puts $channel "# $design, $mode_name mode at the $corner corner (ps, fF), from $source_sdc"
-puts $channel "# on the layout after the leakage ECO. Port budgets count from the register clock"
+puts $channel "# on the layout [dict get {eco {after the leakage ECO} metal {of metal revision 1}} $source_stage]. Port budgets count from the register clock"
 puts $channel "# pin given as -reference_pin, the one nearest the mean clock arrival at this corner."
 puts $channel "set_units -time ps -capacitance fF"
 puts $channel [join $lines \n]

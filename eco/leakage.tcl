@@ -38,7 +38,7 @@ proc worst_slack {side} {
 
 proc report_leakage {label} {
     global out_dir
-    report_power -scene func_typical > [file join $out_dir reports power_$label.txt]
+    report_power -scene func_typical -digits 6 > [file join $out_dir reports power_$label.txt]
 }
 
 # A pin's slack is the worst of every scene.

@@ -150,3 +150,68 @@ check-floorplan-metal: $(TOP_DIR)/metal/hoiho_dfe.def
 	    $(LAYOUT_VIEWER) scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan-metal
+
+# Hand-off set of metal revision 1, beside revision 0's: the metal ECO's top
+# with the leakage ECO's tile, and constraints of the top written on the
+# metal revision's layout.
+HANDOFF_METAL := $(BUILD)/handoff_metal
+TOP_METAL_SDCS = $(foreach corner,$(TILE_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+    $(TOP_DIR)/handoff_sdc_metal/hoiho_dfe_$(corner).$(mode).sdc))
+TOP_METAL_SDC_INPUTS = $(TOP_DIR)/metal/hoiho_dfe.odb $(TOP_DIR)/metal/hoiho_dfe.spef $(TILE_ECO_VIEWS) \
+    eco/handoff_sdc.tcl $(TOP_COMMON) $(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,hoiho_dfe,$(mode))) /opt/signoff/sdc.tcl
+
+$(TOP_DIR)/handoff_sdc_metal/inputs.sha256: FORCE $(TOP_DIR)/metal/hoiho_dfe.spef $(TILE_ECO_VIEWS)
+	$(call refresh_stamp,$@,$(TOP_METAL_SDC_INPUTS),$(shell $(PNR_VERSION)))
+
+$(TOP_DIR)/handoff_sdc_metal/hoiho_dfe_%.sdc: $(TOP_DIR)/handoff_sdc_metal/inputs.sha256
+	$(call handoff_sdc_stage,hoiho_dfe,STAGE=handoff_sdc_metal SOURCE_STAGE=metal TILE_VIEWS_DIR=$(TILE_DIR)/eco/views)
+
+handoff-metal: tile-eco top-metal $(call handoff_sdc_files,dfe_tile) $(TOP_METAL_SDCS)
+	rm -rf $(HANDOFF_METAL)
+	mkdir -p $(HANDOFF_METAL)/dfe_tile $(HANDOFF_METAL)/hoiho_dfe
+	cp $(TILE_DIR)/eco/dfe_tile.gds $(TILE_DIR)/eco/dfe_tile.v $(TILE_DIR)/eco/views/dfe_tile.lef $(HANDOFF_METAL)/dfe_tile/
+	cp $(TOP_DIR)/metal/hoiho_dfe.gds $(TOP_DIR)/metal/hoiho_dfe.v $(TOP_DIR)/metal/views/hoiho_dfe.lef $(HANDOFF_METAL)/hoiho_dfe/
+	for corner in $(TILE_CORNERS); do \
+	    cp $(TILE_DIR)/eco/views/dfe_tile_$$corner.lib $(HANDOFF_METAL)/dfe_tile/ && \
+	    cp $(TILE_DIR)/eco/dfe_tile.spef $(HANDOFF_METAL)/dfe_tile/dfe_tile_$$corner.spef && \
+	    cp $(TOP_DIR)/metal/views/hoiho_dfe_$$corner.lib $(HANDOFF_METAL)/hoiho_dfe/ && \
+	    cp $(TOP_DIR)/metal/hoiho_dfe.spef $(HANDOFF_METAL)/hoiho_dfe/hoiho_dfe_$$corner.spef || exit 1; \
+	    for mode in $(HANDOFF_MODES); do \
+	        cp $(TILE_DIR)/handoff_sdc/dfe_tile_$$corner.$$mode.sdc $(HANDOFF_METAL)/dfe_tile/ && \
+	        cp $(TOP_DIR)/handoff_sdc_metal/hoiho_dfe_$$corner.$$mode.sdc $(HANDOFF_METAL)/hoiho_dfe/ || exit 1; \
+	    done; \
+	done
+	cd $(HANDOFF_METAL) && { echo "metal revision 1, ID $(METAL_ID_VALUE)"; \
+	    echo "commit $$(git -C $(CURDIR) rev-parse HEAD)$$(git -C $(CURDIR) diff --quiet HEAD -- . \
+	    ':!runs/signoff.csv' || echo ' with local changes')"; \
+	    find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > MANIFEST
+	@cat $(HANDOFF_METAL)/MANIFEST
+
+check-handoff-sdc-metal: handoff-metal $(CHECK_LIBS_SS) $(CHECK_LIBS_TT) $(CHECK_LIBS_FF)
+	$(subst --handoff $(HANDOFF),--handoff $(HANDOFF_METAL),$(handoff_sdc)) $(foreach case,$(HANDOFF_SDC_CASES),--case $(case)) \
+	    --work $(CHECKS)/handoff_sdc_metal
+
+# Views of the metal revision, committed beside revision 0's
+update-views-metal: top-metal
+	mkdir -p views/$(call stem,hoiho_dfe)_metal
+	for file in hoiho_dfe.lef $(TILE_CORNERS:%=hoiho_dfe_%.lib); do \
+	    cp $(TOP_DIR)/metal/views/$$file views/$(call stem,hoiho_dfe)_metal/$$file || exit 1; done
+
+# sign-off of the metal revision, after the leakage ECO's
+signoff-top-metal: signoff-top-eco top-metal synth-top-metal metal-sources
+	$(SIGNOFF) $(call config,hoiho_dfe,_metal) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hoiho_dfe_metal
+
+signoff-checks-metal: top-metal
+	$(MAKE) project-checks check-floorplan-metal CHECK_STAGE=metal
+
+release-metal:
+	$(SIGNOFF) $(call config,hoiho_dfe,_metal) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_hoiho_dfe_metal
+
+.PHONY: handoff-metal check-handoff-sdc-metal update-views-metal signoff-top-metal signoff-checks-metal release-metal
+
+# lock, design description and bench of the metal revision, on the patched
+# copies
+bench-top-metal: metal-sources
+	$(SIGNOFF) $(call config,hoiho_dfe,_metal) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top_metal
+
+.PHONY: bench-top-metal

@@ -38,7 +38,7 @@ proc port_signal {name} {
     return $net
 }
 
-# the register port's unused spare of a kind nearest a point
+# the unused spare of a kind nearest a point, from any group of the top
 set used {}
 proc take_spare {cell point} {
     global used
@@ -46,7 +46,7 @@ proc take_spare {cell point} {
     set best_distance 1e30
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![string match spare_cfg_port_* $name] || $name in $used} continue
+        if {![string match spare_* $name] || $name in $used} continue
         if {[[$inst getMaster] getName] ne "${cell}_ASAP7_75t_R"} continue
         lassign [centre $inst] x y
         set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
@@ -55,7 +55,7 @@ proc take_spare {cell point} {
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "no spare $cell left in the register port's groups" }
+    if {$best eq ""} { error "no spare $cell left" }
     lappend used [$best getName]
     $best setDoNotTouch 0
     return $best
@@ -121,8 +121,49 @@ set y 0
 foreach inst $registers { lassign [centre $inst] dx dy; incr x $dx; incr y $dy }
 set port_centre [list [expr {$x / 16}] [expr {$y / 16}]]
 
+# The synchronized configuration reset leaves its flop on QN (high in reset)
+# and fans out through buffers and inverters. The decode takes the running
+# level (high out of reset) from the net of that tree whose driver is
+# nearest the read data registers, so that the flop's own net gets no long
+# branch.
+proc running_level {qn_net point} {
+    set best ""
+    set best_distance 1e30
+    set queue [list [list $qn_net 0]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inverted
+        if {[$net getName] in $seen} continue
+        lappend seen [$net getName]
+        if {$inverted} {
+            set driver [$net getFirstOutput]
+            lassign [centre [$driver getInst]] x y
+            set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![regexp {^(BUF|INV|HB)} $master kind]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+                }
+            }
+        }
+    }
+    if {$best eq ""} { error "no running level of the configuration reset found" }
+    puts "eco: running level from [$best getName], [format %.1f [um $best_distance]] um from the read data registers"
+    return $best
+}
+
 # hit = configuration reset over and cfg_addr == 0x52, and hit_n its complement
 set in_reset [[[inst_named {u_config_reset.rst_n$_DFF_P_}] findITerm QN] getNet]
+set running [running_level $in_reset $port_centre]
 for {set bit 0} {$bit < 8} {incr bit} { set address($bit) [port_signal cfg_addr\[$bit\]] }
 set ones {}
 set zeros {}
@@ -137,8 +178,6 @@ set zeros_high [new_net eco_id_zeros_a]
 gate NOR3x1 $port_centre $zeros_high [lrange $zeros 0 2]
 set rest_high [new_net eco_id_zeros_b]
 gate NOR3x1 $port_centre $rest_high [concat [lrange $zeros 3 4] [list $ones_low]]
-set running [new_net eco_id_running]
-gate INVx2 $port_centre $running [list $in_reset]
 set hit_n [new_net eco_id_hit_n]
 gate NAND3x1 $port_centre $hit_n [list $zeros_high $rest_high $running]
 set hit ""
@@ -155,7 +194,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
     if {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
         if {$hit eq ""} {
             set hit [new_net eco_id_hit]
-            gate INVx2 $port_centre $hit [list $hit_n]
+            gate INVx2 $point $hit [list $hit_n]
         }
         rewire $inst D $hit
         puts "eco: [$inst getName]/D $bit from [$old getName] (tie) to eco_id_hit"
@@ -192,14 +231,15 @@ foreach name $touched {
 global_route -end_incremental -congestion_report_file [file join $out_dir reports congestion.rpt]
 # The router makes way by moving wires of other nets; those give way last.
 # A further call goes on from the last one's wires, around the places where
-# the spares' pins crowd the lower layers.
+# the spares' pins crowd the lower layers, each with a seed of its own, so
+# that a knot that one start leaves can open in the next.
 set held {}
 foreach net [$block getNets] {
     if {[$net getName] ni $touched && ![$net isSpecial] && [$net getWire] ne "NULL"} { lappend held [$net getName] }
 }
 puts "eco: [llength $held] routed nets give way last"
 for {set call 1} {$call <= $metal_eco_route_calls} {incr call} {
-    detailed_route -first_nets $held -output_drc [file join $out_dir reports drc.rpt] \
+    detailed_route -first_nets $held -or_seed $call -output_drc [file join $out_dir reports drc.rpt] \
         -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
     set violations [detailed_route_num_drvs]
     puts "eco: detailed route call $call leaves $violations violations"

@@ -58,7 +58,15 @@ ports, whose locked budgets leave 479 ps inside the block at 0.909 ns:
      - 5.5 / 7.3 / 87.2%
 
 The 1.1 GHz columns are those of the layouts with release 1.0's pins (see
-below).
+below), and every figure in the table is the flow's own, from the reports of
+each stage of the grade's layouts built at commit 4bd0618 (the run table's
+rows ``grade_1100_closing``). The release run at commit 69a8114 built the
+grade again from an empty build folder, and those are the released
+layouts. Its Vt-mix check on their final databases gives SLVT 4.4% and RVT
+74.4% for the tile and SLVT 4.5% and RVT 89.2% for the top (the project
+checks of runs/excerpts/release_1_1.checks.txt), against 5.0% and 5.5% SLVT
+in the table. The release's figures are the grade's; the table's show how
+it closed.
 
 Pins
 ----
