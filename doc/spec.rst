@@ -1197,6 +1197,50 @@ The grade's closed levels use more SLVT and LVT than 1.0's, so the ECO has
 more to take back. The top saves 6.4 uW of its 10.4 uW of cell leakage
 here, against 0.7 uW at 1.0 GHz.
 
+Release 1.2 rebuilds both grades with spare cells in the base layers (see
+Spare cells), so the goals are derived again, by the same method, from the
+new closed layouts: the ECO's own estimate after the swaps plus the gap
+between the sign-off's figure and the ECO's estimate on the closed layout,
+rounded up to the next 0.5 uW. The closed figures are the sign-off's power
+check on the closed layouts of commit 50d0785 (run ``leakage_goals_1_2``).
+
+.. list-table:: Leakage goals of release 1.2 after the ECO, at TT
+   :header-rows: 1
+   :widths: 22 14 30 14 20
+
+   * - Level
+     - Closed
+     - ECO's estimate, before to after
+     - Goal
+     - Goal before 1.2
+   * - ``dfe_tile``, 1.0 GHz
+     - 0.14170 mW
+     - 0.14040 to 0.13386 mW
+     - 0.1355 mW
+     - 0.135 mW
+   * - ``hoiho_dfe``, 1.0 GHz
+     - 0.26230 mW
+     - 0.26182 to 0.26179 mW
+     - 0.2625 mW
+     - 0.2622 mW
+   * - ``dfe_tile``, 1.1 GHz
+     - 0.13847 mW
+     - 0.13764 to 0.13543 mW
+     - 0.1365 mW
+     - 0.137 mW
+   * - ``hoiho_dfe``, 1.1 GHz
+     - 0.27101 mW
+     - 0.27017 to 0.26198 mW
+     - 0.2630 mW
+     - 0.2625 mW
+
+The 1.0 GHz tile's goal was the ECO's estimate alone before; with the gap
+it rises by 0.5 uW. The spare cells' own leakage is about 15 nW in a tile
+and 13 nW in the top (see Spare cells), under 0.02% of either figure, so
+the goals move with the rebuilt layouts, not with the spares. Metal
+revision 1 has the same cells as its leakage ECO, so its configuration
+keeps that ECO's goal.
+
 Idle power, with ``smp_valid`` low and the clock running at the block pin,
 must be at most 15% of the full-load standard-cell power. With the source
 stopped the tiles drain and stop, and each datapath register sits behind a

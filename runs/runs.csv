@@ -48,3 +48,7 @@ ci_1_1,2026-12-22 69a8114,all,ci,,,,,,,,fresh clone: bash .ci/run stopped at che
 ci_1_1,2026-12-22 b9f2a16,all,ci,,,,,,,,fresh clone with an empty home folder: bash .ci/run passed in 1265 s beside the release run
 drc_windows_1100,2026-12-22 deffc13,hoiho_dfe_1100_eco,drc,,,,,0,,,seeds 5 25 18 13 23 added on the same GDS (sha256 19f4596c...): 861 of 924 windows judged (93.2%) in twenty-five draws; no marker
 ci_1_1,2026-12-22 54f30e6,all,ci,,,,,,,,fresh clone with an empty home folder: bash .ci/run passed in 1002 s
+leakage_goals_1_2,2026-12-22 50d0785,dfe_tile,signoff,,,,,,,,power check of the closed layout: leakage 0.14170 mW; ECO estimate 0.14040 to 0.13386 mW; goal 0.1355 mW
+leakage_goals_1_2,2026-12-22 50d0785,hoiho_dfe,signoff,,,,,,,,power check of the closed layout: leakage 0.26230 mW; ECO estimate 0.26182 to 0.26179 mW; goal 0.2625 mW
+leakage_goals_1_2,2026-12-22 50d0785,dfe_tile_1100,signoff,,,,,,,,power check of the closed layout: leakage 0.13847 mW; ECO estimate 0.13764 to 0.13543 mW; goal 0.1365 mW
+leakage_goals_1_2,2026-12-22 50d0785,hoiho_dfe_1100,signoff,,,,,,,,power check of the closed layout: leakage 0.27101 mW; ECO estimate 0.27017 to 0.26198 mW; goal 0.2630 mW

@@ -15,7 +15,7 @@ reason = "a Vt swap keeps the logic, every place and every wire"
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.137
+max = 0.1365
 
 [[rebuilt]]
 committed = "views/dfe_tile_1100/dfe_tile.lef"

@@ -40,7 +40,7 @@ extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.2625
+max = 0.2630
 
 [[rebuilt]]
 committed = "views/hoiho_dfe_1100/hoiho_dfe.lef"

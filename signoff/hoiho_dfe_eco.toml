@@ -39,7 +39,7 @@ extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.2622
+max = 0.2625
 
 [[rebuilt]]
 committed = "views/hoiho_dfe/hoiho_dfe.lef"

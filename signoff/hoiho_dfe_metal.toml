@@ -57,7 +57,7 @@ max = 0
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.2622
+max = 0.2625
 
 [[rebuilt]]
 committed = "views/hoiho_dfe_metal/hoiho_dfe.lef"
