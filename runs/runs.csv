@@ -52,3 +52,14 @@ leakage_goals_1_2,2026-12-22 50d0785,dfe_tile,signoff,,,,,,,,power check of the 
 leakage_goals_1_2,2026-12-22 50d0785,hoiho_dfe,signoff,,,,,,,,power check of the closed layout: leakage 0.26230 mW; ECO estimate 0.26182 to 0.26179 mW; goal 0.2625 mW
 leakage_goals_1_2,2026-12-22 50d0785,dfe_tile_1100,signoff,,,,,,,,power check of the closed layout: leakage 0.13847 mW; ECO estimate 0.13764 to 0.13543 mW; goal 0.1365 mW
 leakage_goals_1_2,2026-12-22 50d0785,hoiho_dfe_1100,signoff,,,,,,,,power check of the closed layout: leakage 0.27101 mW; ECO estimate 0.27017 to 0.26198 mW; goal 0.2630 mW
+release_1_2,2026-12-22 75bf4c1,dfe_tile,signoff,43.8,,7.7,,0,18728,,closed; SIGNOFF PASS; leakage 0.14170 mW
+release_1_2,2026-12-22 75bf4c1,dfe_tile_eco,signoff,25.0,,7.7,,0,18728,,leakage ECO; SIGNOFF PASS; leakage 0.13430 mW; 2219 cells swapped
+release_1_2,2026-12-22 75bf4c1,hoiho_dfe,signoff,134.4,,10.4,,0,16970,,closed; SIGNOFF PASS; leakage 0.26230 mW
+release_1_2,2026-12-22 75bf4c1,hoiho_dfe_eco,signoff,118.3,,10.4,,0,16970,,leakage ECO; SIGNOFF PASS; leakage 0.26225 mW; 19 cells swapped
+release_1_2,2026-12-22 75bf4c1,hoiho_dfe_metal,signoff,118.3,,10.4,,0,16970,,metal revision 1; SIGNOFF PASS; 11 spares wired; 355 nets rerouted; frozen 13 items 0 changes
+release_1_2,2026-12-22 75bf4c1,dfe_tile_1100,signoff,24.2,,7.6,,0,19394,,closed; SIGNOFF PASS; leakage 0.13847 mW
+release_1_2,2026-12-22 75bf4c1,dfe_tile_1100_eco,signoff,22.9,,7.6,,0,19394,,leakage ECO; SIGNOFF PASS; leakage 0.13596 mW; 1735 cells swapped
+release_1_2,2026-12-22 75bf4c1,hoiho_dfe_1100,signoff,64.4,,3.6,,0,16782,,closed; SIGNOFF PASS; leakage 0.27101 mW
+release_1_2,2026-12-22 75bf4c1,hoiho_dfe_1100_eco,signoff,13.9,,4.1,,0,16782,,leakage ECO; SIGNOFF PASS; leakage 0.26253 mW; 1456 cells swapped
+release_1_2,2026-12-22 75bf4c1,hoiho_dfe_1100_metal,signoff,13.7,,4.1,,0,16782,,metal revision 1; SIGNOFF PASS; 13 spares wired; 189 nets rerouted; frozen 13 items 0 changes
+release_1_2,2026-12-22 75bf4c1,all,signoff,,,,,0,,,make -j3 signoff from an empty build folder: SIGNOFF PASS at all ten configurations and every project check in 12761 s
