@@ -7,7 +7,8 @@ own logic. The chip places it four times, once for each quarter of the line.
 Its ports, registers and resets are given in the Hoiho-DFE interface, and its
 structure, floorplan and clocking in the Hoiho-DFE specification. These notes
 give what the chip team needs around them, for both speed grades of the
-block, release 1.0 at 1.0 GHz and release 1.1 at 1.1 GHz.
+block, release 1.0 at 1.0 GHz and release 1.1 at 1.1 GHz, and for both
+metal revisions of release 1.2.
 
 Speed grades
 ------------
@@ -87,6 +88,54 @@ constraints.
 Below, figures given for release 1.0 or for runs ``release_1_0`` and
 ``release_1_0_1`` are those of the 1.0 GHz grade. Where a section gives only
 those, they do not hold for the 1.1 GHz grade unless the section says so.
+
+Metal revisions
+---------------
+
+Release 1.2 gives each grade two revisions of the top level on one set of
+base layers, which carry spare cells at both levels (the Hoiho-DFE
+specification, Floorplan, "Spare cells"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Revision
+     - Files
+     - ``ID`` at 0x52
+   * - 0
+     - ``build/handoff/`` (1.0 GHz), ``build/1100/handoff/`` (1.1 GHz): the
+       leakage ECO's top and tile; views in ``views/hoiho_dfe/``,
+       ``views/hoiho_dfe_1100/`` and the tile's folders
+     - reads 0 (no ``ID`` register)
+   * - 1
+     - ``build/handoff_metal/`` (1.0 GHz), ``build/1100/handoff_metal/``
+       (1.1 GHz): the metal ECO's top with revision 0's tile; top views in
+       ``views/hoiho_dfe_metal/`` and ``views/hoiho_dfe_1100_metal/``
+     - 0xD501 (1.0 GHz), 0xD511 (1.1 GHz)
+
+``make handoff`` builds all four sets. The first line of each revision 1
+``MANIFEST`` names the revision and its ``ID`` value; a revision 0
+``MANIFEST`` has no such line. The tile's files are the same in both
+revisions of a grade, byte for byte.
+
+Firmware reads ``ID`` through the register port like any other register,
+at any time after the configuration reset ends, the first cycle included.
+A read of 0 means revision 0, whose grade the chip's own records must give;
+0xD5 in bits 15:8 means this block, with the grade in bits 7:4 and the
+revision in bits 3:0 (the Hoiho-DFE interface, register map,
+"Identification"). A write to 0x52 is acknowledged and ignored.
+
+Masks. Revision 1 changes the top's metal M1 to M7 and vias V1 to V6: the
+spare cells that it wires have their pins on M1, and the router moved
+neighbouring wires on the layers up to M7 to route them. It adds, moves,
+resizes and removes no cell, and leaves the base layers, V0, M8, V7, V8,
+M9 and V9, the pins and the outline as in revision 0; the metal
+configurations' frozen check holds each of these. Masks of the base layers
+and of V0, M8, V7, V8, M9 and V9 are therefore shared between the
+revisions. The tile's masks do not change. The two revisions have the same
+abstract and pins; their timing views differ only by the timing of paths
+inside the register port, which the ``ID`` read adds.
 
 Deliverables
 ------------

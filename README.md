@@ -1,4 +1,4 @@
-# Hoiho-DFE, release 1.1
+# Hoiho-DFE, release 1.2
 
 Hoiho-DFE is the 4x4 real MIMO decision-feedback equalizer of one quarter of
 a 28 GBd DP-QPSK line, hardened on ASAP7. It takes eight symbols per clock
@@ -10,142 +10,135 @@ at up to eight per clock. A register port on its own 250 MHz clock loads the
 coefficients, which every tile takes at a block boundary. The chip places
 the block, `hoiho_dfe`, four times.
 
-The block comes in two speed grades. Release 1.0 runs the core clock `clk`
-at 1.0 GHz, and release 1.1 adds a grade at 1.1 GHz (0.909 ns). Both grades
-are built from the same RTL, on the same outlines (tile 88.56 x 88.56 um,
-top 416.016 x 213.3 um) and with the same pins, so either drops into the
-other's place. `make ... GRADE=1100` builds the 1.1 GHz grade under
-`build/1100/`, and `make signoff`, `make release` and `make handoff` serve
-both grades.
+The block comes in two speed grades, `clk` at 1.0 GHz and at 1.1 GHz
+(0.909 ns), built from the same RTL on the same outlines (tile 88.56 x
+88.56 um, top 416.016 x 213.3 um) and with the same pins. `make ...
+GRADE=1100` builds the 1.1 GHz grade under `build/1100/`; `make signoff`,
+`make release` and `make handoff` serve both grades.
+
+Release 1.2 puts spare cells into the base layers of both levels of both
+grades, and adds metal revision 1 of each grade's top: a read-only `ID`
+register at 0x52 (block code 0xD5, grade, revision; 0xD501 at 1.0 GHz and
+0xD511 at 1.1 GHz), made only from the top's spare cells and metal on the
+released top. Revision 0, the top without the change, reads 0 there. The
+register's RTL and bench changes are patches in `eco/` that make applies to
+copies under `build/metal/`; `rtl/` and `tb/` are as in release 1.1.
 
 ![Top level of the 1.1 GHz grade: eight tiles in two rows around the spine, the reorder memories at the east edge](doc/images/hoiho_dfe_1100.release.png)
 
-The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
-[doc/design_review.rst](doc/design_review.rst), and the notes for chip
-integration, which say how to pick a grade, are in
-[doc/integration.rst](doc/integration.rst). The tools of the flow, their
-versions and the step each one runs are listed in
+The specification is [doc/spec.rst](doc/spec.rst) (spare cells: Floorplan;
+the ECO: Metal revision), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the review of the plan and of the
+ID register is in [doc/design_review.rst](doc/design_review.rst), and the
+notes for chip integration, which say how to pick a grade and a revision,
+are in [doc/integration.rst](doc/integration.rst). The tools of the flow,
+their versions and the step each one runs are listed in
 [tools/README.rst](tools/README.rst).
 
 ## Status
 
-Release 1.1 passes the sign-off at both levels of both grades. One
-`make -j3 signoff SIGNOFF_FLAGS=--record`, started on an empty build folder
-at commit 69a8114 (run record [runs/release_1_1.rst](runs/release_1_1.rst)),
-rebuilt both levels of both grades to GDS, ran the leakage ECO of each, and
-gave
+Release 1.2 passes the sign-off at both levels of both grades and on the
+metal revision of each grade's top. One `make -j3 signoff
+SIGNOFF_FLAGS=--record`, started on an empty build folder at commit 75bf4c1
+(run record [runs/release_1_2.rst](runs/release_1_2.rst)), rebuilt both
+levels of both grades to GDS with their spare cells, ran the leakage ECO of
+each level and the metal ECO of each top, and gave in 12,761 s
 
     SIGNOFF PASS dfe_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dfe_tile_eco: 30 passed; not applicable: antenna, levels, faults, record
     SIGNOFF PASS hoiho_dfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS hoiho_dfe_eco: 31 passed; not applicable: antenna, faults, record
+    SIGNOFF PASS hoiho_dfe_metal: 31 passed; not applicable: antenna, faults, record
     SIGNOFF PASS dfe_tile_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dfe_tile_1100_eco: 30 passed; not applicable: antenna, levels, faults, record
     SIGNOFF PASS hoiho_dfe_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS hoiho_dfe_1100_eco: 31 passed; not applicable: antenna, faults, record
+    SIGNOFF PASS hoiho_dfe_1100_metal: 31 passed; not applicable: antenna, faults, record
 
-with every check of the project passing on the routed and on the ECO
-layouts of each grade, and each grade's hand-off constraints checked
-against the block's own. `make release` then ran the four ECO
-configurations at the release bars, against the figures that run recorded
-in `runs/signoff.csv`:
+with every check of the project passing on the routed, the leakage-ECO and
+the metal-revision layouts of each grade, and the hand-off constraints of
+both revisions checked against the block's own. `make release` then ran the
+six ECO configurations at the release bars; its lines are in the run
+record.
 
-    SIGNOFF PASS dfe_tile_eco: 31 passed; not applicable: antenna, levels, faults
-    SIGNOFF PASS hoiho_dfe_eco: 32 passed; not applicable: antenna, faults
-    SIGNOFF PASS dfe_tile_1100_eco: 31 passed; not applicable: antenna, levels, faults
-    SIGNOFF PASS hoiho_dfe_1100_eco: 32 passed; not applicable: antenna, faults
+Changes since release 1.1:
 
-The 1.0 GHz grade's layouts, views and hand-off files are byte for byte
-those of release 1.0.1, whose run records stand
-([runs/release_1_0_1.rst](runs/release_1_0_1.rst)).
+- Spare cells: 16 groups of 18 cells in each tile (288 cells, 1.09% of the
+  tile's other cell area) and 14 groups in the top (252 cells, 1.04% at
+  1.0 GHz and 1.06% at 1.1 GHz), RVT, tied to their group's tie cells,
+  fixed before global placement, off the scan chains. The floorplan check
+  holds their count, cells and reach, with a run that must fail.
+- Both grades closed again with the spares, through their leakage ECOs;
+  the leakage goals were derived again (the specification, Leakage
+  recovery).
+- Metal revision 1 of each grade's top (`eco/metal.tcl`): 11 spares at
+  1.0 GHz and 13 at 1.1 GHz rewired, no cell added, moved, resized or
+  removed; M8, M9, V0 and V7 to V9 unchanged, as the configurations'
+  frozen checks hold. The router moved neighbouring nets on M1 to M7, so
+  masks M1 to M7 and V1 to V6 change.
+- `make handoff` builds the set of each revision for each grade
+  (`build/handoff/`, `build/handoff_metal/` and the same under
+  `build/1100/`).
 
-Changes since release 1.0.1:
-
-- The 1.1 GHz grade: its own functional constraints (`clk` at 909 ps, the
-  same port budgets), design descriptions, sign-off configurations that
-  include its locked limits, and leakage goals derived in the
-  specification (Leakage recovery). The flow closed it as it stood for
-  1.0, with the repairs taking more LVT and SLVT cells
-  ([runs/grade_1100_closing.rst](runs/grade_1100_closing.rst)).
-- The grade's floorplans place every pin where the committed release 1.0
-  abstracts have it, and `check-grade-pins` holds the grade's abstracts to
-  1.0's, so the grade drops into 1.0's place.
-- The tile's port budgets stay at 600 ps in the grade. `make tile-budgets`
-  measures how much of them the routed top uses (the specification, Timing
-  budgets).
-- The Liberty-arc check no longer stops on outputs that drive no load,
-  which the grade's netlists have, and fails on a loaded net without
-  parasitics in its negative run.
-- The screening of DRC seeds, which stopped the sign-off's DRC once its
-  windows were cut, is removed with its make targets.
-- CI runs the testbench through each grade's configuration and the early
-  sign-off of each grade's levels, in place of the bench at 0.909 ns.
-
-Draws of the sign-off's DRC on the 1.1 GHz grade's ECO layouts have judged
-75 of the tile's 81 windows (92.6%) and 861 of the top's 924 (93.2%), with
-no marker ([runs/drc_windows_1100.rst](runs/drc_windows_1100.rst)). The
-1.0 GHz grade's draws, 91.4% and 90.6%, still count, since its GDS is the
-same ([runs/drc_windows.rst](runs/drc_windows.rst)).
-
-The figures below come from the release run at commit 69a8114. `signoff/pending`
-holds no row, and there is no `tb/pending`: the grade missed no target of
-the bench.
+The figures below come from the release run at commit 75bf4c1.
+`signoff/pending` holds no row, and there is no `tb/pending`.
 
 Open, and written down where it applies:
 
-- DRC draws left 87 of the 1.0 GHz top's 924 windows and 7 of its tile's 81
-  unjudged (the tile's over the memory), and 63 of the 1.1 GHz top's and 6
-  of its tile's. The chip's own DRC should cover them.
+- DRC window coverage of release 1.2's layouts is short of 90%: the
+  spare cells changed every GDS, so the draws of releases 1.0.1 and 1.1 no
+  longer count, and the draws that this release needs were only begun
+  (run record [runs/drc_windows_1_2.rst](runs/drc_windows_1_2.rst)).
+  `make drc-draws-top-metal` also asks that every window holding a net
+  that the metal ECO changed be judged.
 - The memories' figures are estimates (below). ASAP7 has no LVS deck and
   no antenna rules.
 - Mutant survivors that no sequence at the top's ports can reach remain in
   every draw, with reasons (runs/mutants_first.rst, runs/mutants_kept.rst,
   runs/mutants_draws.rst).
-- Continuous integration of the release commit 69a8114 stopped at the top's
-  floorplan check, which b9f2a16 fixes without touching an input of the
-  sign-off; a fresh clone at b9f2a16 passed `bash .ci/run`.
 
 RTL freeze: the RTL is frozen at commit dc9c900. From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit. One was made, for the review of release 1.0, with no change of
-logic. The 1.1 GHz grade needed none.
+logic. Release 1.2's ID register is a patch applied to a copy, and the
+frozen RTL does not change.
 
-Each cell gives the closed layouts' figure first and the released one,
-after the leakage ECO, second.
+Each cell gives the closed layouts' figure first, then the leakage ECO's
+(revision 0), then the metal revision's where it differs. All come from the
+release run at 75bf4c1.
 
-| Target | Limit | 1.0 GHz grade (release 1.0.1) | 1.1 GHz grade (release 1.1) |
+| Target | Limit | 1.0 GHz grade | 1.1 GHz grade |
 |---|---|---|---|
 | Throughput | at least 7,500 symbols per 1,000 cycles | 7,500 | 7,500 |
 | Latency, accepted to delivered | at most 320 cycles | 283 cycles | 283 cycles |
-| Setup, worst of both modes and every corner | no negative slack | tile +42.4 / +24.7 ps, top +124.6 / +85.1 ps | tile +25.5 / +23.2 ps, top +42.1 / +21.5 ps |
-| Hold, worst of both modes and every corner | no negative slack | tile +9.7 / +9.7 ps, top +8.9 / +8.9 ps | tile +7.6 / +7.6 ps, top +9.5 / +9.5 ps |
-| Flat timing across the levels (`check-flat-timing`) | no negative slack | setup +38.2 / +20.0 ps, hold +7.5 / +7.4 ps | setup +21.4 / +20.4 ps, hold +7.3 / +7.3 ps |
-| Static drop, VDD | tile 1.0%, top 2.0%, 3% in all | tile 0.543 / 0.520%, top 1.441 / 1.441%, sum 1.98 / 1.96% | tile 0.717 / 0.689%, top 1.581 / 1.581%, sum 2.30 / 2.27% |
-| Static drop, VSS | tile 1.0%, top 2.0%, 3% in all | tile 0.477 / 0.459%, top 1.251 / 1.251%, sum 1.73 / 1.71% | tile 0.619 / 0.598%, top 1.373 / 1.373%, sum 1.99 / 1.97% |
-| Full-load power, workload run (tiles and memories in the top's) | | tile 11.24 / 11.19 mW, top 110.20 / 109.79 mW | tile 12.34 / 12.29 mW, top 121.33 / 120.82 mW |
-| Leakage power at TT, after the ECO | 1.0 GHz: tile 0.135 mW, top 0.2622 mW; 1.1 GHz: tile 0.137 mW, top 0.2625 mW | tile 0.1411 / 0.1342 mW, top 0.2626 / 0.2619 mW | tile 0.1420 / 0.1357 mW, top 0.2686 / 0.2623 mW |
-| Idle power (`check-idle-power`) | at most 15% of full-load cell power | 7.3 / 7.2% | 8.0 / 8.0% |
-| SLVT share (`check-vt-mix`) | at most 32% of cells | tile 4.0 / 0.4%, top 0.3 / 0.0% | tile 4.4 / 0.9%, top 4.5 / 0.0% |
-| RVT share (`check-vt-mix`) | at least 30% of cells | tile 80.9 / 91.8%, top 95.8 / 97.0% | tile 74.4 / 86.3%, top 89.2 / 96.9% |
-| Line and branch coverage | 90% | tile 100.0% and 98.8%, top 99.0% and 98.4% | the same bench and RTL, the same figures |
-| Mutants, all and control | 85% and 70% in every draw | default draw: tile 90% and 100%, top 96.7% and 80% | default draw: tile 90% and 100%, top 96.7% and 80% |
-| Port skew | | tile 11.3 ps, top 19.9 ps | tile 16.2 ps, top 14.8 ps |
-| Clock skew at the registers (`check-level-figures`) | | tile 25.0 ps, top 51.1 ps (`clk`) and 20.4 ps (`cfg_clk`) | tile 25.4 ps, top 35.5 ps (`clk`) and 26.7 ps (`cfg_clk`) |
-| Top's Liberty views against flat timing (`check-liberty-arcs`) | within 2 ps + 0.5% on every port arc | passed, three corners | passed, three corners |
-| Scan (`check-scan`) | every flop, 2 chains a tile, 16 at the top | 4,102 tile flops in 2 chains; 36,711 flops in 16 top chains | the same chains and flops |
+| Setup, worst of both modes and every corner | no negative slack | tile +43.8 / +25.0 ps, top +134.4 / +118.3 / +118.3 ps | tile +24.2 / +22.9 ps, top +64.4 / +13.9 / +13.7 ps |
+| Hold, worst of both modes and every corner | no negative slack | tile +7.7 / +7.7 ps, top +10.4 / +10.4 / +10.4 ps | tile +7.6 / +7.6 ps, top +3.6 / +4.1 / +4.1 ps |
+| Flat timing across the levels (`check-flat-timing`) | no negative slack | setup +36.6 / +20.0 / +20.0 ps, hold met | setup +18.8 / +18.5 / +18.5 ps, hold met |
+| Static drop, VDD | tile 1.0%, top 2.0%, 3% in all | tile 0.471%, top 1.443 / 1.442 / 1.442% | tile 0.692%, top 1.582% |
+| Static drop, VSS | tile 1.0%, top 2.0%, 3% in all | tile 0.434%, top 1.251% | tile 0.592%, top 1.374% |
+| Full-load power, workload run (tiles and memories in the top's) | | tile 11.22 / 11.16 mW, top 110.23 / 109.81 mW | tile 12.36 / 12.33 mW, top 121.32 / 120.97 mW |
+| Leakage power at TT, after the ECO | 1.0 GHz: tile 0.1355 mW, top 0.2625 mW; 1.1 GHz: tile 0.1365 mW, top 0.2630 mW | tile 0.14170 / 0.13430 mW, top 0.26230 / 0.26225 / 0.26225 mW | tile 0.13847 / 0.13596 mW, top 0.27101 / 0.26253 / 0.26253 mW |
+| Idle power (`check-idle-power`) | at most 15% of full-load cell power | 8.1% at every stage | 8.4% at every stage |
+| SLVT share (`check-vt-mix`) | at most 32% of cells | tile 5.1 / 0.5%, top 0.0% | tile 2.2 / 0.9%, top 6.3 / 0.1 / 0.1% |
+| RVT share (`check-vt-mix`) | at least 30% of cells | tile 80.3 / 91.8%, top 97.1 / 97.2 / 97.2% | tile 79.2 / 87.7%, top 88.0 / 96.5 / 96.5% |
+| Line and branch coverage | 90% | tile 100.0% and 98.8%, top 99.0% and 98.4% | the same bench and RTL |
+| Mutants, all and control | 85% and 70% in every draw | default draw: tile 90% and 100%, top 96.7% and 80% (also on the metal revision's patched copies) | the same bench and RTL |
+| Scan (`check-scan`) | every flop, 2 chains a tile, 16 at the top | 4,102 tile flops in 2 chains; 36,711 flops in 16 top chains; spare flops off the chains | the same chains and flops |
+| Spare cells | about 1% of each level's cell area | tile 288 cells, 30.79 um2 (1.09%); top 252, 26.94 um2 (1.04%) | tile 288; top 252 (1.06%) |
+| Metal revision 1 | no cell added, moved or removed; M8, M9, V7 to V9 kept | 11 spares wired, 355 nets rerouted, frozen: 13 items, 0 changes | 13 spares wired, 189 nets rerouted, frozen: 13 items, 0 changes |
 | Pins (`check-grade-pins`) | the grade's abstracts equal 1.0's | | 301 tile and 374 top pins, same shapes |
-| DRC windows judged, ECO layouts | 90% of each die | tile 91.4%, top 90.6% | tile 92.6% (75 of 81), top 93.2% (861 of 924) |
-| Die area | tile at most 7,843 um2, top at most 88,737 um2 | tile 7,842.9 um2 (88.56 x 88.56 um), top 88,736.2 um2 (416.016 x 213.3 um) | the same outlines |
-| Cells, placed | | 18,244 a tile and 16,117 in the top, 162,069 in all; 2,015 and 196 swapped by the ECO | 18,765 a tile and 16,916 in the top, 167,036 in all; 2,316 and 1,311 swapped by the ECO |
+| DRC windows judged | 90% of each die | open, see above | open, see above |
+| Die area | tile at most 7,843 um2, top at most 88,737 um2 | tile 7,842.9 um2, top 88,736.2 um2 | the same outlines |
+| Cells, placed | | 18,728 a tile and 16,970 in the top; 2,219 and 19 swapped by the leakage ECO | 19,394 a tile and 16,782 in the top; 1,735 and 1,456 swapped by the leakage ECO |
 
 Figures of the memories rest on their typical-only views and on the
 specification's power estimates (3 mW for each `fakeram7_64x256` and
 1.5 mW for each `fakeregfile_128x64` at 1.0 GHz, 3.3 and 1.65 mW at
 1.1 GHz), so the memories' timing, power and drop figures are estimates.
 ASAP7 has no LVS deck and no antenna rules, so sign-off traced the metal to
-the cells' pins and extracted no device.
-
+the cells' pins and extracted no device. The tile's spare-cell figures come
+from the floorplan check of the same flow's development layouts, since
+that check is part of continuous integration and not of `make signoff`.
 ## Hand-off
 
 `make handoff` builds the set for chip integration of each grade, into
@@ -155,11 +148,15 @@ the post-ECO databases of both levels: GDS, LEF, Liberty at SS, TT and FF
 cell), the final Verilog netlist, SPEF for each corner (the kit has one
 extraction corner, so the three are equal), the constraints of both modes
 for each corner, which read without the sign-off's procedures, and a
-`MANIFEST` with the commit and each file's sha256. GDS, netlists and SPEF
-are not committed. The LEF and Liberty of both levels of both grades are
-committed in [views/](views/README.rst), and each grade's ECO sign-off holds
-them equal to the rebuilt ones. The integration notes say how to pick a
-grade's files.
+`MANIFEST` with the commit and each file's sha256. Beside it, the set of
+metal revision 1 (`build/handoff_metal/`, `build/1100/handoff_metal/`)
+holds the metal ECO's top with the leakage ECO's tile, and its `MANIFEST`
+names the revision and its `ID` value. GDS, netlists and SPEF
+are not committed. The LEF and Liberty of both levels of both grades, and
+of each grade's metal revision, are committed in [views/](views/README.rst),
+and each ECO sign-off holds them equal to the rebuilt ones. The integration
+notes say how to pick a grade's and a revision's files, how firmware reads
+`ID`, and which masks change between the revisions.
 
 ## Building
 
@@ -179,7 +176,7 @@ project writes no check of its own that it makes.
     make bench-periods         # the same at clk periods of 1.0, 0.909 and 0.8 ns
     make check                 # equivalence and the floorplan targets
     make -j3 signoff           # every level, configuration and grade, the checks, the hand-off sets
-    make release               # the four ECO configurations at the release bars
+    make release               # the six ECO and metal configurations at the release bars
     make layout-pictures       # doc/images
 
 Every target but `signoff`, `release` and `handoff` builds the 1.0 GHz
