@@ -256,10 +256,15 @@ release:
 # draws that ran whole count; "default" is the draw of a run without --seed. To draw the
 # recorded seeds again: DRC_RECORD_TILE= DRC_SEEDS_TILE="..." and the same
 # for the top.
-DRC_RECORD_TILE ?= runs/excerpts/drc_draws_$(call stem,dfe_tile).json
-DRC_RECORD_TOP ?= runs/excerpts/drc_draws_$(call stem,hoiho_dfe).json
+# A record that is not there yet counts as none: the first draws of a new
+# layout start it.
+DRC_RECORD_TILE ?= $(wildcard runs/excerpts/drc_draws_$(call stem,dfe_tile).json)
+DRC_RECORD_TOP ?= $(wildcard runs/excerpts/drc_draws_$(call stem,hoiho_dfe).json)
 DRC_SEEDS_TILE ?=
 DRC_SEEDS_TOP ?=
+# DRC_SIGNOFF_DRAW=1 counts the whole default draw of make signoff's ECO run
+# (or metal run) too, if its folder is there
+DRC_SIGNOFF_DRAW ?=
 DRC_WINDOWS_AT_LEAST := 90
 DRC_DRAW_JOBS ?= 4
 drc_windows = $(PYTHON_EXE) scripts/drc_windows.py -j $(DRC_DRAW_JOBS) --at-least $(DRC_WINDOWS_AT_LEAST)
@@ -275,7 +280,8 @@ drc-draws-tile drc-draws-top:
 	$(foreach seed,$(SEEDS),$(SIGNOFF) $(call config,$(LEVEL),_eco) --only drc $(call drc_seed_option,$(seed)) \
 	    -j $(DRC_DRAW_JOBS) --out $(SIGNOFF_OUT)/drc_$(LEVEL)_seed$(seed) &&) true
 	$(drc_windows) --layout $(BUILD)/$(LEVEL)/eco/$(LEVEL).gds $(RECORD:%=--recorded %) \
-	    --record $(SIGNOFF_OUT)/drc_draws_$(LEVEL).json $(SEEDS:%=$(SIGNOFF_OUT)/drc_$(LEVEL)_seed%/drc)
+	    --record $(SIGNOFF_OUT)/drc_draws_$(LEVEL).json $(SEEDS:%=$(SIGNOFF_OUT)/drc_$(LEVEL)_seed%/drc) \
+	    $(if $(DRC_SIGNOFF_DRAW),$(wildcard $(SIGNOFF_OUT)/$(LEVEL)_eco/drc))
 
 # A whole die as one window file must not pass for a window.
 check-drc-windows-negative: $(BUILD)/dfe_tile/eco/dfe_tile.gds

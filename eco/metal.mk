@@ -215,3 +215,50 @@ bench-top-metal: metal-sources
 	$(SIGNOFF) $(call config,hoiho_dfe,_metal) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top_metal
 
 .PHONY: bench-top-metal
+
+# Draws of the sign-off DRC's windows on the metal revision's top, as
+# drc-draws-top does on the leakage ECO's (Makefile). Besides the share of
+# the die, every window that holds a net which the ECO changed (its wires
+# before or after, scripts/eco_windows.py on the two DEF files) must be among
+# those judged. The recipe reads the built layouts and rebuilds nothing.
+DRC_RECORD_METAL ?= $(wildcard runs/excerpts/drc_draws_$(call stem,hoiho_dfe)_metal.json)
+DRC_SEEDS_METAL ?=
+METAL_ECO_WINDOWS = $(SIGNOFF_OUT)/eco_windows_$(call stem,hoiho_dfe)_metal.txt
+
+metal-eco-windows:
+	$(PYTHON_EXE) scripts/eco_windows.py --before $(TOP_DIR)/eco/hoiho_dfe.def --after $(TOP_DIR)/metal/hoiho_dfe.def \
+	    --out $(METAL_ECO_WINDOWS) --nets $(METAL_ECO_WINDOWS:.txt=.nets)
+
+drc-draws-top-metal: metal-eco-windows
+	$(foreach seed,$(DRC_SEEDS_METAL),$(SIGNOFF) $(call config,hoiho_dfe,_metal) --only drc $(call drc_seed_option,$(seed)) \
+	    -j $(DRC_DRAW_JOBS) --out $(SIGNOFF_OUT)/drc_hoiho_dfe_metal_seed$(seed) &&) true
+	$(drc_windows) --layout $(TOP_DIR)/metal/hoiho_dfe.gds $(DRC_RECORD_METAL:%=--recorded %) \
+	    --must-judge $(METAL_ECO_WINDOWS) --record $(SIGNOFF_OUT)/drc_draws_hoiho_dfe_metal.json \
+	    $(DRC_SEEDS_METAL:%=$(SIGNOFF_OUT)/drc_hoiho_dfe_metal_seed%/drc) \
+	    $(if $(DRC_SIGNOFF_DRAW),$(wildcard $(SIGNOFF_OUT)/hoiho_dfe_metal/drc))
+
+# The revision-0 top (the leakage ECO's) shares its base layers with the
+# metal revision: its own draws are counted here, with no bar.
+drc-windows-top-rev0:
+	$(PYTHON_EXE) scripts/drc_windows.py -j $(DRC_DRAW_JOBS) --at-least 0 $(SIGNOFF_OUT)/hoiho_dfe_eco/drc
+
+# Bad inputs of the two scripts: a list that holds a window that the draw
+# did not judge must fail the count, and two equal DEF files must fail
+# eco_windows.py, which finds no changed net. Needs the release run's whole
+# draw of the metal revision.
+METAL_WINDOWS_NEGATIVE := $(BUILD)/checks/eco_windows_negative
+check-eco-windows-negative:
+	rm -rf $(METAL_WINDOWS_NEGATIVE)
+	mkdir -p $(METAL_WINDOWS_NEGATIVE)
+	! $(PYTHON_EXE) scripts/eco_windows.py --before $(TOP_DIR)/metal/hoiho_dfe.def --after $(TOP_DIR)/metal/hoiho_dfe.def \
+	    --out $(METAL_WINDOWS_NEGATIVE)/same.txt | tee $(METAL_WINDOWS_NEGATIVE)/same.log
+	grep -q '^FAIL eco windows: no net differs' $(METAL_WINDOWS_NEGATIVE)/same.log
+	$(PYTHON_EXE) scripts/drc_windows.py --at-least 0 $(SIGNOFF_OUT)/hoiho_dfe_metal/drc \
+	    | sed -n 's/^not judged (column, row): \([0-9]*,[0-9]*\).*/\1/p' > $(METAL_WINDOWS_NEGATIVE)/unjudged.txt
+	test -s $(METAL_WINDOWS_NEGATIVE)/unjudged.txt
+	! $(PYTHON_EXE) scripts/drc_windows.py --at-least 0 --must-judge $(METAL_WINDOWS_NEGATIVE)/unjudged.txt \
+	    $(SIGNOFF_OUT)/hoiho_dfe_metal/drc | tee $(METAL_WINDOWS_NEGATIVE)/must.log
+	grep -q '^FAIL drc windows: .* 1 of 1 windows that must be judged are not' $(METAL_WINDOWS_NEGATIVE)/must.log
+	@echo "PASS check-eco-windows-negative: equal layouts give no ECO window, and an unjudged window that must be judged fails the count"
+
+.PHONY: metal-eco-windows drc-draws-top-metal drc-windows-top-rev0 check-eco-windows-negative

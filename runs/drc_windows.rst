@@ -70,10 +70,15 @@ drc and the deck wrote a report (``.lyrdb``) for every window file.
 
 Each count writes the draws that it counted, with their windows, run time
 and markers, to a record (``--record``). A committed record
-(``runs/excerpts/drc_draws_dfe_tile.json``, ``drc_draws_hoiho_dfe.json``)
+(``runs/excerpts/release_1_0_1.drc_draws_dfe_tile.json``,
+``release_1_0_1.drc_draws_hoiho_dfe.json``; until release 1.2 they were
+named ``drc_draws_dfe_tile.json`` and ``drc_draws_hoiho_dfe.json``)
 is counted again without its window files (``--recorded``), but only while
 the ECO GDS is byte for byte the one that its draws judged, whose sha256 it
-holds. ``make drc-draws-tile`` and ``make drc-draws-top`` count the
+holds. Release 1.2 put spare cells into both levels, so these records no
+longer count for the layouts that make builds; to count them again, check
+out release 1.1 and name them with ``DRC_RECORD_TILE`` and
+``DRC_RECORD_TOP``. ``make drc-draws-tile`` and ``make drc-draws-top`` count the
 committed record with the draws of ``DRC_SEEDS_TILE`` and ``DRC_SEEDS_TOP``.
 
 Three checks show the count failing where it must:

@@ -71,11 +71,14 @@ windows left, as column and row counted from the south-west corner
   35,7 35,17 38,5 38,20 39,7 40,2 40,5 40,18 41,0 41,1 41,21
 
 Each level's counted draws are recorded with their windows in
-``runs/excerpts/drc_draws_dfe_tile_1100.json`` and
-``runs/excerpts/drc_draws_hoiho_dfe_1100.json``. ``make drc-draws-tile
-GRADE=1100`` and ``make drc-draws-top GRADE=1100`` count a record again for
-as long as the grade's ECO GDS is byte for byte the one that its draws
-judged, so further draws of the top add to it (``DRC_SEEDS_TOP="..."``).
+``runs/excerpts/release_1_1.drc_draws_dfe_tile_1100.json`` and
+``runs/excerpts/release_1_1.drc_draws_hoiho_dfe_1100.json`` (named
+``drc_draws_dfe_tile_1100.json`` and ``drc_draws_hoiho_dfe_1100.json`` until
+release 1.2). ``make drc-draws-tile GRADE=1100`` and ``make drc-draws-top
+GRADE=1100`` counted a record again for as long as the grade's ECO GDS was
+byte for byte the one that its draws judged. The spare cells of release 1.2
+changed both GDS files, so the records count only for release 1.1's
+layouts, named with ``DRC_RECORD_TILE`` and ``DRC_RECORD_TOP``.
 
 Maps of the dies, top row first, with the draw that first judged each
 window (0 is the first draw counted, a dot a window not judged):

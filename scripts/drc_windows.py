@@ -9,6 +9,7 @@ import hashlib
 import json
 import math
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -118,6 +119,9 @@ def main():
     parser.add_argument("--recorded", action="append", default=[],
                         help="count the draws of a file that --record wrote, if --layout is "
                              "byte for byte the GDS that they judged")
+    parser.add_argument("--must-judge", action="append", default=[],
+                        help="file of windows, one 'column,row' a line, that the draws must all have "
+                             "judged (scripts/eco_windows.py writes those that hold an ECO's nets)")
     args = parser.parse_args()
     global JOBS
     JOBS = args.j
@@ -222,9 +226,27 @@ def main():
         lines += [" ]", "}"]
         with open(args.record, "w") as handle:
             handle.write("\n".join(lines) + "\n")
-    verdict = "PASS" if coverage >= args.at_least else "FAIL"
+    required = set()
+    for path in args.must_judge:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                match = re.fullmatch(r"(\d+),(\d+)", line.strip())
+                if not match:
+                    fail(f"{path}:{number}: not a window 'column,row': {line.strip()!r}")
+                cell = (int(match.group(1)), int(match.group(2)))
+                if not (cell[0] < columns and cell[1] < rows):
+                    fail(f"{path}:{number}: window {cell[0]},{cell[1]} lies outside the {columns} x {rows} grid")
+                required.add(cell)
+        if not required:
+            fail(f"{path} names no window")
+    unjudged_required = sorted(required - judged)
+    if args.must_judge:
+        print(f"windows that must be judged: {len(required)}, of them not judged: {len(unjudged_required)}"
+              + (" (" + " ".join(f"{c},{r}" for c, r in unjudged_required) + ")" if unjudged_required else ""))
+    verdict = "PASS" if coverage >= args.at_least and not unjudged_required else "FAIL"
     print(f"{verdict} drc windows: {len(judged)} of {columns * rows} judged, {coverage:.1f}% "
-          f"(at least {args.at_least:g}%)")
+          f"(at least {args.at_least:g}%)"
+          + (f", {len(unjudged_required)} of {len(required)} windows that must be judged are not" if unjudged_required else ""))
     sys.exit(0 if verdict == "PASS" else 1)
 
 
