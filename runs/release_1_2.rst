@@ -181,14 +181,28 @@ metal revision judged 185 windows, 58 of those 69 among them.
 Release bars
 ------------
 
-Filled in below from ``make release``.
+``make release`` at 75bf4c1 (after e08f190 recorded the figures), started
+at 15:17 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS dfe_tile_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS hoiho_dfe_eco: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS hoiho_dfe_metal: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS dfe_tile_1100_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS hoiho_dfe_1100_eco: 32 passed; not applicable: antenna, faults
+
+The sixth, ``hoiho_dfe_1100_metal`` at the release bars, was still running
+when this record was written, and its verdict is not recorded here: it is
+open.
 
 Not done here
 -------------
 
-- DRC window coverage: see the run record ``drc_windows_1_2``. The draws
-  needed for 90% of each grade's leakage-ECO tile and metal-revision top
-  were not all run in this session.
+- DRC window coverage: see the run record ``drc_windows_1_2``; tiles at
+  87.7% and 86.4%, metal tops at 20.0%, short of 90%.
+- The release bars of ``hoiho_dfe_1100_metal`` (above).
+- Continuous integration on a fresh clone was not run for this release.
 - The tile's floorplan check (``check-floorplan-tile``) is part of
   continuous integration, not of ``make signoff``; its figures above come
   from the development layouts of the same flow.

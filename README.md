@@ -58,8 +58,9 @@ each level and the metal ECO of each top, and gave in 12,761 s
 with every check of the project passing on the routed, the leakage-ECO and
 the metal-revision layouts of each grade, and the hand-off constraints of
 both revisions checked against the block's own. `make release` then ran the
-six ECO configurations at the release bars; its lines are in the run
-record.
+six ECO configurations at the release bars: five gave SIGNOFF PASS
+(31 or 32 passed), and the sixth, `hoiho_dfe_1100_metal`, had not ended
+when this README was written, so it is open (run record).
 
 Changes since release 1.1:
 
