@@ -6,8 +6,8 @@ draws recorded for releases 1.0.1 and 1.1 (run records ``drc_windows`` and
 ``drc_windows_1100``) no longer count. This record holds the draws of the
 sign-off's own DRC on the layouts of release 1.2's run at 75bf4c1 (run
 record ``release_1_2``), each whole and with its own output folder, counted
-by ``scripts/drc_windows.py``. This item is open: no layout has reached 90%
-yet.
+by ``scripts/drc_windows.py``. The tiles of both grades have reached
+90%; the metal tops are counted below.
 
 Tiles (leakage ECO)
 -------------------
@@ -19,10 +19,26 @@ plus the default draw of the release run's ``dfe_tile_eco``:
 - 1.0 GHz tile: 71 of 81 windows (87.7%), no marker.
 - 1.1 GHz tile: 70 of 81 windows (86.4%), no marker.
 
+On 2026-12-22 the layouts were rebuilt at dccee35 in an empty build folder
+(``make tile-eco top-metal``, each grade; 169 s and 199 s). Every ECO and
+metal GDS is byte for byte that of the release run (the sha256 of
+``runs/excerpts/release_1_2.handoff_manifest*.txt``), so the recorded draws
+still count. Further whole draws at three jobs, 410 to 471 s each
+(``runs/excerpts/release_1_2.drc_draws.txt``):
+
+- 1.0 GHz tile, seeds 17 and 18: one new window each, **73 of 81 (90.1%),
+  PASS**; not judged: 0,5 0,6 0,8 1,6 1,7 1,8 2,4 2,6.
+- 1.1 GHz tile, seeds 17, 18 and 22: one new window each, **73 of 81
+  (90.1%), PASS**; not judged: 0,5 0,6 0,8 1,6 1,7 1,8 2,6 8,7.
+
+No draw had a marker. Six of the eight unjudged windows of each grade lie
+over the memory macro (columns 0 to 2, rows 4 to 8), where the draw finds
+few signal wires.
+
 Records: ``runs/excerpts/drc_draws_dfe_tile.json`` and
 ``drc_draws_dfe_tile_1100.json``; ``make drc-draws-tile`` (and
-``GRADE=1100``) counts them again with further seeds, for as long as the
-GDS is byte for byte the one that they judged.
+``GRADE=1100``) counts them again, for as long as the GDS is byte for byte
+the one that they judged.
 
 Tops of metal revision 1
 ------------------------

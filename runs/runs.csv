@@ -63,3 +63,6 @@ release_1_2,2026-12-22 75bf4c1,hoiho_dfe_1100,signoff,64.4,,3.6,,0,16782,,closed
 release_1_2,2026-12-22 75bf4c1,hoiho_dfe_1100_eco,signoff,13.9,,4.1,,0,16782,,leakage ECO; SIGNOFF PASS; leakage 0.26253 mW; 1456 cells swapped
 release_1_2,2026-12-22 75bf4c1,hoiho_dfe_1100_metal,signoff,13.7,,4.1,,0,16782,,metal revision 1; SIGNOFF PASS; 13 spares wired; 189 nets rerouted; frozen 13 items 0 changes
 release_1_2,2026-12-22 75bf4c1,all,signoff,,,,,0,,,make -j3 signoff from an empty build folder: SIGNOFF PASS at all ten configurations and every project check in 12761 s
+drc_windows_1_2,2026-12-22 dccee35,dfe_tile_eco,drc,,,,,0,,,seeds 17 18 on the release GDS (sha256 9719c54c...) rebuilt byte for byte: 73 of 81 windows judged (90.1%) in ten draws; no marker
+drc_windows_1_2,2026-12-22 dccee35,dfe_tile_1100_eco,drc,,,,,0,,,seeds 17 18 22 on the release GDS (sha256 2482bafd...) rebuilt byte for byte: 73 of 81 windows judged (90.1%) in eleven draws; no marker
+floorplan_tile_1_2,2026-12-22 dccee35,dfe_tile,place,,,,,,,,check_floorplan on the release layouts rebuilt byte for byte: PASS both grades; 288 spares in 16 groups 30.79 um2 1.09% (1.0 GHz) 1.08% (1.1 GHz); on the ECO DEF 1.00% and 0.98%
