@@ -204,7 +204,9 @@ signoff-top-metal: signoff-top-eco top-metal synth-top-metal metal-sources
 signoff-checks-metal: top-metal
 	$(MAKE) project-checks check-floorplan-metal CHECK_STAGE=metal
 
-release-metal:
+# The release bars need the patched copies and the synthesized netlist of
+# the revision, which make signoff builds before them.
+release-metal: synth-top-metal metal-sources
 	$(SIGNOFF) $(call config,hoiho_dfe,_metal) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_hoiho_dfe_metal
 
 .PHONY: handoff-metal check-handoff-sdc-metal update-views-metal signoff-top-metal signoff-checks-metal release-metal
