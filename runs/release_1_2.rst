@@ -72,8 +72,8 @@ Spare cells
      - Share of the level's other cells' area
    * - ``dfe_tile``
      - 288 cells in 16 groups, 30.79 um2
-     - 1.09% (development layouts of the same flow; the release run's
-       floorplan check of the tile was not run, see "Not done here")
+     - 1.09% (1.0 GHz), 1.08% (1.1 GHz), ``check-floorplan-tile`` on
+       the rebuilt release layouts, see "Not done here"
    * - ``hoiho_dfe``
      - 252 cells in 14 groups, 26.94 um2
      - 1.04% (1.0 GHz), 1.06% (1.1 GHz), release run's
@@ -193,19 +193,49 @@ at 15:17 UTC:
    SIGNOFF PASS hoiho_dfe_1100_eco: 32 passed; not applicable: antenna, faults
 
 The sixth, ``hoiho_dfe_1100_metal`` at the release bars, was still running
-when this record was written, and its verdict is not recorded here: it is
-open.
+when the session that started it ended, and its verdict was lost with the
+build folder.
+
+It was run again on 2026-12-22. The layouts were rebuilt at dccee35 from
+an empty build folder (``make tile-eco top-metal`` and the same with
+``GRADE=1100``, 169 s and 199 s); every ECO and metal GDS is byte for byte
+that of the release run (the sha256 of
+``runs/excerpts/release_1_2.handoff_manifest*.txt``). The top's bars read
+the tile's ECO report, so ``dfe_tile_1100_eco`` was signed off again first
+(``signoff run signoff/dfe_tile_1100_eco.toml -j 6 --out
+build/1100/signoff/dfe_tile_eco``, 791 s; SIGNOFF PASS, 31 passed with
+the record check, setup +22.9 ps, hold +7.6 ps, as in the release run).
+The first ``make release-metal GRADE=1100`` then failed in 1,079 s: the
+target did not build the revision's patched copies and netlist, which only
+``make signoff`` had built before it, so every check that reads them
+stopped on a missing file. Commit 5e765fc makes the target build them, and
+the run at 5e765fc (1,743 s at six jobs) gave
+
+.. code-block:: text
+
+   SIGNOFF PASS hoiho_dfe_1100_metal: 32 passed; not applicable: antenna, faults
+
+with the record check comparing 21 of 21 figures with e08f190's (setup
++13.7 ps, hold +4.1 ps, 120.97 mW). Check lines:
+``runs/excerpts/release_1_2.release_hoiho_dfe_1100_metal.txt`` and
+``release_1_2.rerun_dfe_tile_1100_eco.txt``. All six ECO configurations
+have now passed the release bars.
 
 Not done here
 -------------
 
-- DRC window coverage: see the run record ``drc_windows_1_2``; tiles at
-  87.7% and 86.4%, metal tops at 20.0%, short of 90%.
-- The release bars of ``hoiho_dfe_1100_metal`` (above).
-- Continuous integration on a fresh clone was not run for this release.
+- DRC window coverage: see the run record ``drc_windows_1_2``. The tiles
+  of both grades reached 90.1%; the metal tops are counted there.
 - The tile's floorplan check (``check-floorplan-tile``) is part of
-  continuous integration, not of ``make signoff``; its figures above come
-  from the development layouts of the same flow.
+  continuous integration, not of ``make signoff``. It was run on the
+  rebuilt release layouts (byte for byte the release run's): PASS at both
+  grades on the placed layout, 288 spares in 16 groups, 30.79 um2, 1.09%
+  (1.0 GHz) and 1.08% (1.1 GHz) of the other cells' area. On the leakage
+  ECO's DEF the spare items pass at 1.00% and 0.98%, and the utilization
+  item, a placement target, counts the filler cells there and fails
+  (``runs/excerpts/release_1_2.floorplan_tile.txt``).
+- Continuous integration of the hand-in at dccee35 passed in 1,795 s on
+  the project's CI; ``.ci/run`` was not run here on a fresh clone.
 - Flat timing's hold slack is stated as met, not as a figure: the check's
   logs were not read for it.
 - The memories' figures are estimates, and ASAP7 has no LVS deck and no

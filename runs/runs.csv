@@ -67,3 +67,5 @@ drc_windows_1_2,2026-12-22 dccee35,dfe_tile_eco,drc,,,,,0,,,seeds 17 18 on the r
 drc_windows_1_2,2026-12-22 dccee35,dfe_tile_1100_eco,drc,,,,,0,,,seeds 17 18 22 on the release GDS (sha256 2482bafd...) rebuilt byte for byte: 73 of 81 windows judged (90.1%) in eleven draws; no marker
 floorplan_tile_1_2,2026-12-22 dccee35,dfe_tile,place,,,,,,,,check_floorplan on the release layouts rebuilt byte for byte: PASS both grades; 288 spares in 16 groups 30.79 um2 1.09% (1.0 GHz) 1.08% (1.1 GHz); on the ECO DEF 1.00% and 0.98%
 release_1_2_metal_bars,2026-12-22 18d257e,hoiho_dfe_1100_metal,signoff,13.7,,4.1,,0,,,make release-metal GRADE=1100 on rebuilt layouts: SIGNOFF FAIL in 1079 s; the patched copies and the revision's netlist were missing (release-metal did not build them); layout checks passed and the default DRC draw ran whole (185 of 924 windows)
+release_1_2_metal_bars,2026-12-22 dccee35,dfe_tile_1100_eco,signoff,22.9,,7.6,,0,19394,,signed off again on the rebuilt release layouts for the top's bars: SIGNOFF PASS 31 passed in 791 s; record 20 of 20
+release_1_2_metal_bars,2026-12-22 5e765fc,hoiho_dfe_1100_metal,signoff,13.7,,4.1,,0,16782,,make release-metal GRADE=1100 on the rebuilt release layouts: SIGNOFF PASS 32 passed in 1743 s; record 21 of 21; all six release bars passed

@@ -59,8 +59,10 @@ with every check of the project passing on the routed, the leakage-ECO and
 the metal-revision layouts of each grade, and the hand-off constraints of
 both revisions checked against the block's own. `make release` then ran the
 six ECO configurations at the release bars: five gave SIGNOFF PASS
-(31 or 32 passed), and the sixth, `hoiho_dfe_1100_metal`, had not ended
-when this README was written, so it is open (run record).
+(31 or 32 passed). The sixth, `hoiho_dfe_1100_metal`, did not end before
+its build folder was lost; it was run again on the release layouts,
+rebuilt byte for byte, at commit 5e765fc and gave `SIGNOFF PASS
+hoiho_dfe_1100_metal: 32 passed` (run record).
 
 Changes since release 1.1:
 
@@ -125,7 +127,7 @@ release run at 75bf4c1.
 | Line and branch coverage | 90% | tile 100.0% and 98.8%, top 99.0% and 98.4% | the same bench and RTL |
 | Mutants, all and control | 85% and 70% in every draw | default draw: tile 90% and 100%, top 96.7% and 80% (also on the metal revision's patched copies) | the same bench and RTL |
 | Scan (`check-scan`) | every flop, 2 chains a tile, 16 at the top | 4,102 tile flops in 2 chains; 36,711 flops in 16 top chains; spare flops off the chains | the same chains and flops |
-| Spare cells | about 1% of each level's cell area | tile 288 cells, 30.79 um2 (1.09%); top 252, 26.94 um2 (1.04%) | tile 288; top 252 (1.06%) |
+| Spare cells | about 1% of each level's cell area | tile 288 cells, 30.79 um2 (1.09%); top 252, 26.94 um2 (1.04%) | tile 288 (1.08%); top 252 (1.06%) |
 | Metal revision 1 | no cell added, moved or removed; M8, M9, V7 to V9 kept | 11 spares wired, 355 nets rerouted, frozen: 13 items, 0 changes | 13 spares wired, 189 nets rerouted, frozen: 13 items, 0 changes |
 | Pins (`check-grade-pins`) | the grade's abstracts equal 1.0's | | 301 tile and 374 top pins, same shapes |
 | DRC windows judged | 90% of each die | open, see above | open, see above |
@@ -138,8 +140,9 @@ specification's power estimates (3 mW for each `fakeram7_64x256` and
 1.1 GHz), so the memories' timing, power and drop figures are estimates.
 ASAP7 has no LVS deck and no antenna rules, so sign-off traced the metal to
 the cells' pins and extracted no device. The tile's spare-cell figures come
-from the floorplan check of the same flow's development layouts, since
-that check is part of continuous integration and not of `make signoff`.
+from its floorplan check on the release layouts, rebuilt byte for byte at
+dccee35 (that check is part of continuous integration, not of `make
+signoff`).
 ## Hand-off
 
 `make handoff` builds the set for chip integration of each grade, into
