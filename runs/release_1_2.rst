@@ -113,7 +113,12 @@ sign-off report in the release run (ps):
 Flat timing across the levels (``check-flat-timing``), worst setup slack of
 the functional mode at the slow corner, and hold met in every corner and
 mode: 1.0 GHz +36.6 (closed), +20.0 (leakage ECO), +20.0 ps (metal
-revision); 1.1 GHz +18.8, +18.5, +18.5 ps.
+revision); 1.1 GHz +18.8, +18.5, +18.5 ps. The worst hold slack, read from
+the same check run again on the rebuilt release layouts (byte for byte the
+release run's) at 77ff106, is that of the functional mode at the fast
+corner: 1.0 GHz +8.3, +8.4, +8.4 ps; 1.1 GHz +4.6, +3.8, +7.5 ps. The
+setup figures of those runs equal the release run's
+(``runs/excerpts/release_1_2.flat_timing.txt``).
 
 Other figures
 -------------
@@ -236,7 +241,5 @@ Not done here
   (``runs/excerpts/release_1_2.floorplan_tile.txt``).
 - Continuous integration of the hand-in at dccee35 passed in 1,795 s on
   the project's CI; ``.ci/run`` was not run here on a fresh clone.
-- Flat timing's hold slack is stated as met, not as a figure: the check's
-  logs were not read for it.
 - The memories' figures are estimates, and ASAP7 has no LVS deck and no
   antenna rules, as for 1.0.

@@ -69,3 +69,5 @@ floorplan_tile_1_2,2026-12-22 dccee35,dfe_tile,place,,,,,,,,check_floorplan on t
 release_1_2_metal_bars,2026-12-22 18d257e,hoiho_dfe_1100_metal,signoff,13.7,,4.1,,0,,,make release-metal GRADE=1100 on rebuilt layouts: SIGNOFF FAIL in 1079 s; the patched copies and the revision's netlist were missing (release-metal did not build them); layout checks passed and the default DRC draw ran whole (185 of 924 windows)
 release_1_2_metal_bars,2026-12-22 dccee35,dfe_tile_1100_eco,signoff,22.9,,7.6,,0,19394,,signed off again on the rebuilt release layouts for the top's bars: SIGNOFF PASS 31 passed in 791 s; record 20 of 20
 release_1_2_metal_bars,2026-12-22 5e765fc,hoiho_dfe_1100_metal,signoff,13.7,,4.1,,0,16782,,make release-metal GRADE=1100 on the rebuilt release layouts: SIGNOFF PASS 32 passed in 1743 s; record 21 of 21; all six release bars passed
+flat_timing_1_2,2026-12-22 77ff106,hoiho_dfe,flat,20.0,0,8.4,,,,,check-flat-timing on the rebuilt release layouts: closed / leakage ECO / metal setup +36.6 / +20.0 / +20.0 ps hold +8.3 / +8.4 / +8.4 ps; PASS
+flat_timing_1_2,2026-12-22 77ff106,hoiho_dfe_1100,flat,18.5,0,3.8,,,,,check-flat-timing on the rebuilt release layouts: closed / leakage ECO / metal setup +18.8 / +18.5 / +18.5 ps hold +4.6 / +3.8 / +7.5 ps; PASS

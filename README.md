@@ -116,7 +116,7 @@ release run at 75bf4c1.
 | Latency, accepted to delivered | at most 320 cycles | 283 cycles | 283 cycles |
 | Setup, worst of both modes and every corner | no negative slack | tile +43.8 / +25.0 ps, top +134.4 / +118.3 / +118.3 ps | tile +24.2 / +22.9 ps, top +64.4 / +13.9 / +13.7 ps |
 | Hold, worst of both modes and every corner | no negative slack | tile +7.7 / +7.7 ps, top +10.4 / +10.4 / +10.4 ps | tile +7.6 / +7.6 ps, top +3.6 / +4.1 / +4.1 ps |
-| Flat timing across the levels (`check-flat-timing`) | no negative slack | setup +36.6 / +20.0 / +20.0 ps, hold met | setup +18.8 / +18.5 / +18.5 ps, hold met |
+| Flat timing across the levels (`check-flat-timing`) | no negative slack | setup +36.6 / +20.0 / +20.0 ps, hold +8.3 / +8.4 / +8.4 ps | setup +18.8 / +18.5 / +18.5 ps, hold +4.6 / +3.8 / +7.5 ps |
 | Static drop, VDD | tile 1.0%, top 2.0%, 3% in all | tile 0.471%, top 1.443 / 1.442 / 1.442% | tile 0.692%, top 1.582% |
 | Static drop, VSS | tile 1.0%, top 2.0%, 3% in all | tile 0.434%, top 1.251% | tile 0.592%, top 1.374% |
 | Full-load power, workload run (tiles and memories in the top's) | | tile 11.22 / 11.16 mW, top 110.23 / 109.81 mW | tile 12.36 / 12.33 mW, top 121.32 / 120.97 mW |
