@@ -6,8 +6,8 @@ draws recorded for releases 1.0.1 and 1.1 (run records ``drc_windows`` and
 ``drc_windows_1100``) no longer count. This record holds the draws of the
 sign-off's own DRC on the layouts of release 1.2's run at 75bf4c1 (run
 record ``release_1_2``), each whole and with its own output folder, counted
-by ``scripts/drc_windows.py``. The tiles of both grades have reached
-90%; the metal tops are counted below.
+by ``scripts/drc_windows.py``. The tiles of both grades and the 1.1 GHz
+metal top have reached 90%; the 1.0 GHz metal top is counted below.
 
 Tiles (leakage ECO)
 -------------------
@@ -47,17 +47,36 @@ Tops of metal revision 1
 revision's DEF files: 359 nets differ at 1.0 GHz and 189 at 1.1 GHz, no
 special net; at each grade they lie in 69 of the top's 924 windows
 (``runs/excerpts/release_1_2.eco_windows_*.txt``), in the spine and in the
-west columns beside the register port. Only the default draw of each
-release run's metal configuration has been counted
-(``make drc-draws-top-metal DRC_SIGNOFF_DRAW=1``):
+west columns beside the register port. The release run's default draw of
+each metal configuration judged 185 of 924 windows (20.0%), 58 of the 69
+ECO windows at 1.0 GHz and 54 at 1.1 GHz; its window files were lost with
+that build folder, so it is not in the records below. ``make
+check-eco-windows-negative`` passed then: two equal DEF files give no ECO
+window, and a list holding an unjudged window fails the count. On the
+rebuilt layouts ``make metal-eco-windows`` gives the same 69 windows at
+each grade.
 
-- 1.0 GHz: 185 of 924 windows (20.0%), 58 of the 69 ECO windows; not yet
-  judged: 0,10 1,10 1,11 1,14 1,17 1,18 1,20 2,12 3,12 8,9 15,12.
-- 1.1 GHz: 185 of 924 (20.0%), 54 of the 69; not yet judged: 0,10 0,11
-  1,10 1,11 1,13 1,17 1,18 1,20 1,21 2,10 2,12 3,12 6,12 7,11 8,9.
+Further whole draws on the rebuilt metal tops (byte for byte the release
+run's), at three jobs each, five at a time, 1,657 to 2,119 s a draw,
+seeds in the order that ranked best on release 1.0.1's top
+(``runs/excerpts/release_1_2.drc_draws.txt``):
 
-No marker. ``make check-eco-windows-negative`` passed: two equal DEF files
-give no ECO window, and a list holding an unjudged window fails the count.
+- **1.1 GHz: 844 of 924 windows (91.3%), all 69 ECO windows judged,
+  PASS**, in 22 whole draws: the default draw of the release bars' run of
+  ``hoiho_dfe_1100_metal`` (185 windows) and seeds 10, 20, 37, 34, 24, 7,
+  28, 21, 6, 15, 14, 32, 40, 8, 12, 27, 38, 29, 11, 5 and 25, which added
+  81, 64, 57, 56, 45, 41, 41, 36, 28, 29, 28, 24, 22, 21, 15, 16, 14, 12,
+  11, 9 and 9 windows. The last ECO window to be judged, 1,20, came with seed 8 (and again
+  with 29 and 11). The
+  80 windows not judged are scattered over the die; none holds a net that
+  the ECO changed.
+- 1.0 GHz: draws under way; 340 of 924 windows (36.8%) and 62 of the 69
+  ECO windows after seeds 10, 20 and 37.
+
+No draw had a marker. Records: ``runs/excerpts/drc_draws_hoiho_dfe_metal.json``
+and ``drc_draws_hoiho_dfe_1100_metal.json``; ``make drc-draws-top-metal``
+(and ``GRADE=1100``) counts them again, with the ECO windows, for as long
+as the GDS is byte for byte the one that they judged.
 
 Tops of revision 0
 ------------------
@@ -72,6 +91,5 @@ the revision-0 top there as well; inside those windows they do not.
 To do
 -----
 
-About five more tile draws each, and some twenty draws of each metal top
-(about 2,000 s each at three jobs on an idle machine), with the unjudged
-ECO windows among their windows.
+Further draws of the 1.0 GHz metal top, in the same seed order, until 90%
+of its windows and all 69 ECO windows are judged.

@@ -71,3 +71,4 @@ release_1_2_metal_bars,2026-12-22 dccee35,dfe_tile_1100_eco,signoff,22.9,,7.6,,0
 release_1_2_metal_bars,2026-12-22 5e765fc,hoiho_dfe_1100_metal,signoff,13.7,,4.1,,0,16782,,make release-metal GRADE=1100 on the rebuilt release layouts: SIGNOFF PASS 32 passed in 1743 s; record 21 of 21; all six release bars passed
 flat_timing_1_2,2026-12-22 77ff106,hoiho_dfe,flat,20.0,0,8.4,,,,,check-flat-timing on the rebuilt release layouts: closed / leakage ECO / metal setup +36.6 / +20.0 / +20.0 ps hold +8.3 / +8.4 / +8.4 ps; PASS
 flat_timing_1_2,2026-12-22 77ff106,hoiho_dfe_1100,flat,18.5,0,3.8,,,,,check-flat-timing on the rebuilt release layouts: closed / leakage ECO / metal setup +18.8 / +18.5 / +18.5 ps hold +4.6 / +3.8 / +7.5 ps; PASS
+drc_windows_1_2,2026-12-22 d5072f4,hoiho_dfe_1100_metal,drc,,,,,0,,,22 whole draws on the release GDS (sha256 5df42cd1...) rebuilt byte for byte: 844 of 924 windows judged (91.3%) and all 69 windows of ECO-changed nets; no marker

@@ -88,12 +88,13 @@ The figures below come from the release run at commit 75bf4c1.
 
 Open, and written down where it applies:
 
-- DRC window coverage of release 1.2's layouts is short of 90%: the
-  spare cells changed every GDS, so the draws of releases 1.0.1 and 1.1 no
-  longer count, and the draws that this release needs were only begun
-  (run record [runs/drc_windows_1_2.rst](runs/drc_windows_1_2.rst)).
-  `make drc-draws-top-metal` also asks that every window holding a net
-  that the metal ECO changed be judged.
+- DRC window coverage: the spare cells changed every GDS, so the draws of
+  releases 1.0.1 and 1.1 no longer count. Whole draws of the sign-off's
+  DRC on release 1.2's layouts (rebuilt byte for byte) judged 90.1% of
+  each grade's leakage-ECO tile and 91.3% of the 1.1 GHz metal top, with
+  every window that holds a net the metal ECO changed. The 1.0 GHz metal
+  top is still short of 90% (run record
+  [runs/drc_windows_1_2.rst](runs/drc_windows_1_2.rst)).
 - The memories' figures are estimates (below). ASAP7 has no LVS deck and
   no antenna rules.
 - Mutant survivors that no sequence at the top's ports can reach remain in
@@ -130,7 +131,7 @@ release run at 75bf4c1.
 | Spare cells | about 1% of each level's cell area | tile 288 cells, 30.79 um2 (1.09%); top 252, 26.94 um2 (1.04%) | tile 288 (1.08%); top 252 (1.06%) |
 | Metal revision 1 | no cell added, moved or removed; M8, M9, V7 to V9 kept | 11 spares wired, 355 nets rerouted, frozen: 13 items, 0 changes | 13 spares wired, 189 nets rerouted, frozen: 13 items, 0 changes |
 | Pins (`check-grade-pins`) | the grade's abstracts equal 1.0's | | 301 tile and 374 top pins, same shapes |
-| DRC windows judged | 90% of each die | open, see above | open, see above |
+| DRC windows judged | 90% of each die | tile 73 of 81 (90.1%); metal top open, see above | tile 73 of 81 (90.1%); metal top 844 of 924 (91.3%), all 69 ECO windows |
 | Die area | tile at most 7,843 um2, top at most 88,737 um2 | tile 7,842.9 um2, top 88,736.2 um2 | the same outlines |
 | Cells, placed | | 18,728 a tile and 16,970 in the top; 2,219 and 19 swapped by the leakage ECO | 19,394 a tile and 16,782 in the top; 1,735 and 1,456 swapped by the leakage ECO |
 
