@@ -70,8 +70,9 @@ seeds in the order that ranked best on release 1.0.1's top
   with 29 and 11). The
   80 windows not judged are scattered over the die; none holds a net that
   the ECO changed.
-- 1.0 GHz: draws under way; 340 of 924 windows (36.8%) and 62 of the 69
-  ECO windows after seeds 10, 20 and 37.
+- 1.0 GHz: draws under way; 773 of 924 windows (83.7%) and 68 of the 69
+  ECO windows (not yet 2,11) after seeds 10, 20, 37, 34, 24, 7, 21, 28,
+  6, 15, 32, 14, 8, 40 and 12.
 
 No draw had a marker. Records: ``runs/excerpts/drc_draws_hoiho_dfe_metal.json``
 and ``drc_draws_hoiho_dfe_1100_metal.json``; ``make drc-draws-top-metal``
