@@ -6,8 +6,8 @@ draws recorded for releases 1.0.1 and 1.1 (run records ``drc_windows`` and
 ``drc_windows_1100``) no longer count. This record holds the draws of the
 sign-off's own DRC on the layouts of release 1.2's run at 75bf4c1 (run
 record ``release_1_2``), each whole and with its own output folder, counted
-by ``scripts/drc_windows.py``. The tiles of both grades and the 1.1 GHz
-metal top have reached 90%; the 1.0 GHz metal top is counted below.
+by ``scripts/drc_windows.py``. The tiles and the metal tops of both grades
+have reached 90%, with every window that holds a net the metal ECO changed.
 
 Tiles (leakage ECO)
 -------------------
@@ -70,9 +70,13 @@ seeds in the order that ranked best on release 1.0.1's top
   with 29 and 11). The
   80 windows not judged are scattered over the die; none holds a net that
   the ECO changed.
-- 1.0 GHz: draws under way; 773 of 924 windows (83.7%) and 68 of the 69
-  ECO windows (not yet 2,11) after seeds 10, 20, 37, 34, 24, 7, 21, 28,
-  6, 15, 32, 14, 8, 40 and 12.
+- **1.0 GHz: 836 of 924 windows (90.5%), all 69 ECO windows judged,
+  PASS**, in 20 whole seeded draws: seeds 10, 20, 37, 34, 24, 7, 21, 28,
+  6, 15, 32, 14, 8, 40, 12, 27, 38, 11, 29 and 5, which added 185, 84,
+  71, 64, 53, 48, 45, 39, 33, 30, 27, 25, 26, 26, 17, 17, 11, 11, 13 and
+  11 windows. The last ECO window to be judged, 2,11, came with seed 5.
+  A draw of seed 25 was started and stopped unfinished when the session
+  ended; it is not counted.
 
 No draw had a marker. Records: ``runs/excerpts/drc_draws_hoiho_dfe_metal.json``
 and ``drc_draws_hoiho_dfe_1100_metal.json``; ``make drc-draws-top-metal``
@@ -89,8 +93,7 @@ are those of the metal revision (the frozen check), and outside the ECO's
 69 windows its other layers are too, so draws of the metal revision judge
 the revision-0 top there as well; inside those windows they do not.
 
-To do
------
-
-Further draws of the 1.0 GHz metal top, in the same seed order, until 90%
-of its windows and all 69 ECO windows are judged.
+Nothing is left to draw for release 1.2: each grade's leakage-ECO tile
+and metal-revision top has at least 90% of its windows judged, and each
+metal top every window of a net that the ECO changed. The revision-0 tops
+are counted with their reason above.

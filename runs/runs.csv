@@ -72,3 +72,4 @@ release_1_2_metal_bars,2026-12-22 5e765fc,hoiho_dfe_1100_metal,signoff,13.7,,4.1
 flat_timing_1_2,2026-12-22 77ff106,hoiho_dfe,flat,20.0,0,8.4,,,,,check-flat-timing on the rebuilt release layouts: closed / leakage ECO / metal setup +36.6 / +20.0 / +20.0 ps hold +8.3 / +8.4 / +8.4 ps; PASS
 flat_timing_1_2,2026-12-22 77ff106,hoiho_dfe_1100,flat,18.5,0,3.8,,,,,check-flat-timing on the rebuilt release layouts: closed / leakage ECO / metal setup +18.8 / +18.5 / +18.5 ps hold +4.6 / +3.8 / +7.5 ps; PASS
 drc_windows_1_2,2026-12-22 d5072f4,hoiho_dfe_1100_metal,drc,,,,,0,,,22 whole draws on the release GDS (sha256 5df42cd1...) rebuilt byte for byte: 844 of 924 windows judged (91.3%) and all 69 windows of ECO-changed nets; no marker
+drc_windows_1_2,2026-12-22 13a9c31,hoiho_dfe_metal,drc,,,,,0,,,20 whole draws on the release GDS (sha256 857269f6...) rebuilt byte for byte: 836 of 924 windows judged (90.5%) and all 69 windows of ECO-changed nets; no marker; a draw of seed 25 stopped unfinished and not counted

@@ -83,18 +83,21 @@ Changes since release 1.1:
   (`build/handoff/`, `build/handoff_metal/` and the same under
   `build/1100/`).
 
-The figures below come from the release run at commit 75bf4c1.
+DRC window coverage is met on every layout of the release. Whole draws
+of the sign-off's DRC on the release layouts, rebuilt byte for byte at
+dccee35, judged 73 of 81 windows (90.1%) of each grade's leakage-ECO tile,
+and 836 (90.5%, 1.0 GHz) and 844 (91.3%, 1.1 GHz) of the metal tops' 924,
+with every window that holds a net the metal ECO changed. No draw had a
+marker (run record [runs/drc_windows_1_2.rst](runs/drc_windows_1_2.rst)).
+
+The figures below come from the release run at commit 75bf4c1, except
+those that name the rebuilt layouts of dccee35 (byte for byte the same
+GDS): the DRC coverage, the tile's spare share at 1.1 GHz and the hold
+figures of flat timing.
 `signoff/pending` holds no row, and there is no `tb/pending`.
 
 Open, and written down where it applies:
 
-- DRC window coverage: the spare cells changed every GDS, so the draws of
-  releases 1.0.1 and 1.1 no longer count. Whole draws of the sign-off's
-  DRC on release 1.2's layouts (rebuilt byte for byte) judged 90.1% of
-  each grade's leakage-ECO tile and 91.3% of the 1.1 GHz metal top, with
-  every window that holds a net the metal ECO changed. The 1.0 GHz metal
-  top is still short of 90% (run record
-  [runs/drc_windows_1_2.rst](runs/drc_windows_1_2.rst)).
 - The memories' figures are estimates (below). ASAP7 has no LVS deck and
   no antenna rules.
 - Mutant survivors that no sequence at the top's ports can reach remain in
@@ -131,7 +134,7 @@ release run at 75bf4c1.
 | Spare cells | about 1% of each level's cell area | tile 288 cells, 30.79 um2 (1.09%); top 252, 26.94 um2 (1.04%) | tile 288 (1.08%); top 252 (1.06%) |
 | Metal revision 1 | no cell added, moved or removed; M8, M9, V7 to V9 kept | 11 spares wired, 355 nets rerouted, frozen: 13 items, 0 changes | 13 spares wired, 189 nets rerouted, frozen: 13 items, 0 changes |
 | Pins (`check-grade-pins`) | the grade's abstracts equal 1.0's | | 301 tile and 374 top pins, same shapes |
-| DRC windows judged | 90% of each die | tile 73 of 81 (90.1%); metal top open, see above | tile 73 of 81 (90.1%); metal top 844 of 924 (91.3%), all 69 ECO windows |
+| DRC windows judged | 90% of each die | tile 73 of 81 (90.1%); metal top 836 of 924 (90.5%), all 69 ECO windows | tile 73 of 81 (90.1%); metal top 844 of 924 (91.3%), all 69 ECO windows |
 | Die area | tile at most 7,843 um2, top at most 88,737 um2 | tile 7,842.9 um2, top 88,736.2 um2 | the same outlines |
 | Cells, placed | | 18,728 a tile and 16,970 in the top; 2,219 and 19 swapped by the leakage ECO | 19,394 a tile and 16,782 in the top; 1,735 and 1,456 swapped by the leakage ECO |
 
