@@ -11,17 +11,27 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
-# GRADE picks the speed grade: empty for 1.0 GHz, 1100 for the 1.1 GHz grade.
-# A grade builds under build/GRADE from constraints, settings, design
-# descriptions and sign-off configurations named after the level and the
-# grade (constraints/dfe_tile_1100.func.sdc, signoff/dfe_tile_1100.toml).
+# GRADE picks the product: empty for the 1.0 GHz grade, 1100 for the 1.1 GHz
+# grade and compact for the compact derivative of the 1.0 GHz grade. A
+# product builds under build/GRADE from settings, design descriptions and
+# sign-off configurations named after the level and the product
+# (flow/dfe_tile_1100.settings.tcl, signoff/dfe_tile_compact.toml).
+# A speed grade (GRADES) has constraints of its own and keeps the outline and
+# pins of release 1.0; a derivative (DERIVATIVES) keeps the 1.0 GHz grade's
+# constraints and has an outline and pins of its own, and ID in its base
+# layers (eco/metal.mk).
 GRADE ?=
 GRADES := 1100
+DERIVATIVES := compact
 BUILD := build$(if $(GRADE),/$(GRADE))
-# $(call stem,LEVEL): a level's name in the grade's file names
+# $(call stem,LEVEL): a level's name in the product's file names
 stem = $(1)$(if $(GRADE),_$(GRADE))
-# $(call mode_sdc,LEVEL,MODE): the grade's constraints of a level and mode
-mode_sdc = constraints/$(call stem,$(1)).$(2).sdc
+# the speed grade whose constraints the product is timed with
+SDC_GRADE := $(filter-out $(DERIVATIVES),$(GRADE))
+# $(call mode_sdc,LEVEL,MODE): the product's constraints of a level and mode
+mode_sdc = constraints/$(1)$(if $(SDC_GRADE),_$(SDC_GRADE)).$(2).sdc
+# set when GRADE names a derivative
+DERIVATIVE := $(filter $(DERIVATIVES),$(GRADE))
 # $(call config,LEVEL,SUFFIX): the grade's sign-off configuration of a level
 config = signoff/$(call stem,$(1))$(2).toml
 FLOW_HOME ?= /opt/orfs/flow
@@ -112,10 +122,13 @@ TOP_SYNTH := $(BUILD)/hoiho_dfe/synth
 TOP_SDC := $(call mode_sdc,hoiho_dfe,func)
 TOP_LIBS := $(SYNTH_KIT_LIBS) $(REGFILE_LIB)
 TOP_LEFS := $(KIT_LEFS) $(REGFILE_LEF)
-TOP_SOURCES := $(PACKAGE) $(LIB_RTL) $(TOP_RTL) rtl/tile/dfe_tile.sv
+# A derivative's top is synthesized from the ID-patched copy of the
+# register port (eco/metal.mk).
+TOP_SOURCES := $(PACKAGE) $(LIB_RTL) $(if $(DERIVATIVE),$(patsubst rtl/top/dfe_cfg_port.sv,$(METAL_CFG_PORT),$(TOP_RTL)),\
+    $(TOP_RTL)) rtl/tile/dfe_tile.sv
 TOP_BLACKBOXES := dfe_tile
 
-$(TOP_SYNTH)/inputs.sha256: FORCE $(TOP_LIBS)
+$(TOP_SYNTH)/inputs.sha256: FORCE $(TOP_LIBS) $(if $(DERIVATIVE),$(METAL_CFG_PORT))
 	$(call refresh_stamp,$@,$(TOP_SOURCES) $(TOP_SDC) $(TOP_LIBS) $(TOP_LEFS) $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl,\
 	    $(DONT_USE_CELLS) $(TOP_BLACKBOXES) $(THREADS) $(shell $(SYNTH_VERSION)))
 
@@ -157,10 +170,13 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # most of its time.
 SIGNOFF_JOBS := 12
 
+# A derivative's top bench reads the ID-patched copies (eco/metal.mk).
+TOP_BENCH_SOURCES = $(if $(DERIVATIVE),metal-sources)
+
 bench-tile:
 	$(SIGNOFF) $(call config,dfe_tile) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_tile
 
-bench-top:
+bench-top: $(TOP_BENCH_SOURCES)
 	$(SIGNOFF) $(call config,hoiho_dfe) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
 
 # The bench at other clk periods, with cfg_clk at 4 ns, for a bench that
@@ -183,7 +199,7 @@ bench-periods: $(BENCH_PERIOD_RUNS)
 mutants-tile:
 	$(SIGNOFF) $(call config,dfe_tile) --only mutants --out $(SIGNOFF_OUT)/mutants_tile
 
-mutants-top:
+mutants-top: $(TOP_BENCH_SOURCES)
 	$(SIGNOFF) $(call config,hoiho_dfe) --only mutants --out $(SIGNOFF_OUT)/mutants_top
 
 # bench, coverage and mutants in one call, as CI runs them
@@ -192,7 +208,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function-tile:
 	$(SIGNOFF) $(call config,dfe_tile) --only $(FUNCTION_CHECKS) -j 6 --out $(SIGNOFF_OUT)/function_tile
 
-function-top:
+function-top: $(TOP_BENCH_SOURCES)
 	$(SIGNOFF) $(call config,hoiho_dfe) --only $(FUNCTION_CHECKS) -j 6 --out $(SIGNOFF_OUT)/function_top
 
 early-tile: $(BUILD)/dfe_tile/place/dfe_tile.place.odb
@@ -205,9 +221,10 @@ early-top: $(TOP_SYNTH)/hoiho_dfe.v
 BENCH_TARGETS ?= bench-tile bench-top
 MODEL_TARGETS ?= model-test
 CHECK_TARGETS ?= equiv-tile check-floorplan-tile check-floorplan-top check-xcheck check-vt-mix check-scan-tile
-SIGNOFF_TARGETS ?= signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-top-metal signoff-checks \
-    signoff-checks-eco signoff-checks-metal handoff-grade check-handoff-sdc check-handoff-sdc-negative \
-    handoff-metal check-handoff-sdc-metal
+# A derivative has no metal revision yet.
+METAL_SIGNOFF_TARGETS := $(if $(DERIVATIVE),,signoff-top-metal signoff-checks-metal handoff-metal check-handoff-sdc-metal)
+SIGNOFF_TARGETS ?= signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-checks \
+    signoff-checks-eco handoff-grade check-handoff-sdc check-handoff-sdc-negative $(METAL_SIGNOFF_TARGETS)
 
 # Whole sign-off of each level, the tile first: the top's check of its
 # hardened blocks reads the tile's report from build/signoff/dfe_tile. The
@@ -224,23 +241,23 @@ signoff-tile: tile-final
 signoff-tile-eco: signoff-tile tile-eco
 	$(SIGNOFF) $(call config,dfe_tile,_eco) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dfe_tile_eco
 
-signoff-top: signoff-tile-eco top-final check-bumps
+signoff-top: signoff-tile-eco top-final check-bumps $(TOP_BENCH_SOURCES)
 	$(SIGNOFF) $(call config,hoiho_dfe) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hoiho_dfe
 
-signoff-top-eco: signoff-top top-eco
+signoff-top-eco: signoff-top top-eco $(TOP_BENCH_SOURCES)
 	$(SIGNOFF) $(call config,hoiho_dfe,_eco) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hoiho_dfe_eco
 
 # The release bars on both ECO configurations, after make signoff: nothing
 # may be open, and the figures must match runs/signoff.csv. The top's run
 # reads the tile's ECO report of make signoff.
-release-grade:
+release-grade: $(TOP_BENCH_SOURCES) $(if $(DERIVATIVE),$(TOP_SYNTH)/hoiho_dfe.v)
 	$(SIGNOFF) $(call config,dfe_tile,_eco) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_dfe_tile_eco
 	$(SIGNOFF) $(call config,hoiho_dfe,_eco) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_hoiho_dfe_eco
-	$(MAKE) release-metal
+	$(if $(DERIVATIVE),,$(MAKE) release-metal)
 
-# make signoff, release and handoff serve every grade, 1.0 GHz first, one
+# make signoff, release and handoff serve every product, 1.0 GHz first, one
 # after the other; the -grade targets serve the one that GRADE names.
-ALL_GRADES := 1000 $(GRADES)
+ALL_GRADES := 1000 $(GRADES) $(DERIVATIVES)
 grade_value = $(filter-out 1000,$(1))
 
 release:
@@ -382,7 +399,8 @@ signoff:
 	$(foreach grade,$(ALL_GRADES),$(MAKE) signoff-grade GRADE=$(call grade_value,$(grade)) &&) true
 
 handoff:
-	$(foreach grade,$(ALL_GRADES),$(MAKE) handoff-grade handoff-metal GRADE=$(call grade_value,$(grade)) &&) true
+	$(foreach grade,$(ALL_GRADES),$(MAKE) handoff-grade $(if $(filter $(DERIVATIVES),$(grade)),,handoff-metal) \
+	    GRADE=$(call grade_value,$(grade)) &&) true
 
 FORCE:
 

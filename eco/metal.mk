@@ -11,6 +11,9 @@ METAL_CFG_PORT := $(METAL)/rtl/top/dfe_cfg_port.sv
 METAL_BENCH_FILES := tb/hoiho_dfe_tb.sv tb/hoiho_dfe_reference.sv
 METAL_BENCH := $(addprefix $(METAL)/,$(METAL_BENCH_FILES))
 METAL_ID_VALUE_1100 := 0xd511
+# The compact derivative carries ID in its base layers, from the same kind of
+# patched copies: its top is synthesized from them (Makefile, TOP_SOURCES).
+METAL_ID_VALUE_compact := 0xd521
 METAL_ID_VALUE := $(if $(GRADE),$(METAL_ID_VALUE_$(GRADE)),0xd501)
 
 # $(call apply_patch,PATCH,FROM,WORK_DIR,FILES) copies FILES from folder FROM

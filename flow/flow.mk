@@ -55,12 +55,13 @@ define gds_merge
 	@tail -n 1 $(basename $@).gds.log
 endef
 
-# A grade's settings file changes the level's for that grade, and its pins
-# come from the committed abstract of release 1.0.
-TILE_COMMON = flow/common.tcl flow/dfe_tile.settings.tcl \
-    $(if $(GRADE),flow/dfe_tile_$(GRADE).settings.tcl views/dfe_tile/dfe_tile.lef)
-TOP_COMMON = flow/common.tcl flow/hoiho_dfe.settings.tcl \
-    $(if $(GRADE),flow/hoiho_dfe_$(GRADE).settings.tcl views/hoiho_dfe/hoiho_dfe.lef)
+# A product's settings file changes the level's for that product. A speed
+# grade's pins come from the committed abstract of release 1.0; a
+# derivative places its own.
+TILE_COMMON = flow/common.tcl flow/dfe_tile.settings.tcl $(if $(GRADE),flow/dfe_tile_$(GRADE).settings.tcl) \
+    $(if $(SDC_GRADE),views/dfe_tile/dfe_tile.lef)
+TOP_COMMON = flow/common.tcl flow/hoiho_dfe.settings.tcl $(if $(GRADE),flow/hoiho_dfe_$(GRADE).settings.tcl) \
+    $(if $(SDC_GRADE),views/hoiho_dfe/hoiho_dfe.lef)
 
 # tile
 $(call stage_db,dfe_tile,floorplan): $(call sums,$(TILE_DIR)/synth/dfe_tile.v $(call mode_sdc,dfe_tile,func) \
@@ -103,8 +104,8 @@ $(TILE_DIR)/final/dfe_tile.gds: $(call sums,$(TILE_DIR)/final/dfe_tile.def flow/
 	$(call gds_merge,$(TILE_DIR)/final/dfe_tile.def,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef,,fakeram7_64x256)
 
 $(TILE_DIR)/timing_%/timing.txt: $(call sums,$(TILE_DIR)/final/dfe_tile.spef flow/timing.tcl \
-		constraints/$(call stem,dfe_tile).%.sdc)
-	$(call layout_stage,dfe_tile,timing_$*,timing.tcl,SDC=constraints/$(call stem,dfe_tile).$*.sdc)
+		$(call mode_sdc,dfe_tile,%))
+	$(call layout_stage,dfe_tile,timing_$*,timing.tcl,SDC=$(call mode_sdc,dfe_tile,$*))
 
 # First line of a view, naming the rule that wrote it, in place of the
 # router's own stamp. It holds no path of the build folder, so that a rebuilt
@@ -176,8 +177,8 @@ $(TOP_DIR)/final/hoiho_dfe.gds: $(call sums,$(TOP_DIR)/final/hoiho_dfe.def $(TIL
 	    $(TILE_DIR)/views/dfe_tile.lef,$(TILE_DIR)/final/dfe_tile.gds,fakeregfile_128x64|fakeram7_64x256)
 
 $(TOP_DIR)/timing_%/timing.txt: $(call sums,$(TOP_DIR)/final/hoiho_dfe.spef flow/timing.tcl \
-		constraints/$(call stem,hoiho_dfe).%.sdc)
-	$(call layout_stage,hoiho_dfe,timing_$*,timing.tcl,SDC=constraints/$(call stem,hoiho_dfe).$*.sdc)
+		$(call mode_sdc,hoiho_dfe,%))
+	$(call layout_stage,hoiho_dfe,timing_$*,timing.tcl,SDC=$(call mode_sdc,hoiho_dfe,$*))
 
 # The top's Liberty sees each tile through the tile's Liberty of the same
 # corner, from TILE_VIEWS.
@@ -285,3 +286,19 @@ check-floorplan-spares-negative: $(call stage_db,dfe_tile,place)
 	grep "FAIL spare_cells" $(BUILD)/dfe_tile/negative/lvt_spare.log
 
 .PHONY: check-floorplan-negative check-floorplan-spares-negative
+
+# Wires and cells in the routed top's spine, for the specification's sizing
+# of the spine (Compact derivative). The measurement must fail on the placed
+# top, which has no routed wire.
+SPINE_LEFS = $(LAYOUT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_DIR)/views/dfe_tile.lef
+spine_wires = $(PYTHON_EXE) scripts/spine_wires.py $(foreach lef,$(SPINE_LEFS),--lef $(lef))
+
+spine-wires: $(TOP_DIR)/final/hoiho_dfe.def
+	$(spine_wires) --def $< | tee $(TOP_DIR)/final/spine_wires.txt
+
+spine-wires-negative: $(call stage_db,hoiho_dfe,place)
+	! $(spine_wires) --def $(TOP_DIR)/place/hoiho_dfe.place.def | tee $(TOP_DIR)/place/spine_wires_negative.log
+	grep -q '^FAIL spine_wires: no routed horizontal signal wire' $(TOP_DIR)/place/spine_wires_negative.log
+	@echo "PASS spine-wires-negative: the placed top, without routed wires, fails the measurement"
+
+.PHONY: spine-wires spine-wires-negative
