@@ -405,18 +405,21 @@ handoff:
 FORCE:
 
 # continuous integration, the README's test command: the function checks at
-# both levels, the bench at 0.8 ns and with each grade's configuration, the
-# flow through placement, equivalence of the placed tile, early sign-off of
-# every level of every grade, the floorplan targets with the spare cells, and
-# the patches, design description and bench of each grade's metal revision. The grades' bench
-# runs stand in for the bench at 0.909 ns.
+# both levels, the bench at 0.8 ns and with each grade's and derivative's
+# configuration, the flow through placement, equivalence of the placed tile,
+# early sign-off of every level of every grade, the floorplan targets with
+# the spare cells, the derivative's tile through placement with its own
+# floorplan band, and the patches, design description and bench of each
+# grade's metal revision. The grades' bench runs stand in for the bench at
+# 0.909 ns.
 ci:
 	$(MAKE) model-test
 	$(MAKE) function-tile function-top
 	$(MAKE) $(filter %-0800,$(BENCH_PERIOD_RUNS))
-	$(foreach grade,$(GRADES),$(MAKE) bench-tile bench-top GRADE=$(grade) &&) true
+	$(foreach grade,$(GRADES) $(DERIVATIVES),$(MAKE) bench-tile bench-top GRADE=$(grade) &&) true
 	$(MAKE) tile-place top-place
 	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-negative check-floorplan-spares-negative
+	$(foreach grade,$(DERIVATIVES),$(MAKE) tile-place check-floorplan-tile check-floorplan-band-negative GRADE=$(grade) &&) true
 	$(foreach grade,$(ALL_GRADES),$(MAKE) check-metal-patch check-metal-patch-negative bench-top-metal \
 	    GRADE=$(call grade_value,$(grade)) &&) true
 	$(MAKE) check-xcheck check-xcheck-negative check-vt-mix check-vt-mix-negative

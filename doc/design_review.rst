@@ -221,3 +221,114 @@ change.
        says that every access but a commit with effect is served during a
        transfer.
      - text only
+
+Compact derivative
+------------------
+
+The specification's section Compact derivative was reviewed once, against
+the requirements and that section only, by recomputing its figures from
+the kit's own data. It confirmed the tile's outline arithmetic, the buffer
+and reorder macro sizes, the layer pitches, the tile pin slots, the top's
+outline and column widths, the spine's cell density, the row alignment of
+the flipped tiles and the ``ID`` field packing. Rows C1 to C10 are what it
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The requirements give the tile 58% starting utilization. The
+       derivative's tile starts at 69.5% to meet its outline limit of
+       6,650 um2, and at 58% it would be 7,842.9 um2, so the limit and the
+       requirement cannot both hold.
+     - high
+     - The derivative is built as its limits ask, and the conflict stands
+       as a row of its own in the sign-off's pending list, with both
+       figures. The floorplan check holds the derivative's tile to a band
+       of its own (67 to 75%), and a run that must fail shows that the
+       1.0 GHz grade's band rejects it.
+     - ``check-floorplan-tile GRADE=compact``,
+       ``check-floorplan-band-negative``
+   * - C2
+     - The section gave the busiest cut as 649 tracks with 202, 304 and
+       172 on M2, M4 and M6, which sum to 678.
+     - low
+     - The per-layer figures are each layer's own peak, at other cuts; the
+       text now says so. The measurement prints both.
+     - ``make spine-wires``
+   * - C3
+     - The spine's track count left out the power straps. The M6 straps
+       block 12 of every 84 M6 tracks, and with them 649 tracks need more
+       than the 24.84 um first chosen.
+     - medium
+     - The count takes the straps off (M4 has none in the spine), which
+       gives 25.3 um, and the spine is now 25.38 um. The routed derivative
+       uses at most 52% of the M4 and 44% of the M6 tracks at any cut.
+     - ``make spine-wires GRADE=compact``, global route without overflow
+   * - C4
+     - At 24.84 um the spine held 259 slots for the 258 ``smp_`` pins, so
+       a single blocked slot would fail pin placement.
+     - medium
+     - The 25.38 um spine holds 264 slots. Pin placement fails the
+       floorplan stage outright if the pins do not fit, as it did at
+       24.30 um.
+     - run ``compact_floorplan``
+   * - C5
+     - A tile at x = 1.08 + 15.12 um would put its M5 pins half a pitch off
+       the top's tracks.
+     - none
+     - The floorplan script rounds the row's start up to the 0.432 um grid
+       from the die's origin (16.416 um), so every tile pin is on a track.
+       The section now states the rule.
+     - sign-off ``routing`` of the top, and its DRC
+   * - C6
+     - The section scaled the tile's drop with current density but held the
+       top's drop at release 1.2's figure, though the smaller die holds
+       fewer bumps for the same current.
+     - medium
+     - The section no longer predicts the top's drop. The sign-off's IR
+       check judges each rail of each level, and the README gives the
+       figures.
+     - sign-off ``ir`` of both levels
+   * - C7
+     - The placement density was derived from the utilization with the
+       macro, which does not shrink. The cells outside the macro become
+       1.27 times as dense, against 1.21 for the density target.
+     - medium
+     - The section now derives from the cells outside the macro and
+       quotes the first layouts: 71.6% placed, no global-route overflow,
+       no detailed-route violation, setup met.
+     - run ``compact_floorplan``, ``check-floorplan-tile GRADE=compact``
+   * - C8
+     - The section called the RTL frozen but built the derivative's top
+       from a patched copy, and gave no test of the ``ID`` value or of
+       how older software reads it.
+     - low
+     - The patch is named as the derivative's one difference from the
+       frozen RTL, and a check holds it to the ``ID`` lines. The patched
+       bench expects 0xD521. The interface description's rule for reserved
+       values is cited.
+     - ``check-metal-patch GRADE=compact``, bench run ``cfg_reset`` on
+       the derivative's configurations
+   * - C9
+     - The outline limits were quoted without their source, and the
+       1.0 GHz column under them read as failing them.
+     - low
+     - The limits stand in Targets, and the tables no longer put a limit
+       over both columns.
+     - text only
+   * - C10
+     - The 400 um of spine, the core areas, the starting utilization after
+       rounding and the macro's pin face were misstated, and one command
+       had an ellipsis.
+     - low
+     - Corrected: about 388 um in release 1.2, cores of 7,465.0 and
+       6,198.7 um2 after rounding, 57.7% and 69.5%, and the macro's pin
+       face stays where it was.
+     - text only

@@ -137,6 +137,128 @@ revisions. The tile's masks do not change. The two revisions have the same
 abstract and pins; their timing views differ only by the timing of paths
 inside the register port, which the ``ID`` read adds.
 
+Compact derivative
+------------------
+
+Release 1.3 adds a compact derivative of the 1.0 GHz grade for floorplans
+that need a smaller block. It has the 1.0 GHz grade's function, clocks,
+constraints, port budgets and pins per interface, on smaller outlines, with
+the ``ID`` register in its base layers (0xD521). It is a mask set of its
+own, not a revision of release 1.2, and it does not drop into the place of
+either grade: its abstracts are smaller and its pins sit elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Compact derivative
+   * - Make variable ``GRADE``
+     - ``compact``
+   * - Build folders
+     - ``build/compact/dfe_tile/``, ``build/compact/hoiho_dfe/``
+   * - Hand-off set
+     - ``build/compact/handoff/``, checked by its ``MANIFEST``
+   * - Committed views
+     - ``views/dfe_tile_compact/``, ``views/hoiho_dfe_compact/``
+   * - Functional constraints
+     - those of the 1.0 GHz grade, ``constraints/hoiho_dfe.func.sdc`` and
+       ``constraints/dfe_tile.func.sdc``
+   * - Sign-off configurations
+     - ``signoff/dfe_tile_compact.toml``, ``signoff/dfe_tile_compact_eco.toml``,
+       ``signoff/hoiho_dfe_compact.toml``, ``signoff/hoiho_dfe_compact_eco.toml``
+   * - ``ID`` at 0x52
+     - 0xD521 (``GRADE`` 2, ``REV`` 1)
+
+As with the grades, the cell names are ``hoiho_dfe`` and ``dfe_tile``, so
+take every file of the block from the derivative's set, and never mix them
+with a grade's in one chip database.
+
+.. list-table:: Abstracts
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - 1.0 GHz grade
+     - Compact derivative
+   * - ``hoiho_dfe``
+     - 416.016 x 213.3 um
+     - 381.888 x 189.000 um
+   * - ``dfe_tile``
+     - 88.56 x 88.56 um
+     - 80.784 x 81.000 um
+
+The derivative's pins are placed from its own floorplan, on the same edges,
+layers and pitches, and in the same order as the 1.0 GHz grade's. The spine
+runs from y 82.08 to 106.92 um, so the pins that sit level with it move
+south, and the channels between tiles move west with the narrower tiles.
+
+.. list-table:: Top pins of the compact derivative, from its committed abstract
+   :header-rows: 1
+   :widths: 34 8 14 22 22
+
+   * - Group
+     - Pins
+     - Edge
+     - Span (um)
+     - 1.0 GHz grade (um)
+   * - ``smp_data``, ``smp_ready``, ``smp_valid``
+     - 258
+     - west, M4
+     - y 82.188 to 106.860
+     - y 89.676 to 114.348
+   * - ``dec_data``
+     - 32
+     - east, M4
+     - y 82.092 to 85.452
+     - y 89.676 to 93.132
+   * - ``dec_valid``, ``dec_ready``
+     - 2
+     - east, M4
+     - y 87.948 and 88.236
+     - y 96.492 and 96.972
+   * - ``cfg_wdata[15:12]``
+     - 4
+     - north, M5
+     - x 1.644 to 1.932
+     - the same
+   * - Other ``cfg_`` pins, with ``cfg_clk`` and ``cfg_rst_n``
+     - 41
+     - north, M5
+     - x 12.012 to 15.852
+     - x 15.084 to 18.924
+   * - ``scan_in``, ``scan_out`` of chains 0 to 3 and 8 to 11
+     - 16
+     - north, M5
+     - x 97.740 to 101.868
+     - x 108.588 to 112.620
+   * - ``scan_en``
+     - 1
+     - north, M5
+     - x 183.756
+     - x 202.284
+   * - ``rst_n``, ``clk``
+     - 2
+     - north, M5
+     - x 187.692 and 187.788
+     - x 206.220 and 206.412
+   * - ``scan_in``, ``scan_out`` of chains 4 to 7 and 12 to 15
+     - 16
+     - north, M5
+     - x 269.676 to 273.804
+     - x 296.076 to 300.108
+
+The groups keep their edges and their order along each edge, but the pin
+placement chose the order of the bits within a group afresh, so it differs
+from the 1.0 GHz grade's (250 of the 258 west pins, 23 of the 34 east pins
+and 6 of the 80 north pins stand at another rank). Take each pin's place
+from the derivative's LEF. The tile's 299 pins stay on its north edge, on
+M5, in the groups of the 1.0 GHz tile, with the write data from x 26.112 to
+50.592 um. The groups east of the data are narrower on the shorter edge,
+and the coefficient pins within them are ordered differently. The supply
+pins of both levels are on the same layers and pitches as the grades' (see
+Power).
+
 Deliverables
 ------------
 

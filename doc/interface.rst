@@ -219,9 +219,10 @@ the refresh after a core reset (see below).
    * - 0x52
      - ``ID``
      - R
-     - Identification, from metal revision 1 on (see Identification below):
-       bits 15:8 the block code 0xD5, bits 7:4 the speed grade (0 for the
-       1.0 GHz grade, 1 for the 1.1 GHz grade), bits 3:0 the metal revision.
+     - Identification, from metal revision 1 on and in the compact
+       derivative (see Identification below): bits 15:8 the block code
+       0xD5, bits 7:4 the product (0 for the 1.0 GHz grade, 1 for the
+       1.1 GHz grade, 2 for the compact derivative), bits 3:0 the revision.
        Writes are acknowledged and ignored. Revision 0 reads 0 here.
    * - others
      - 
@@ -231,8 +232,8 @@ the refresh after a core reset (see below).
 Identification
 ~~~~~~~~~~~~~~~
 
-``ID`` (0x52) tells firmware which block, speed grade and metal revision it
-talks to. It is a constant: every read of it gives the same value, from a
+``ID`` (0x52) tells firmware which block, product and revision it talks
+to. It is a constant: every read of it gives the same value, from a
 request raised in the first cycle after a configuration reset ends. A write
 to it is acknowledged and changes nothing, and it takes no part in commits
 or transfers.
@@ -249,10 +250,12 @@ or transfers.
      - 0xD5, the code of this block
    * - 7:4
      - ``GRADE``
-     - 0 for the 1.0 GHz grade, 1 for the 1.1 GHz grade
+     - 0 for the 1.0 GHz grade, 1 for the 1.1 GHz grade, 2 for the compact
+       derivative of the 1.0 GHz grade
    * - 3:0
      - ``REV``
-     - the metal revision: 1 for the revision that adds ``ID``
+     - the revision: 1 for the revision that adds ``ID`` to a grade, and
+       for the compact derivative's first mask set
 
 .. list-table:: ``ID`` of each revision and grade
    :header-rows: 1
@@ -268,15 +271,32 @@ or transfers.
      - 0xD501
      - 0xD511
 
+The compact derivative is a mask set of its own, with ``ID`` in its base
+layers from the start.
+
+.. list-table:: ``ID`` of the compact derivative
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Revision
+     - Compact derivative (1.0 GHz)
+   * - 1 (first mask set)
+     - 0xD521
+
 Revision 0 has no ``ID`` register: 0x52 is one of the "others" and reads 0.
 Software reads 0 at 0x52 as revision 0, whose grade it cannot tell from the
 register; the chip's own records must give it. Any value with ``BLOCK`` =
-0xD5 is revision ``REV`` of the grade that ``GRADE`` gives. ``GRADE`` values
-2 to 15 and ``REV`` 0 with ``BLOCK`` = 0xD5 are reserved, and software treats
-them, like any nonzero value with another ``BLOCK``, as a block it does not
-know. ``REV`` counts metal revisions of these base layers. Revision 1 changes
-only metal and via layers of the top level; its base layers, pins and timing
-views' ports are those of revision 0.
+0xD5 is revision ``REV`` of the product that ``GRADE`` gives. ``GRADE``
+values 3 to 15 and ``REV`` 0 with ``BLOCK`` = 0xD5 are reserved, and software
+treats them, like any nonzero value with another ``BLOCK``, as a block it
+does not know. ``GRADE`` 2 was reserved in release 1.2, so software written
+for that release treats the compact derivative the same way.
+
+In the two grades ``REV`` counts metal revisions of release 1.2's base
+layers. Revision 1 changes only metal and via layers of the top level; its
+base layers, pins and timing views' ports are those of revision 0. In the
+compact derivative ``REV`` 1 is its first mask set, and a metal revision of
+it would read 2.
 
 The port keeps two sets in the ``cfg_clk`` domain: the staged set, which the
 ``TAP`` and ``THR`` registers read and write, and the committed set, which

@@ -904,7 +904,8 @@ adder trees, slicer and loop lie south of the multipliers.
    * - ``wr_en``, ``wr_addr``
      - west of the data
    * - ``wr_data`` (256)
-     - in order, 0.144 um apart (36.9 um), centred on the macro's pin face
+     - in order, on every second M5 track (0.096 um, 24.5 um in all),
+       within a region of 0.144 um a pin centred on the macro's pin face
    * - ``blk_start``, ``blk_half``, ``coef_*``
      - between the data and the middle
    * - ``clk``, ``rst_n``
@@ -1301,6 +1302,202 @@ added, removed, moved or resized. Every limit and goal of the leakage ECO's
 configuration holds for revision 1 as well, leakage included, since the
 same cells are there.
 
+Compact derivative
+------------------
+
+Release 1.3 adds a compact derivative of the 1.0 GHz grade, for chip
+floorplans that need a smaller block. It has the function, RTL, clocks,
+modes, timing and power targets and pins per interface of the 1.0 GHz
+grade, and its tile starts at 70% utilization instead of 58%, so both
+levels have outline limits of their own (Targets). It is a new mask set
+with outlines and pins of its own, so it cannot drop into the place of
+release 1.2's block. ``make tile-final GRADE=compact`` and the other
+targets build it under ``build/compact/``. It is timed with the 1.0 GHz
+grade's constraints, and its configurations are named ``dfe_tile_compact``
+and ``hoiho_dfe_compact`` (with ``_eco`` for the leakage ECO).
+
+What stays
+~~~~~~~~~~
+
+The following are those of the 1.0 GHz grade:
+
+- the RTL and the testbench in ``rtl/`` and ``tb/``, both frozen, with
+  ``ID`` as their one difference (below);
+- every pin on its interface's edge (the tile's all on the edge that faces
+  the spine; the top's ``smp_`` west, ``dec_`` east, and ``cfg_``, clock,
+  reset and scan north);
+- channels of at most 10 um between tiles, which hold no cells;
+- the routing layers (tile M1 to M6, top M1 to M7, with M8 and M9 for
+  power only) and the power grids' pitches and widths;
+- the drop shares (tile 1%, top 2%, 3% per rail in all);
+- the Vt limits, idle power, throughput and latency;
+- the tile's port budgets of 600 ps each way, measured again on the new
+  spine (below);
+- the spare-cell plan and the scan plan (2 chains a tile, 16 at the top).
+
+Tile outline
+~~~~~~~~~~~~
+
+The floorplan script sizes the core from the synthesized netlist, with each
+flop counted as its scan twin, as for the other products (Floorplan). Only
+the utilization changes. The core is rounded up so that the die, with its
+1.08 um margin, falls on steps of 0.432 um (x) and 0.540 um (y). These keep
+the core on the site grid, and the tile's M5 pins on the top's tracks,
+because the top places each tile at a multiple of 0.432 um (nine M5
+pitches) from its own origin.
+
+.. list-table:: Tile outline
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 1.0 GHz grade
+     - Compact
+   * - Cells, flops as scan twins
+     - 2,754.7 um2
+     - 2,754.7 um2
+   * - Buffer macro
+     - 1,556.1 um2
+     - 1,556.1 um2
+   * - Starting utilization asked
+     - 58%
+     - 70%
+   * - Core computed, square
+     - 7,432.4 um2
+     - 6,158.2 um2 (78.47 um a side)
+   * - Core after rounding
+     - 86.4 x 86.4 um, 7,465.0 um2
+     - 78.624 x 78.84 um, 6,198.7 um2
+   * - Starting utilization, after rounding
+     - 57.7%
+     - 69.5%
+   * - Die
+     - 88.56 x 88.56 um, 7,842.9 um2
+     - 80.784 x 81.000 um, 6,543.5 um2
+
+The derivative holds 6,544 um2 as its own die-area goal.
+
+The macro keeps its size, so the standard cells feel the change more than
+the 58 to 70% suggests. Outside the macro and its halo the cells start at
+59% of the free core instead of 47%, 1.27 times as dense. Global placement
+spreads them to a density of 0.82 instead of 0.68 (1.21 times), which the
+cells reach with the one-site padding on each side. The first layouts judged
+this at placement and global route (run ``compact_floorplan``): 71.6% of the
+core at placement and 75.6% routed, global route without overflow on any
+layer, 24.6% of the routing resources used, and the detailed route without
+a violation. Setup met at every stage, +17.2 ps at SS after routing.
+
+The 299 tile pins keep their groups and the groups' order on the north edge
+(Floorplan, Tile pins). The core's edge is 78.6 um long instead of 86.4 um.
+The pins take every second M5 track (0.096 um), so the edge holds 819 of
+them, and the groups take 58.9 um of it. The write data stay in order,
+256 pins in 24.5 um at the macro's pin face, from x 26.112 to 50.592 um.
+The macro stands against the west and north core edges as before, so its
+pin face stays at x 34.33 um, and the groups east of the data get less
+room, in proportion to their pins.
+
+Top outline
+~~~~~~~~~~~
+
+The spine is sized from what it must hold, not carried over from release
+1.2. Three needs set its height:
+
+- Wires. We measured the routed top of release 1.2 (``make spine-wires``,
+  at cuts every 0.5 um along the spine). The busiest cut holds 649
+  horizontal tracks of wire on M2, M4 and M6 together, for 611 nets. (Each
+  layer peaks at another cut, at 202, 304 and 172 tracks.) M2 must stay
+  with the cells, so those 649 tracks must fit on M4 (0.048 um pitch, 20.8
+  tracks per um of height) and M6 (0.064 um, 15.6 per um). M4 carries no
+  strap in the spine, but each pair of M6 straps (2 x 0.288 um on a 5.4 um
+  pitch) blocks 12 of every 84 M6 tracks, which leaves 13.3 per um. The
+  global router holds back 25% of every layer for vias and pin access, so
+  34.2 x 0.75 = 25.6 tracks per um are usable, and 649 tracks need
+  25.3 um. The clock tree and the tiles' pin wires are among the measured
+  wires.
+- Cells. Release 1.2's spine held 14,104 cells of 2,235 um2 (taps and fill
+  left out), 17.8% of its area. In a spine of 25 um over the compact rows
+  (338.7 um) they take about 27%, well under the tile's density.
+- Pins. The 258 ``smp_`` pins sit on the west edge level with the spine,
+  on every second M4 track (0.096 um), and need 24.77 um.
+
+So the spine is 25.38 um high, 47 rows of 0.54 um, against 34.02 um
+before. It holds 264 ``smp_`` slots, six more than the pins. A first
+floorplan with a 24.30 um spine failed pin placement with 254 slots for
+258 pins. A second, at 24.84 um, was sized from the pins alone. It routed
+without overflow, but a wire count that leaves out the straps does not hold
+as a rule, so the derivative takes the 25.38 um that the count above gives
+(run ``compact_floorplan``).
+
+The columns are sized from their logic, as the floorplan script does for
+release 1.2, at a density of 0.55 instead of 0.35. The west column's logic
+(ingress, distributor, scheduler, register port and broadcast unit) is
+962 um2 of named registers, 1,325 um2 with the unnamed gates shared out by
+register area. At 0.55 over the 187.38 um core height that needs 12.9 um,
+under the script's least width of 15.12 um, which therefore sets the column
+as it set the east one before. The east column's logic (collectors and
+reorder) needs 6.5 um, so it too gets 15.12 um, plus the reorder memory
+(8.36 um) and its 2.16 um halo: 25.92 um on the 0.432 um grid. Neither
+column is wider than release 1.2's (18.14 and 25.92 um).
+
+.. list-table:: Top outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 GHz grade
+     - Compact
+   * - Spine height
+     - 34.02 um
+     - 25.38 um
+   * - West and east columns
+     - 18.14 and 25.92 um
+     - 15.12 and 25.92 um
+   * - Core, width x height
+     - 413.856 x 211.14 um
+     - 379.728 x 187.38 um
+   * - Die
+     - 416.016 x 213.3 um, 88,736.2 um2
+     - 381.888 x 189.54 um, 72,383.1 um2
+
+The derivative holds 72,384 um2 as its own die-area goal. The top's pins
+keep their edges and their places relative to the spine and the channels.
+
+Timing budgets, drop and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget of 600 ps allows for about 400 um of spine to the farthest tile
+(Timing budgets). Release 1.2's farthest tile pin is about 388 um from the
+west column and the derivative's about 354 um, so the budgets stand.
+``make tile-budgets GRADE=compact`` measures them on the routed top.
+
+The tile's power is nearly the same in 17% less area, and in the cell area
+outside the macro its current density is 1.27 times the 1.0 GHz tile's.
+The grid keeps its straps and pitches, so the drop can grow in about that
+proportion, from the 1.0 GHz tile's 0.47% (VDD) to about 0.6%, within the
+tile's 1% share. The top's bumps keep their 50 um grid, but the die holds
+fewer of them for the same eight tiles, so the top's drop can grow as
+well. Both levels' drop is judged by the sign-off's IR check for each rail,
+and the README gives the figures.
+
+The leakage goals of the ECO configurations are derived by the method of
+Leakage recovery, from the derivative's own closed layouts.
+
+``ID``
+~~~~~~
+
+The derivative is a new mask set, so ``ID`` is in its base layers. Its top
+is synthesized from the ID-patched copy of the register port, made by
+``eco/id_register_compact.rtl.patch``, and its bench, coverage and mutants
+run on the patched copy of the bench, whose run ``cfg_reset`` reads
+``ID`` after a configuration reset and expects 0xD521. The patch is the
+derivative's one difference from the frozen RTL, and ``check-metal-patch
+GRADE=compact`` holds it to exactly the ``ID`` lines. ``ID`` reads 0xD521:
+block 0xD5, ``GRADE`` 2 for the compact derivative of the 1.0 GHz grade,
+and ``REV`` 1 for its first mask set. ``GRADE`` 2 was reserved in release
+1.2, and the interface description (Identification) told software to treat
+a reserved value as a block that it does not know. ``REV`` 0 stays
+reserved with ``BLOCK`` = 0xD5.
+
 Test
 ----
 
@@ -1353,6 +1550,9 @@ measured against each.
    * - Outline, the die at RTL freeze
      - tile at most 7,843 um2 (88.56 x 88.56 um), top at most 88,737 um2
        (416.016 x 213.3 um)
+     - sign-off goals of both levels
+   * - Outline of the compact derivative
+     - tile at most 6,650 um2, top at most 77,100 um2 (Compact derivative)
      - sign-off goals of both levels
    * - Idle power
      - at most 15% of the full-load standard-cell power

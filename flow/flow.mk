@@ -227,10 +227,19 @@ doc/images/hoiho_dfe.place.png: $(call sums,$(call stage_db,hoiho_dfe,place) flo
 
 # floorplan and scan targets of the placed levels
 check-floorplan-tile: $(call stage_db,dfe_tile,place)
-	DESIGN=dfe_tile DEF=$(TILE_DIR)/place/dfe_tile.place.def $(LAYOUT_VIEWER) scripts/check_floorplan.tcl
+	DESIGN=dfe_tile GRADE=$(GRADE) DEF=$(TILE_DIR)/place/dfe_tile.place.def $(LAYOUT_VIEWER) scripts/check_floorplan.tcl
 
 check-floorplan-top: $(call stage_db,hoiho_dfe,place)
-	DESIGN=hoiho_dfe DEF=$(TOP_DIR)/place/hoiho_dfe.place.def $(LAYOUT_VIEWER) scripts/check_floorplan.tcl
+	DESIGN=hoiho_dfe GRADE=$(GRADE) DEF=$(TOP_DIR)/place/hoiho_dfe.place.def $(LAYOUT_VIEWER) scripts/check_floorplan.tcl
+
+# A derivative's placed tile must fail the band of the level's own settings.
+check-floorplan-band-negative: $(call stage_db,dfe_tile,place)
+	@test -n "$(DERIVATIVE)" || { echo "FAIL check-floorplan-band-negative: GRADE names no derivative"; exit 1; }
+	mkdir -p $(TILE_DIR)/negative
+	if DESIGN=dfe_tile GRADE= DEF=$(TILE_DIR)/place/dfe_tile.place.def $(LAYOUT_VIEWER) scripts/check_floorplan.tcl \
+	    > $(TILE_DIR)/negative/band.log 2>&1; then \
+	    echo "check-floorplan-band-negative: the check passed the derivative's tile in the 1.0 GHz grade's band"; exit 1; fi
+	grep "FAIL utilization" $(TILE_DIR)/negative/band.log
 
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -285,7 +294,7 @@ check-floorplan-spares-negative: $(call stage_db,dfe_tile,place)
 	    echo "check-floorplan-spares-negative: the check passed an LVT spare"; exit 1; fi
 	grep "FAIL spare_cells" $(BUILD)/dfe_tile/negative/lvt_spare.log
 
-.PHONY: check-floorplan-negative check-floorplan-spares-negative
+.PHONY: check-floorplan-negative check-floorplan-spares-negative check-floorplan-band-negative
 
 # Wires and cells in the routed top's spine, for the specification's sizing
 # of the spine (Compact derivative). The measurement must fail on the placed

@@ -4,13 +4,16 @@
 # The derivative is timed with the 1.0 GHz grade's constraints.
 set sdc_stem $design
 
-# The spine carries at most 649 horizontal tracks' worth of wires at a cut
-# (scripts/spine_wires.py on the routed top of release 1.2), which fit on M4
-# and M6 alone, at the router's 75% share, in 23.7 um. The 258 smp_ pins
-# level with it, on every second M4 track, need 24.77 um, which sets the
-# height: 46 rows of 0.54 um.
-set spine_height 24.84
+# The busiest cut of release 1.2's spine holds 649 horizontal tracks of
+# wire (scripts/spine_wires.py). M2 stays with the cells, and the M6 straps
+# take 12 of every 84 M6 tracks, so M4 and M6 give 34.2 tracks per um, 25.7
+# at the router's 75% share: 25.3 um, 47 rows of 0.54 um. The 258 smp_ pins
+# level with the spine, on every second M4 track, need 24.77 um of it.
+set spine_height 25.38
 
 # The columns hold their logic at a density of 0.55; the west column comes to
 # its least width, which stays release 1.2's.
 set column_density 0.55
+
+# band of the floorplan check's spine height, in um
+set floorplan_spine_band {24.0 26.0}

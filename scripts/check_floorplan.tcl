@@ -7,6 +7,8 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/$design/place/$design.place.def"}]
 set build_dir [file dirname [file dirname $def_file]]
 source [file join $root flow $design.settings.tcl]
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+if {$grade ne ""} { source [file join $root flow ${design}_$grade.settings.tcl] }
 
 # targets
 set target(dfe_tile) {
@@ -17,9 +19,13 @@ set target(hoiho_dfe) {
     utilization {} chains 16 top_signal_layer M7
     spare_area_pct {0.8 1.3} spare_reach_um 10
     pin_sides {smp_* left dec_* right cfg_* top scan_* top}
-    channel_max 10.0
+    channel_max 10.0 spine {30.0 40.0}
 }
 array set goal $target($design)
+
+# A product with another starting utilization has a band of its own.
+if {[info exists floorplan_utilization_band]} { set goal(utilization) $floorplan_utilization_band }
+if {[info exists floorplan_spine_band]} { set goal(spine) $floorplan_spine_band }
 
 set failures 0
 proc verdict {name ok detail} {
@@ -223,7 +229,8 @@ if {$design eq "hoiho_dfe"} {
         set south [[lindex $tiles 0] getBBox]
         set north [[lindex $tiles 4] getBBox]
         set spine [um [expr {[$north yMin] - [$south yMax]}]]
-        verdict spine [expr {$spine >= 30.0 && $spine <= 40.0}] [format "%.2f um between the rows" $spine]
+        lassign $goal(spine) low high
+        verdict spine [expr {$spine >= $low && $spine <= $high}] [format "%.2f um between the rows, target %s-%s um" $spine $low $high]
         set tile_east [[lindex $tiles 3] getBBox]
         foreach inst [macros_of $regfile_master] {
             set box [$inst getBBox]

@@ -124,10 +124,11 @@ check-scan-negative: $(CHECK_LIBS_TT) $(call check_layout,dfe_tile)
 # four-state run from unknown registers
 xcheck = $(CHECK_PYTHON) scripts/xcheck.py $(foreach model,$(MACRO_MODELS),--macro-model $(model))
 
-# The metal revision's check runs on its patched RTL.
-CHECK_RTL ?= rtl
+# The metal revision's check, and a derivative's at every stage, runs on
+# the patched RTL.
+CHECK_RTL ?= $(if $(DERIVATIVE),$(METAL_RTL_TREE),rtl)
 
-check-xcheck: $(if $(filter metal,$(CHECK_STAGE)),metal-rtl-tree)
+check-xcheck: $(if $(or $(filter metal,$(CHECK_STAGE)),$(DERIVATIVE)),metal-rtl-tree)
 	$(xcheck) --rtl $(CHECK_RTL) --file-list $(CHECKS)/xcheck/files.f \
 	    --simulator "$(call sim_four_state,$(CHECKS)/xcheck/files.f,xcheck_bench,1)"
 
@@ -276,7 +277,7 @@ check-level-figures-negative: $(CHECK_LIBS_SS) $(call check_layout,dfe_tile)
 	@echo "PASS check-level-figures-negative: a cut placed DEF fails the measurement"
 
 # hand-off constraints, read alone, against the block's own
-handoff_sdc = $(CHECK_PYTHON) scripts/handoff_sdc.py --timer "$(PNR_RUN)" --handoff $(HANDOFF) $(GRADE:%=--grade %) \
+handoff_sdc = $(CHECK_PYTHON) scripts/handoff_sdc.py --timer "$(PNR_RUN)" --handoff $(HANDOFF) $(SDC_GRADE:%=--grade %) \
     --corner slow=$(call comma_list,$(CHECK_LIBS_SS)) --corner typical=$(call comma_list,$(CHECK_LIBS_TT)) \
     --corner fast=$(call comma_list,$(CHECK_LIBS_FF)) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
     --memory dfe_tile=$(RAM_LIB),$(RAM_LEF) --memory hoiho_dfe=$(REGFILE_LIB),$(REGFILE_LEF)
@@ -314,7 +315,7 @@ check-grade-pins-negative:
 	@echo "PASS check-grade-pins-negative: an abstract with one pin moved fails the check"
 
 PROJECT_CHECKS := check-scan check-xcheck check-vt-mix check-idle-power check-flat-timing check-level-figures \
-    check-liberty-arcs $(if $(GRADE),check-grade-pins)
+    check-liberty-arcs $(if $(SDC_GRADE),check-grade-pins)
 PROJECT_CHECK_NEGATIVES := $(addsuffix -negative,check-scan check-xcheck check-vt-mix check-idle-power \
     check-flat-timing check-level-figures check-liberty-arcs check-grade-pins)
 

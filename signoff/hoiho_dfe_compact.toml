@@ -18,7 +18,7 @@ lib = { slow = "build/compact/dfe_tile/views/dfe_tile_slow.lib", typical = "buil
 report = "build/compact/signoff/dfe_tile/report.json"
 
 # The outline derived in the specification (Compact derivative):
-# 381.888 x 189.000 um
+# 381.888 x 189.540 um
 [[goal]]
 figure = "die_area_um2"
-max = 72177
+max = 72384
