@@ -183,14 +183,14 @@ with a grade's in one chip database.
      - Compact derivative
    * - ``hoiho_dfe``
      - 416.016 x 213.3 um
-     - 381.888 x 189.000 um
+     - 381.888 x 189.54 um
    * - ``dfe_tile``
      - 88.56 x 88.56 um
      - 80.784 x 81.000 um
 
 The derivative's pins are placed from its own floorplan, on the same edges,
 layers and pitches, and in the same order as the 1.0 GHz grade's. The spine
-runs from y 82.08 to 106.92 um, so the pins that sit level with it move
+runs from y 82.08 to 107.46 um, so the pins that sit level with it move
 south, and the channels between tiles move west with the narrower tiles.
 
 .. list-table:: Top pins of the compact derivative, from its committed abstract
@@ -205,17 +205,17 @@ south, and the channels between tiles move west with the narrower tiles.
    * - ``smp_data``, ``smp_ready``, ``smp_valid``
      - 258
      - west, M4
-     - y 82.188 to 106.860
+     - y 82.476 to 107.148
      - y 89.676 to 114.348
    * - ``dec_data``
      - 32
      - east, M4
-     - y 82.092 to 85.452
+     - y 82.092 to 85.068
      - y 89.676 to 93.132
    * - ``dec_valid``, ``dec_ready``
      - 2
      - east, M4
-     - y 87.948 and 88.236
+     - y 86.412 and 86.988
      - y 96.492 and 96.972
    * - ``cfg_wdata[15:12]``
      - 4
@@ -240,7 +240,7 @@ south, and the channels between tiles move west with the narrower tiles.
    * - ``rst_n``, ``clk``
      - 2
      - north, M5
-     - x 187.692 and 187.788
+     - x 187.596 and 187.788
      - x 206.220 and 206.412
    * - ``scan_in``, ``scan_out`` of chains 4 to 7 and 12 to 15
      - 16
@@ -250,8 +250,8 @@ south, and the channels between tiles move west with the narrower tiles.
 
 The groups keep their edges and their order along each edge, but the pin
 placement chose the order of the bits within a group afresh, so it differs
-from the 1.0 GHz grade's (250 of the 258 west pins, 23 of the 34 east pins
-and 6 of the 80 north pins stand at another rank). Take each pin's place
+from the 1.0 GHz grade's (248 of the 258 west pins, 23 of the 34 east pins
+and 7 of the 80 north pins stand at another rank). Take each pin's place
 from the derivative's LEF. The tile's 299 pins stay on its north edge, on
 M5, in the groups of the 1.0 GHz tile, with the write data from x 26.112 to
 50.592 um. The groups east of the data are narrower on the shorter edge,

@@ -76,4 +76,4 @@ drc_windows_1_2,2026-12-22 13a9c31,hoiho_dfe_metal,drc,,,,,0,,,20 whole draws on
 compact_floorplan,2026-12-23 8a064a8,dfe_tile_compact,route,17.2,0,9.2,0,0,18504,6543.5,70% start (69.5% after rounding); placed 71.6% routed 75.6%; leakage ECO +18.0/+9.2 ps
 compact_floorplan,2026-12-23 8a064a8,hoiho_dfe_compact,floorplan,,,,,,,,24.30 um spine: pin placement failed (PPL-0111: 254 slots for 258 smp_ pins)
 compact_floorplan,2026-12-23 8a064a8,hoiho_dfe_compact,route,103.9,0,12.0,0,0,18406,72176.8,24.84 um spine from the pins alone; routed; replaced as the wire count without straps does not hold
-compact_floorplan,2026-12-23,hoiho_dfe_compact,route,105.5,0,9.9,0,0,17320,72383.1,25.38 um spine from wires with the M6 straps taken off; routed; chosen; leakage ECO +109.4/+9.9 ps
+compact_floorplan,2026-12-23 2262d88,hoiho_dfe_compact,route,105.5,0,9.9,0,0,17320,72383.1,25.38 um spine from wires with the M6 straps taken off; routed; chosen; leakage ECO +109.4/+9.9 ps

@@ -53,6 +53,42 @@ dfe_tile_1100_eco,setup_slack_ns,0.022888
 dfe_tile_1100_eco,synth_cells,14815
 dfe_tile_1100_eco,timed_endpoints,17134
 dfe_tile_1100_eco,wire_length_um,100601
+dfe_tile_compact,bench_idle_end_ns,5597
+dfe_tile_compact,bench_idle_start_ns,5085
+dfe_tile_compact,bench_latency_cycles,283
+dfe_tile_compact,bench_load_end_ns,4498
+dfe_tile_compact,bench_load_start_ns,2448
+dfe_tile_compact,bench_symbols_per_kcycle,7500
+dfe_tile_compact,cell_area_um2,3108.49
+dfe_tile_compact,core_area_um2,6198.72
+dfe_tile_compact,die_area_um2,6543.5
+dfe_tile_compact,excepted_endpoints,0
+dfe_tile_compact,exceptions,2
+dfe_tile_compact,hold_slack_ns,0.00858
+dfe_tile_compact,period_ns,1
+dfe_tile_compact,power_mw,11.2048
+dfe_tile_compact,setup_slack_ns,0.028245
+dfe_tile_compact,synth_cells,14822
+dfe_tile_compact,timed_endpoints,17134
+dfe_tile_compact,wire_length_um,93276.9
+dfe_tile_compact_eco,bench_idle_end_ns,5597
+dfe_tile_compact_eco,bench_idle_start_ns,5085
+dfe_tile_compact_eco,bench_latency_cycles,283
+dfe_tile_compact_eco,bench_load_end_ns,4498
+dfe_tile_compact_eco,bench_load_start_ns,2448
+dfe_tile_compact_eco,bench_symbols_per_kcycle,7500
+dfe_tile_compact_eco,cell_area_um2,3108.49
+dfe_tile_compact_eco,core_area_um2,6198.72
+dfe_tile_compact_eco,die_area_um2,6543.5
+dfe_tile_compact_eco,excepted_endpoints,0
+dfe_tile_compact_eco,exceptions,2
+dfe_tile_compact_eco,hold_slack_ns,0.00858
+dfe_tile_compact_eco,period_ns,1
+dfe_tile_compact_eco,power_mw,11.1719
+dfe_tile_compact_eco,setup_slack_ns,0.024397
+dfe_tile_compact_eco,synth_cells,14822
+dfe_tile_compact_eco,timed_endpoints,17134
+dfe_tile_compact_eco,wire_length_um,93276.9
 dfe_tile_eco,bench_idle_end_ns,5597
 dfe_tile_eco,bench_idle_start_ns,5085
 dfe_tile_eco,bench_latency_cycles,283
@@ -147,6 +183,25 @@ hoiho_dfe_1100_metal,setup_slack_ns,0.013707
 hoiho_dfe_1100_metal,synth_cells,10460
 hoiho_dfe_1100_metal,timed_endpoints,21144
 hoiho_dfe_1100_metal,wire_length_um,234570
+hoiho_dfe_compact,bench_idle_end_ns,5597
+hoiho_dfe_compact,bench_idle_start_ns,5085
+hoiho_dfe_compact,bench_latency_cycles,283
+hoiho_dfe_compact,bench_load_end_ns,4498
+hoiho_dfe_compact,bench_load_start_ns,2448
+hoiho_dfe_compact,bench_symbols_per_kcycle,7500
+hoiho_dfe_compact,cell_area_um2,2626.22
+hoiho_dfe_compact,core_area_um2,71153.4
+hoiho_dfe_compact,die_area_um2,72383.1
+hoiho_dfe_compact,excepted_endpoints,1664
+hoiho_dfe_compact,exceptions,12
+hoiho_dfe_compact,hold_slack_ns,0.010251
+hoiho_dfe_compact,max_delays_ns,1
+hoiho_dfe_compact,period_ns,1
+hoiho_dfe_compact,power_mw,110.232
+hoiho_dfe_compact,setup_slack_ns,0.106546
+hoiho_dfe_compact,synth_cells,10488
+hoiho_dfe_compact,timed_endpoints,21144
+hoiho_dfe_compact,wire_length_um,220879
 hoiho_dfe_eco,bench_idle_end_ns,5597
 hoiho_dfe_eco,bench_idle_start_ns,5085
 hoiho_dfe_eco,bench_latency_cycles,283
