@@ -293,9 +293,11 @@ found.
        fewer bumps for the same current.
      - medium
      - The section no longer predicts the top's drop. The sign-off's IR
-       check judges each rail of each level, and the README gives the
-       figures.
-     - sign-off ``ir`` of both levels
+       check judged it and failed the first closed top at the reorder
+       memories (2.34% VDD, 2.80% VSS). The derivative's top now has one
+       M7 pair over the memories and M8 and M9 straps of 2 um on half the
+       pitch, which give 0.71% and 0.83%.
+     - sign-off ``ir`` of both levels, run ``compact_top_drop``
    * - C7
      - The placement density was derived from the utilization with the
        macro, which does not shrink. The cells outside the macro become

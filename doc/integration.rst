@@ -255,9 +255,37 @@ and 7 of the 80 north pins stand at another rank). Take each pin's place
 from the derivative's LEF. The tile's 299 pins stay on its north edge, on
 M5, in the groups of the 1.0 GHz tile, with the write data from x 26.112 to
 50.592 um. The groups east of the data are narrower on the shorter edge,
-and the coefficient pins within them are ordered differently. The supply
-pins of both levels are on the same layers and pitches as the grades' (see
-Power).
+and the coefficient pins within them are ordered differently. The tile's supply
+pins are on the same layers and pitches as the grades'.
+
+The top's grid above M6 is denser than the grades' (specification, Compact
+derivative), so its M9 supply pins are 2.0 um wide on a 6.25 um pitch for
+each net, VSS from x 6.08 um and VDD from x 9.08 um (centres). The drop
+analysis keeps the grades' bump rule (see Power): a bump every 50 um for
+each net, the first column on the net's first stripe, VSS rows 25 um above
+the VDD rows, each bump fed at every point of its net's M9 straps under a
+16 um pad. Each pad then covers two or three straps of its net.
+
+.. list-table:: Bumps assumed by the derivative's drop analysis
+   :header-rows: 1
+   :widths: 10 50 15 25
+
+   * - Net
+     - Bump centres (um), i = 0 to 7
+     - Bumps
+     - Feed points
+   * - VDD
+     - x = 9.08 + 50i, y = 13.071 + 50j, j = 0 to 3
+     - 32
+     - 828
+   * - VSS
+     - x = 6.08 + 50i, y = 38.071 + 50j, j = 0 to 2
+     - 24
+     - 621
+
+The list is ``signoff/hoiho_dfe_compact.bumps.toml``, held to the routed
+top by ``check-bumps GRADE=compact``. With these bumps the drop is 0.71% on
+VDD and 0.83% on VSS, worst at the reorder memories.
 
 Deliverables
 ------------

@@ -1328,7 +1328,7 @@ The following are those of the 1.0 GHz grade:
   reset and scan north);
 - channels of at most 10 um between tiles, which hold no cells;
 - the routing layers (tile M1 to M6, top M1 to M7, with M8 and M9 for
-  power only) and the power grids' pitches and widths;
+  power only), the tile's power grid, and the top's grid up to M6;
 - the drop shares (tile 1%, top 2%, 3% per rail in all);
 - the Vt limits, idle power, throughput and latency;
 - the tile's port budgets of 600 ps each way, measured again on the new
@@ -1478,6 +1478,35 @@ tile's 1% share. The top's bumps keep their 50 um grid, but the die holds
 fewer of them for the same eight tiles, so the top's drop can grow as
 well. Both levels' drop is judged by the sign-off's IR check for each rail,
 and the README gives the figures.
+
+On the 1.0 GHz grade's grid the compact top failed that check at the
+reorder memories, 2.34% on VDD and 2.80% on VSS (run
+``compact_top_drop``). The memories stand against the east core edge. On
+the narrower core the M7 pairs, 10.8 um apart from the core's edge, fall
+just west of them and past the core, and the nearest bump column is about
+20 um away along the 1.6 um M8 straps. The derivative's top therefore has
+a grid of its own above M6:
+
+.. list-table:: Top grid above M6
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer
+     - 1.0 GHz grade
+     - Compact
+   * - M7
+     - 0.544 um pairs, 10.8 um pitch, offset 2.0 um
+     - the same, offset 7.948 um, so that one pair stands over the
+       memories' middle (x 376.6 um)
+   * - M8, M9
+     - 1.6 um pairs, 12.5 um pitch
+     - 2.0 um pairs (the layers' widest), 6.25 um pitch
+
+M8 and M9 carry only the supply, so the denser mesh takes no signal
+track. It gives the bump map more feed points under each pad, and the
+bumps themselves keep their 50 um grid and the rule of the 1.0 GHz grade
+(Power). With the new grid the drop is 0.71% on VDD and 0.83% on VSS in
+the IR check of the routed top.
 
 The leakage goals of the ECO configurations are derived by the method of
 Leakage recovery, from the derivative's own closed layouts.

@@ -68,33 +68,33 @@ $(call stage_db,dfe_tile,floorplan): $(call sums,$(TILE_DIR)/synth/dfe_tile.v $(
 		$(TILE_COMMON) flow/tile_floorplan.tcl)
 	$(call layout_stage,dfe_tile,floorplan,tile_floorplan.tcl)
 
-$(call stage_db,dfe_tile,scan): $(call sums,$(call stage_db,dfe_tile,floorplan) flow/scan_swap.tcl)
+$(call stage_db,dfe_tile,scan): $(call sums,$(call stage_db,dfe_tile,floorplan) flow/scan_swap.tcl $(TILE_COMMON))
 	$(call layout_stage,dfe_tile,scan,scan_swap.tcl)
 
-$(call stage_db,dfe_tile,pdn): $(call sums,$(call stage_db,dfe_tile,scan) flow/tile_pdn.tcl)
+$(call stage_db,dfe_tile,pdn): $(call sums,$(call stage_db,dfe_tile,scan) flow/tile_pdn.tcl $(TILE_COMMON))
 	$(call layout_stage,dfe_tile,pdn,tile_pdn.tcl)
 
 $(call stage_db,dfe_tile,gplace): $(call sums,$(call stage_db,dfe_tile,pdn) flow/gplace.tcl \
 		flow/scan_stitch.tcl flow/tile_chains.tcl flow/spares.tcl $(TILE_COMMON))
 	$(call layout_stage,dfe_tile,gplace,gplace.tcl)
 
-$(call stage_db,dfe_tile,place): $(call sums,$(call stage_db,dfe_tile,gplace) flow/place.tcl)
+$(call stage_db,dfe_tile,place): $(call sums,$(call stage_db,dfe_tile,gplace) flow/place.tcl $(TILE_COMMON))
 	$(call layout_stage,dfe_tile,place,place.tcl)
 
-$(call stage_db,dfe_tile,cts): $(call sums,$(call stage_db,dfe_tile,place) flow/cts.tcl)
+$(call stage_db,dfe_tile,cts): $(call sums,$(call stage_db,dfe_tile,place) flow/cts.tcl $(TILE_COMMON))
 	$(call layout_stage,dfe_tile,cts,cts.tcl)
 
-$(call stage_db,dfe_tile,grt): $(call sums,$(call stage_db,dfe_tile,cts) flow/grt.tcl)
+$(call stage_db,dfe_tile,grt): $(call sums,$(call stage_db,dfe_tile,cts) flow/grt.tcl $(TILE_COMMON))
 	$(call layout_stage,dfe_tile,grt,grt.tcl)
 
-$(call stage_db,dfe_tile,shift_hold): $(call sums,$(call stage_db,dfe_tile,grt) flow/shift_hold.tcl \
+$(call stage_db,dfe_tile,shift_hold): $(call sums,$(call stage_db,dfe_tile,grt) flow/shift_hold.tcl $(TILE_COMMON) \
 		$(call mode_sdc,dfe_tile,shift))
 	$(call layout_stage,dfe_tile,shift_hold,shift_hold.tcl,SDC=$(call mode_sdc,dfe_tile,shift))
 
-$(call stage_db,dfe_tile,route): $(call sums,$(call stage_db,dfe_tile,shift_hold) flow/route.tcl)
+$(call stage_db,dfe_tile,route): $(call sums,$(call stage_db,dfe_tile,shift_hold) flow/route.tcl $(TILE_COMMON))
 	$(call layout_stage,dfe_tile,route,route.tcl)
 
-$(TILE_DIR)/final/dfe_tile.spef: $(call sums,$(call stage_db,dfe_tile,route) flow/final.tcl)
+$(TILE_DIR)/final/dfe_tile.spef: $(call sums,$(call stage_db,dfe_tile,route) flow/final.tcl $(TILE_COMMON))
 	$(call layout_stage,dfe_tile,final,final.tcl)
 
 $(TILE_DIR)/final/dfe_tile.def $(TILE_DIR)/final/dfe_tile.odb $(TILE_DIR)/final/dfe_tile.final.v: \
@@ -139,33 +139,33 @@ $(call stage_db,hoiho_dfe,floorplan): $(call sums,$(TOP_DIR)/synth/hoiho_dfe.v \
 		$(call mode_sdc,hoiho_dfe,func) $(TILE_VIEWS) $(TOP_COMMON) flow/top_floorplan.tcl)
 	$(call layout_stage,hoiho_dfe,floorplan,top_floorplan.tcl)
 
-$(call stage_db,hoiho_dfe,scan): $(call sums,$(call stage_db,hoiho_dfe,floorplan) flow/scan_swap.tcl)
+$(call stage_db,hoiho_dfe,scan): $(call sums,$(call stage_db,hoiho_dfe,floorplan) flow/scan_swap.tcl $(TOP_COMMON))
 	$(call layout_stage,hoiho_dfe,scan,scan_swap.tcl)
 
-$(call stage_db,hoiho_dfe,pdn): $(call sums,$(call stage_db,hoiho_dfe,scan) flow/top_pdn.tcl)
+$(call stage_db,hoiho_dfe,pdn): $(call sums,$(call stage_db,hoiho_dfe,scan) flow/top_pdn.tcl $(TOP_COMMON))
 	$(call layout_stage,hoiho_dfe,pdn,top_pdn.tcl)
 
 $(call stage_db,hoiho_dfe,gplace): $(call sums,$(call stage_db,hoiho_dfe,pdn) flow/gplace.tcl \
 		flow/scan_stitch.tcl flow/top_chains.tcl flow/spares.tcl $(TOP_COMMON))
 	$(call layout_stage,hoiho_dfe,gplace,gplace.tcl)
 
-$(call stage_db,hoiho_dfe,place): $(call sums,$(call stage_db,hoiho_dfe,gplace) flow/place.tcl)
+$(call stage_db,hoiho_dfe,place): $(call sums,$(call stage_db,hoiho_dfe,gplace) flow/place.tcl $(TOP_COMMON))
 	$(call layout_stage,hoiho_dfe,place,place.tcl)
 
-$(call stage_db,hoiho_dfe,cts): $(call sums,$(call stage_db,hoiho_dfe,place) flow/cts.tcl)
+$(call stage_db,hoiho_dfe,cts): $(call sums,$(call stage_db,hoiho_dfe,place) flow/cts.tcl $(TOP_COMMON))
 	$(call layout_stage,hoiho_dfe,cts,cts.tcl)
 
-$(call stage_db,hoiho_dfe,grt): $(call sums,$(call stage_db,hoiho_dfe,cts) flow/grt.tcl)
+$(call stage_db,hoiho_dfe,grt): $(call sums,$(call stage_db,hoiho_dfe,cts) flow/grt.tcl $(TOP_COMMON))
 	$(call layout_stage,hoiho_dfe,grt,grt.tcl)
 
-$(call stage_db,hoiho_dfe,shift_hold): $(call sums,$(call stage_db,hoiho_dfe,grt) flow/shift_hold.tcl \
+$(call stage_db,hoiho_dfe,shift_hold): $(call sums,$(call stage_db,hoiho_dfe,grt) flow/shift_hold.tcl $(TOP_COMMON) \
 		$(call mode_sdc,hoiho_dfe,shift))
 	$(call layout_stage,hoiho_dfe,shift_hold,shift_hold.tcl,SDC=$(call mode_sdc,hoiho_dfe,shift))
 
-$(call stage_db,hoiho_dfe,route): $(call sums,$(call stage_db,hoiho_dfe,shift_hold) flow/route.tcl)
+$(call stage_db,hoiho_dfe,route): $(call sums,$(call stage_db,hoiho_dfe,shift_hold) flow/route.tcl $(TOP_COMMON))
 	$(call layout_stage,hoiho_dfe,route,route.tcl)
 
-$(TOP_DIR)/final/hoiho_dfe.spef: $(call sums,$(call stage_db,hoiho_dfe,route) flow/final.tcl)
+$(TOP_DIR)/final/hoiho_dfe.spef: $(call sums,$(call stage_db,hoiho_dfe,route) flow/final.tcl $(TOP_COMMON))
 	$(call layout_stage,hoiho_dfe,final,final.tcl)
 
 $(TOP_DIR)/final/hoiho_dfe.def $(TOP_DIR)/final/hoiho_dfe.odb $(TOP_DIR)/final/hoiho_dfe.final.v: \

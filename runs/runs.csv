@@ -77,3 +77,9 @@ compact_floorplan,2026-12-23 8a064a8,dfe_tile_compact,route,17.2,0,9.2,0,0,18504
 compact_floorplan,2026-12-23 8a064a8,hoiho_dfe_compact,floorplan,,,,,,,,24.30 um spine: pin placement failed (PPL-0111: 254 slots for 258 smp_ pins)
 compact_floorplan,2026-12-23 8a064a8,hoiho_dfe_compact,route,103.9,0,12.0,0,0,18406,72176.8,24.84 um spine from the pins alone; routed; replaced as the wire count without straps does not hold
 compact_floorplan,2026-12-23 2262d88,hoiho_dfe_compact,route,105.5,0,9.9,0,0,17320,72383.1,25.38 um spine from wires with the M6 straps taken off; routed; chosen; leakage ECO +109.4/+9.9 ps
+compact_top_drop,2026-12-23 2262d88,hoiho_dfe_compact,signoff,,,,0,0,,72383.1,release grid: IR fails VDD 2.34% VSS 2.80% at the reorder memories
+compact_top_drop,2026-12-23 9e73f3d,hoiho_dfe_compact,ir,,,,0,,,72383.1,bump map trials only (east columns; VDD rows at 53 or 28 um): VSS 2.31/2.14/2.29%; not candidates
+compact_top_drop,2026-12-23 9e73f3d,hoiho_dfe_compact,route,,,,3,0,,72383.1,M7 pair over the memories: VSS 2.06%
+compact_top_drop,2026-12-23 9e73f3d,hoiho_dfe_compact,route,,,,1,0,,72383.1,memories' own M7 straps 2.7 um pitch: VSS 2.21%
+compact_top_drop,2026-12-23 9e73f3d,hoiho_dfe_compact,route,,,,1,0,,72383.1,M8 M9 2 um on 6.25 um: VDD 1.53% VSS 1.86%
+compact_top_drop,2026-12-23 9e73f3d,hoiho_dfe_compact,route,106.7,0,10.6,0,0,17401,72383.1,M7 pair over the memories and M8 M9 2 um on 6.25 um: VDD 0.71% VSS 0.83%; chosen
