@@ -1242,6 +1242,33 @@ the goals move with the rebuilt layouts, not with the spares. Metal
 revision 1 has the same cells as its leakage ECO, so its configuration
 keeps that ECO's goal.
 
+The compact derivative's goals come from its own closed layouts by the
+same method. The closed figures are the sign-off's on the layouts of
+commit d6f32ce, whose top has the derivative's own grid above M6 (runs
+``compact_floorplan`` and ``compact_top_drop``).
+
+.. list-table:: Leakage goals of the compact derivative after the ECO, at TT
+   :header-rows: 1
+   :widths: 22 14 30 14
+
+   * - Level
+     - Closed
+     - ECO's estimate, before to after
+     - Goal
+   * - ``dfe_tile``
+     - 0.13702 mW
+     - 0.13622 to 0.13358 mW
+     - 0.1345 mW
+   * - ``hoiho_dfe``
+     - 0.26220 mW
+     - 0.26177 to 0.26169 mW
+     - 0.2625 mW
+
+The derivative's tile is closed with less SLVT than the 1.0 GHz tile, so
+the ECO has less to take back (1,829 cells swapped), and its goal lies
+1 uW under the 1.0 GHz tile's. The top was closed almost wholly in RVT,
+and the ECO swaps 26 cells.
+
 Idle power, with ``smp_valid`` low and the clock running at the block pin,
 must be at most 15% of the full-load standard-cell power. With the source
 stopped the tiles drain and stop, and each datapath register sits behind a

@@ -189,19 +189,38 @@ hoiho_dfe_compact,bench_latency_cycles,283
 hoiho_dfe_compact,bench_load_end_ns,4498
 hoiho_dfe_compact,bench_load_start_ns,2448
 hoiho_dfe_compact,bench_symbols_per_kcycle,7500
-hoiho_dfe_compact,cell_area_um2,2626.22
+hoiho_dfe_compact,cell_area_um2,2635.09
 hoiho_dfe_compact,core_area_um2,71153.4
 hoiho_dfe_compact,die_area_um2,72383.1
 hoiho_dfe_compact,excepted_endpoints,1664
 hoiho_dfe_compact,exceptions,12
-hoiho_dfe_compact,hold_slack_ns,0.010251
+hoiho_dfe_compact,hold_slack_ns,0.00727
 hoiho_dfe_compact,max_delays_ns,1
 hoiho_dfe_compact,period_ns,1
-hoiho_dfe_compact,power_mw,110.232
-hoiho_dfe_compact,setup_slack_ns,0.106546
+hoiho_dfe_compact,power_mw,110.129
+hoiho_dfe_compact,setup_slack_ns,0.122904
 hoiho_dfe_compact,synth_cells,10488
 hoiho_dfe_compact,timed_endpoints,21144
-hoiho_dfe_compact,wire_length_um,220879
+hoiho_dfe_compact,wire_length_um,220166
+hoiho_dfe_compact_eco,bench_idle_end_ns,5597
+hoiho_dfe_compact_eco,bench_idle_start_ns,5085
+hoiho_dfe_compact_eco,bench_latency_cycles,283
+hoiho_dfe_compact_eco,bench_load_end_ns,4498
+hoiho_dfe_compact_eco,bench_load_start_ns,2448
+hoiho_dfe_compact_eco,bench_symbols_per_kcycle,7500
+hoiho_dfe_compact_eco,cell_area_um2,2635.09
+hoiho_dfe_compact_eco,core_area_um2,71153.4
+hoiho_dfe_compact_eco,die_area_um2,72383.1
+hoiho_dfe_compact_eco,excepted_endpoints,1664
+hoiho_dfe_compact_eco,exceptions,12
+hoiho_dfe_compact_eco,hold_slack_ns,0.00727
+hoiho_dfe_compact_eco,max_delays_ns,1
+hoiho_dfe_compact_eco,period_ns,1
+hoiho_dfe_compact_eco,power_mw,109.866
+hoiho_dfe_compact_eco,setup_slack_ns,0.112102
+hoiho_dfe_compact_eco,synth_cells,10488
+hoiho_dfe_compact_eco,timed_endpoints,21144
+hoiho_dfe_compact_eco,wire_length_um,220166
 hoiho_dfe_eco,bench_idle_end_ns,5597
 hoiho_dfe_eco,bench_idle_start_ns,5085
 hoiho_dfe_eco,bench_latency_cycles,283
