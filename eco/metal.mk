@@ -109,7 +109,7 @@ check-metal-patch-negative: $(METAL_CFG_PORT) $(METAL_OTHER_PATCH)
 
 # Metal ECO of the released top: the leakage ECO's database, rewired on its
 # spare cells (eco/metal.tcl). The tile stays the leakage ECO's.
-$(TOP_DIR)/metal/hoiho_dfe.spef: $(call sums,$(TOP_DIR)/eco/hoiho_dfe.odb $(TILE_ECO_VIEWS) eco/metal.tcl $(TOP_COMMON))
+$(TOP_DIR)/metal/hoiho_dfe.spef: $(call sums,$(TOP_DIR)/eco/hoiho_dfe.odb $(TILE_ECO_VIEWS) eco/metal.tcl eco/metal_wires.tcl $(TOP_COMMON))
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set, see tools/tools.mk))
 	@mkdir -p $(@D)
 	DESIGN=hoiho_dfe GRADE=$(GRADE) STAGE=metal BUILD_DIR=$(TOP_DIR) PNR_HOOKS=$(PNR_HOOKS) START=$(TOP_DIR)/eco/hoiho_dfe \

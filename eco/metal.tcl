@@ -4,11 +4,14 @@
 # pins changed are routed again.
 
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] metal_wires.tcl]
 
 set start $::env(START)
 set out_dir $::env(OUT_DIR)
 set id_value [expr {$::env(ID_VALUE)}]
 set id_address 0x52
+# layers of the changed nets (specification, Metal revision)
+set metal_eco_layers M2-M3
 file mkdir [file join $out_dir reports]
 
 read_db $start.odb
@@ -68,11 +71,16 @@ proc touch {net} {
 }
 
 # Move an input pin from its net (a spare's tie, or the old logic) to another.
-# A spare's tie net keeps its dont_touch for the spares still on it.
+# A spare's tie net keeps its dont_touch for the spares still on it. The pin's
+# box is kept, so that the old net's wire onto it can be taken off.
+set removed_pins {}
 proc rewire {inst pin net} {
+    global removed_pins
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     touch $old
+    set box [$iterm getBBox]
+    dict lappend removed_pins [$old getName] [list M1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set kept [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
@@ -218,34 +226,92 @@ foreach name [lsort -dictionary $touched] { puts $channel "net $name" }
 close $channel
 puts "eco: [llength $used] spares used, [llength $touched] nets touched"
 
-# Routing of the touched nets, on the flow's layers. A narrower range makes
-# the router route anew every net with wire above it.
+# Routing of the touched nets. Every other net keeps its wires exactly: the
+# router takes FIXED paths as they stand, so they are FIXED for the route and
+# ROUTED again after it. Given way, it moved a few hundred of them.
 set_layer_settings
 set_route_settings
-global_route -start_incremental
-foreach name $touched {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -congestion_report_file [file join $out_dir reports congestion.rpt]
-# The router makes way by moving wires of other nets; those give way last.
-# A further call goes on from the last one's wires, around the places where
-# the spares' pins crowd the lower layers, each with a seed of its own, so
-# that a knot that one start leaves can open in the next.
 set held {}
 foreach net [$block getNets] {
-    if {[$net getName] ni $touched && ![$net isSpecial] && [$net getWire] ne "NULL"} { lappend held [$net getName] }
+    if {[$net getName] ni $touched && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set_path_type $net FIXED
+        lappend held $net
+    }
 }
-puts "eco: [llength $held] routed nets give way last"
+puts "eco: [llength $held] routed nets held"
+
+# A net that had wire keeps it, less the ways onto the pins that it lost, and
+# the router adds ways to its new pins. The ties run along the spares' rows
+# over the pins that leave them, so that a tie net is routed anew.
+global_route -start_incremental
+set kept {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        odb::dbWire_destroy [$net getWire]
+        continue
+    }
+    set removed [expr {[dict exists $removed_pins $name] ? [dict get $removed_pins $name] : {}}]
+    set pieces($name) [trim_wire $net $removed]
+    write_pieces $net $pieces($name) FIXED
+    if {[$net getWire] ne "NULL"} {
+        lappend kept $name
+        lappend held $net
+    }
+}
+puts "eco: [llength $kept] touched nets keep their wires: $kept"
+set_net_routing -layers $metal_eco_layers [lmap name $touched {get_nets $name}]
+global_route -end_incremental -congestion_report_file [file join $out_dir reports congestion.rpt]
+
+# Each further call goes on from the last one's wires with a seed of its own,
+# so that a knot at the spares' pins that one start leaves can open in the next.
+# A call is held to 30 rounds: left alone, the first one circled for over ten
+# minutes around 17 violations. From the third call on, the changed nets that
+# a violation names lose their new wire, and a held net that it names gives
+# way: at 1.1 GHz a short between an address branch and a held pin wire
+# outlasted six calls.
+set drc_report [file join $out_dir reports drc.rpt]
+set released {}
 for {set call 1} {$call <= $metal_eco_route_calls} {incr call} {
-    detailed_route -first_nets $held -or_seed $call -output_drc [file join $out_dir reports drc.rpt] \
+    detailed_route -or_seed $call -droute_end_iter 30 -output_drc $drc_report \
         -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
     set violations [detailed_route_num_drvs]
     puts "eco: detailed route call $call leaves $violations violations"
     if {$violations == 0} break
+
+    if {$call < 3} continue
+    set named [lmap entry [lsort -unique [regexp -all -inline -- {net:[^\s]+} [read_file $drc_report]]] {
+        string range $entry 4 end
+    }]
+    set again [lmap name $named {expr {$name in $touched ? $name : [continue]}}]
+
+    foreach name $named {
+        set net [$block findNet $name]
+        if {$name in $touched || $name in $released || $net eq "NULL"} continue
+        set_path_type $net ROUTED
+        lappend released $name
+        puts "eco: held net $name gives way"
+    }
+    global_route -start_incremental
+    foreach name $again {
+        set net [$block findNet $name]
+        if {[info exists pieces($name)]} {
+            write_pieces $net $pieces($name) FIXED
+        } elseif {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    puts "eco: routed anew: $again"
 }
 if {$violations} { error "the ECO's routing leaves $violations violations" }
+foreach net $held { set_path_type $net ROUTED }
+set channel [open [file join $out_dir reports metal_eco.txt] a]
+foreach name $released { puts $channel "released $name" }
+close $channel
+puts "eco: [llength $released] held nets gave way: $released"
 check_antennas -report_file [file join $out_dir reports antenna.txt]
 
 global_connect
