@@ -146,6 +146,78 @@ metal-rtl-tree: $(METAL_RTL_TREE)/top/dfe_cfg_port.sv
 
 .PHONY: metal-rtl-tree
 
+# Release 1.2's metal layout, built again from the release's own ECO script
+# and flow, for the comparisons with the present one. Its GDS must be byte
+# for byte the one whose DRC draws are recorded, which same_windows.py checks.
+METAL_RELEASE := 75bf4c1
+METAL_RELEASE_DIR := $(TOP_DIR)/metal_1_2
+METAL_RELEASE_RECORD := runs/excerpts/release_1_2.drc_draws_$(call stem,hoiho_dfe)_metal.json
+
+$(METAL_RELEASE_DIR)/hoiho_dfe.def: $(call sums,$(TOP_DIR)/eco/hoiho_dfe.odb $(TILE_ECO_VIEWS))
+	$(if $(PNR_RUN),,$(error PNR_RUN is not set, see tools/tools.mk))
+	rm -rf $(@D)
+	mkdir -p $(@D)/source
+	git archive $(METAL_RELEASE) eco/metal.tcl flow | tar -x -C $(@D)/source
+	DESIGN=hoiho_dfe GRADE=$(GRADE) STAGE=metal_1_2 BUILD_DIR=$(TOP_DIR) PNR_HOOKS=$(PNR_HOOKS) START=$(TOP_DIR)/eco/hoiho_dfe \
+	OUT_DIR=$(@D) ID_VALUE=$(METAL_ID_VALUE) TILE_VIEWS_DIR=$(TILE_DIR)/eco/views \
+	$(PNR_RUN) $(@D)/source/eco/metal.tcl > $(@D)/hoiho_dfe.log 2>&1 || { tail -n 40 $(@D)/hoiho_dfe.log; exit 1; }
+
+$(METAL_RELEASE_DIR)/hoiho_dfe.gds: $(METAL_RELEASE_DIR)/hoiho_dfe.def $(TILE_DIR)/eco/dfe_tile.gds
+	$(call gds_merge,$<,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	    $(TILE_DIR)/eco/views/dfe_tile.lef,$(TILE_DIR)/eco/dfe_tile.gds,fakeregfile_128x64|fakeram7_64x256)
+
+# Layers and nets that the ECO changed, from the two DEF files: every other
+# net must keep its shapes, and the configuration's frozen layers theirs.
+# The release 1.2 layout, whose router moved other nets, must fail it.
+metal_layers = $(PYTHON_EXE) scripts/eco_layers.py --before $(TOP_DIR)/eco/hoiho_dfe.def --after $(1) \
+    --own $(2) --others-kept --frozen $(call config,hoiho_dfe,_metal)
+
+check-metal-layers: $(TOP_DIR)/metal/hoiho_dfe.def
+	$(call metal_layers,$<,$(TOP_DIR)/metal/reports/metal_eco.txt) --out $(TOP_DIR)/metal/reports/eco_layers.txt
+
+check-metal-layers-negative: $(METAL_RELEASE_DIR)/hoiho_dfe.def
+	mkdir -p $(BUILD)/checks
+	! $(call metal_layers,$<,$(METAL_RELEASE_DIR)/reports/metal_eco.txt) | tee $(BUILD)/checks/metal_layers_negative.log
+	grep -q '^FAIL eco layers: .* nets that are not the ECO.s own changed' $(BUILD)/checks/metal_layers_negative.log
+	@echo "PASS check-metal-layers-negative: release 1.2's metal layout, which moved other nets, fails the check"
+
+.PHONY: check-metal-layers check-metal-layers-negative
+
+# Windows whose shapes are the same in release 1.2's metal GDS and the
+# present one keep the judgement of the release's draws (drc-draws-top-metal).
+METAL_SAME_WINDOWS = $(SIGNOFF_OUT)/same_windows_$(call stem,hoiho_dfe)_metal.json
+
+metal-same-windows: $(METAL_RELEASE_DIR)/hoiho_dfe.gds $(TOP_DIR)/metal/hoiho_dfe.gds
+	$(PYTHON_EXE) scripts/same_windows.py --before $< --after $(TOP_DIR)/metal/hoiho_dfe.gds \
+	    --record $(METAL_RELEASE_RECORD) --out $(METAL_SAME_WINDOWS)
+
+# Bad inputs: one box added in window 20,10 must change that window alone, a
+# layout other than the recorded one must fail as the layout before, and a
+# comparison of another layout must fail the count.
+SAME_WINDOWS_NEGATIVE := $(BUILD)/checks/same_windows_negative
+
+check-same-windows-negative: $(METAL_RELEASE_DIR)/hoiho_dfe.gds
+	rm -rf $(SAME_WINDOWS_NEGATIVE)
+	mkdir -p $(SAME_WINDOWS_NEGATIVE)
+	$(PYTHON_EXE) -c "import klayout.db as db, json, sys; \
+	    grid = json.load(open('$(METAL_RELEASE_RECORD)')); layout = db.Layout(); layout.read('$<'); top = layout.top_cell(); \
+	    x = 20.5 * grid['die_um'][0] / grid['grid'][0]; y = 10.5 * grid['die_um'][1] / grid['grid'][1]; \
+	    top.shapes(layout.layer(30, 0)).insert(db.DBox(x, y, x + 0.5, y + 0.018)); \
+	    options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; \
+	    layout.write('$(SAME_WINDOWS_NEGATIVE)/box.gds', options)"
+	$(PYTHON_EXE) scripts/same_windows.py --before $< --after $(SAME_WINDOWS_NEGATIVE)/box.gds \
+	    --record $(METAL_RELEASE_RECORD) --out $(SAME_WINDOWS_NEGATIVE)/box.json | tee $(SAME_WINDOWS_NEGATIVE)/box.log
+	grep -q ' 1 of [0-9]* windows changed: 20,10$$' $(SAME_WINDOWS_NEGATIVE)/box.log
+	! $(PYTHON_EXE) scripts/same_windows.py --before $(SAME_WINDOWS_NEGATIVE)/box.gds --after $< \
+	    --record $(METAL_RELEASE_RECORD) --out $(SAME_WINDOWS_NEGATIVE)/other.json | tee $(SAME_WINDOWS_NEGATIVE)/other.log
+	grep -q '^FAIL same windows: .* is not the layout that' $(SAME_WINDOWS_NEGATIVE)/other.log
+	! $(PYTHON_EXE) scripts/drc_windows.py --layout $< --recorded $(METAL_RELEASE_RECORD) \
+	    --carry $(SAME_WINDOWS_NEGATIVE)/box.json | tee $(SAME_WINDOWS_NEGATIVE)/carry.log
+	grep -q '^FAIL drc windows: .* compares another layout' $(SAME_WINDOWS_NEGATIVE)/carry.log
+	@echo "PASS check-same-windows-negative: one added box changes its window alone, another layout before fails, and so does a comparison of another layout"
+
+.PHONY: metal-same-windows check-same-windows-negative
+
 # floorplan and scan targets of the metal revision's top; the spares that the
 # ECO wired are named by its report
 check-floorplan-metal: $(TOP_DIR)/metal/hoiho_dfe.def
@@ -234,10 +306,11 @@ metal-eco-windows:
 	$(PYTHON_EXE) scripts/eco_windows.py --before $(TOP_DIR)/eco/hoiho_dfe.def --after $(TOP_DIR)/metal/hoiho_dfe.def \
 	    --out $(METAL_ECO_WINDOWS) --nets $(METAL_ECO_WINDOWS:.txt=.nets)
 
-drc-draws-top-metal: metal-eco-windows
+drc-draws-top-metal: metal-eco-windows $(if $(DRC_RECORD_METAL),,metal-same-windows)
 	$(foreach seed,$(DRC_SEEDS_METAL),$(SIGNOFF) $(call config,hoiho_dfe,_metal) --only drc $(call drc_seed_option,$(seed)) \
 	    -j $(DRC_DRAW_JOBS) --out $(SIGNOFF_OUT)/drc_hoiho_dfe_metal_seed$(seed) &&) true
-	$(drc_windows) --layout $(TOP_DIR)/metal/hoiho_dfe.gds $(DRC_RECORD_METAL:%=--recorded %) \
+	$(drc_windows) --layout $(TOP_DIR)/metal/hoiho_dfe.gds \
+	    $(if $(DRC_RECORD_METAL),--recorded $(DRC_RECORD_METAL),--recorded $(METAL_RELEASE_RECORD) --carry $(METAL_SAME_WINDOWS)) \
 	    --must-judge $(METAL_ECO_WINDOWS) --record $(SIGNOFF_OUT)/drc_draws_hoiho_dfe_metal.json \
 	    $(DRC_SEEDS_METAL:%=$(SIGNOFF_OUT)/drc_hoiho_dfe_metal_seed%/drc) \
 	    $(if $(DRC_SIGNOFF_DRAW),$(wildcard $(SIGNOFF_OUT)/hoiho_dfe_metal/drc))

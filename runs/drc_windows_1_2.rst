@@ -78,10 +78,11 @@ seeds in the order that ranked best on release 1.0.1's top
   A draw of seed 25 was started and stopped unfinished when the session
   ended; it is not counted.
 
-No draw had a marker. Records: ``runs/excerpts/drc_draws_hoiho_dfe_metal.json``
-and ``drc_draws_hoiho_dfe_1100_metal.json``; ``make drc-draws-top-metal``
-(and ``GRADE=1100``) counts them again, with the ECO windows, for as long
-as the GDS is byte for byte the one that they judged.
+No draw had a marker. Records:
+``runs/excerpts/release_1_2.drc_draws_hoiho_dfe_metal.json`` and
+``release_1_2.drc_draws_hoiho_dfe_1100_metal.json`` (renamed once the metal
+ECO held other nets' wires, run record ``metal_eco_nets``). They count for
+the new metal layout only in the windows whose shapes it kept.
 
 Tops of revision 0
 ------------------

@@ -119,6 +119,9 @@ def main():
     parser.add_argument("--recorded", action="append", default=[],
                         help="count the draws of a file that --record wrote, if --layout is "
                              "byte for byte the GDS that they judged")
+    parser.add_argument("--carry", action="append", default=[],
+                        help="file of scripts/same_windows.py: a recorded draw of the layout before it "
+                             "counts for --layout in the windows whose shapes did not change")
     parser.add_argument("--must-judge", action="append", default=[],
                         help="file of windows, one 'column,row' a line, that the draws must all have "
                              "judged (scripts/eco_windows.py writes those that hold an ECO's nets)")
@@ -132,7 +135,7 @@ def main():
     if not args.draws and not args.recorded:
         fail("no drc folder given")
     layout_sha256 = None
-    if args.record or args.recorded:
+    if args.record or args.recorded or args.carry:
         if not args.layout or not os.path.isfile(args.layout):
             fail(f"--record and --recorded need the judged GDS as --layout, not {args.layout}")
         with open(args.layout, "rb") as handle:
@@ -141,12 +144,26 @@ def main():
     judged = set()
     draw_cells = []
     records = []
+    carries = {}
+    for path in args.carry:
+        with open(path) as handle:
+            carry = json.load(handle)
+        if carry.get("after_sha256") != layout_sha256:
+            fail(f"{path} compares another layout than {args.layout}")
+        carries[carry["before_sha256"]] = (path, carry)
     for path in args.recorded:
         # draws that ran whole before and were written by --record
         with open(path) as handle:
             record = json.load(handle)
+        kept = None
         if record.get("layout_sha256") != layout_sha256:
-            fail(f"{path} holds draws of another layout than {args.layout}")
+            if record.get("layout_sha256") not in carries:
+                fail(f"{path} holds draws of another layout than {args.layout}")
+            carry_path, carry = carries[record["layout_sha256"]]
+            if carry["grid"] != record["grid"] or carry["die_um"] != record["die_um"]:
+                fail(f"{carry_path} holds another die or grid than {path}")
+            kept = set(tuple(cell) for cell in carry["unchanged"])
+            print(f"{path}: carried through {carry_path}, {len(kept)} unchanged windows")
         box = db.DBox(0, 0, *record["die_um"])
         if die is not None and (abs(box.width() - die.width()) > 1e-3 or abs(box.height() - die.height()) > 1e-3):
             fail(f"{path} holds another die")
@@ -159,6 +176,9 @@ def main():
             fail(f"{path} holds another grid")
         for draw in record["draws"]:
             cells = [tuple(cell) for cell in draw["windows"]]
+            if kept is not None:
+                cells = [cell for cell in cells if cell in kept]
+                draw = {**draw, "windows": sorted(cells), "carried_from": record["layout_sha256"]}
             records.append(draw)
             draw_cells.append(cells)
             new = set(cells) - judged
