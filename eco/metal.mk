@@ -188,6 +188,7 @@ check-metal-layers-negative: $(METAL_RELEASE_DIR)/hoiho_dfe.def
 METAL_SAME_WINDOWS = $(SIGNOFF_OUT)/same_windows_$(call stem,hoiho_dfe)_metal.json
 
 metal-same-windows: $(METAL_RELEASE_DIR)/hoiho_dfe.gds $(TOP_DIR)/metal/hoiho_dfe.gds
+	mkdir -p $(SIGNOFF_OUT)
 	$(PYTHON_EXE) scripts/same_windows.py --before $< --after $(TOP_DIR)/metal/hoiho_dfe.gds \
 	    --record $(METAL_RELEASE_RECORD) --out $(METAL_SAME_WINDOWS)
 

@@ -10,8 +10,11 @@ set start $::env(START)
 set out_dir $::env(OUT_DIR)
 set id_value [expr {$::env(ID_VALUE)}]
 set id_address 0x52
-# layers of the changed nets (specification, Metal revision)
+# layers of the changed nets, and of those routed whole from an x1 driver
+# whose pins span more than 70 um (specification, Metal revision)
 set metal_eco_layers M2-M3
+set metal_eco_long_layers M2-M4
+set metal_eco_long_um 70
 file mkdir [file join $out_dir reports]
 
 read_db $start.odb
@@ -262,7 +265,26 @@ foreach name $touched {
     }
 }
 puts "eco: [llength $kept] touched nets keep their wires: $kept"
-set_net_routing -layers $metal_eco_layers [lmap name $touched {get_nets $name}]
+foreach name $touched {
+    set net [$block findNet $name]
+    set layers $metal_eco_layers
+    set driver [$net getFirstOutput]
+    if {$name ni $kept && $driver ne "NULL" && [string match *x1_ASAP7* [[[$driver getInst] getMaster] getName]]} {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [centre [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[um $span] > $metal_eco_long_um} {
+            set layers $metal_eco_long_layers
+            puts "eco: $name spans [format %.1f [um $span]] um, routed on $layers"
+        }
+    }
+    set_net_routing -layers $layers [get_nets $name]
+}
 global_route -end_incremental -congestion_report_file [file join $out_dir reports congestion.rpt]
 
 # Each further call goes on from the last one's wires with a seed of its own,

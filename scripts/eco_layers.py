@@ -171,10 +171,15 @@ def main():
             fail(f"{args.frozen} has no [frozen] layers")
         kept += [layer for layer in layers if layer not in kept]
     broken = [layer for layer in kept if layer in changed_layers]
+    faults = []
     if broken:
-        fail(f"layers that must be kept changed: {' '.join(broken)}")
+        faults.append(f"layers that must be kept changed: {' '.join(broken)}")
     if args.others_kept and others:
-        fail(f"{len(others)} nets that are not the ECO's own changed: {' '.join(sorted(others)[:10])}")
+        faults.append(f"{len(others)} nets that are not the ECO's own changed: {' '.join(sorted(others)[:10])}")
+    for fault in faults:
+        print(f"FAIL eco layers: {fault}")
+    if faults:
+        sys.exit(1)
     if kept or args.others_kept:
         print("PASS eco layers:" + (f" {' '.join(kept)} unchanged" if kept else "")
               + ("," if kept and args.others_kept else "") + (" no other net changed" if args.others_kept else ""))
