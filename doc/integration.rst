@@ -126,16 +126,20 @@ A read of 0 means revision 0, whose grade the chip's own records must give;
 revision in bits 3:0 (the Hoiho-DFE interface, register map,
 "Identification"). A write to 0x52 is acknowledged and ignored.
 
-Masks. Revision 1 changes the top's metal M1 to M7 and vias V1 to V6: the
-spare cells that it wires have their pins on M1, and the router moved
-neighbouring wires on the layers up to M7 to route them. It adds, moves,
-resizes and removes no cell, and leaves the base layers, V0, M8, V7, V8,
-M9 and V9, the pins and the outline as in revision 0; the metal
-configurations' frozen check holds each of these. Masks of the base layers
-and of V0, M8, V7, V8, M9 and V9 are therefore shared between the
-revisions. The tile's masks do not change. The two revisions have the same
-abstract and pins; their timing views differ only by the timing of paths
-inside the register port, which the ``ID`` read adds.
+Masks. Revision 1 of the 1.0 GHz grade changes the top's metal M1 to M5
+and vias V1 to V4, and that of the 1.1 GHz grade M1 to M6 and V1 to V5.
+The spare cells that it wires have their pins on M1, and only the nets
+whose connections changed are routed again, mostly on M2 to M4. Every
+other net keeps its wires and its parasitics exactly, but for one net in
+the 1.1 GHz grade that gave way to them. Revision 1 adds, moves, resizes and removes no
+cell, and leaves the base layers, the layers above those it changes, V0,
+the pins and the outline as in revision 0; the metal configurations'
+frozen check holds each of these. Masks of the base layers and of V0,
+M6 to M9 and V5 to V9 (1.0 GHz) or V0, M7 to M9 and V6 to V9 (1.1 GHz) are
+therefore shared between the revisions. The tile's masks do not change.
+The two revisions have the same abstract and pins; their timing views
+differ only by the timing of paths inside the register port, which the
+``ID`` read adds.
 
 Compact derivative
 ------------------

@@ -1285,22 +1285,87 @@ nearest the read data registers. The synchronizer's own output is a weak
 flop output, and a branch from it to the spares broke the slew limit (0.45
 ns against 0.32 ns) in the first trial.
 
-The router routes the changed nets, 32 and 36 of them, and makes way by
-moving wires of other nets. We give every other net the last say, and still
-a few hundred nets near the register port move, on M1 to M7 and their vias.
-So revision 1 changes the masks of M1 to M7 and V1 to V6. M8, M9 and their
-vias V7 to V9, which carry only the supply, stay as they are, as do every
-cell, place, fill cell and the clock tree. A narrower set of masks would
-need a router that holds other nets' wires in place, which ours does not;
-giving it fewer layers makes it route every net with wire above them
-anew.
+The ECO changes the connections of 35 nets in the 1.0 GHz grade and 41 in
+the 1.1 GHz grade: the new nets between the spares, the address bits and
+the running level that gain a spare's pin, the old D nets that move from a
+register to an ``INVx2``, and the ties that lose spares' pins. Only these
+nets are routed. Every other net keeps its wires exactly, and so its
+parasitics, but for one held net that gives way in the 1.1 GHz grade
+(below). The router takes wire of FIXED paths as it stands, so the ECO
+marks every other net's wire FIXED for the route and ROUTED again after it.
+Left free to make way, the router moved 320 other nets in the 1.0 GHz grade
+and 148 in the 1.1 GHz grade.
+
+A changed net that had wire keeps it, less the way onto each pin that it
+lost and the dead ends that this leaves. The router then adds only the ways
+to the new pins. The ties are routed anew, because their wires run along
+the spares' rows over the very pins that leave them and shut those pins in.
+
+.. list-table:: New wire of the ECO's nets, 1.0 GHz grade (router's result)
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Nets
+     - Count
+     - New wire each (um)
+   * - ``eco_id_*``, between spares and to the read data registers
+     - 11
+     - 1 to 127 (``eco_id_hit``, to three registers)
+   * - address bits and running level, a branch to a spare
+     - 9
+     - 16 to 80
+   * - old D nets, a branch to an ``INVx2``
+     - 3
+     - 27 to 33
+   * - spares' ties, routed anew
+     - 9
+     - 4 to 9
+   * - ties of bits 12, 14 and 15, which lose their only load
+     - 3
+     - none (their wire is taken off)
+
+On M2 and M3 a wire has 41 ohm and 0.17 fF per um on average (the kit's RC
+values). The paths through the decode are timed at ``cfg_clk`` (4 ns), so
+delay is no bound: 127 um gives some 56 ps of Elmore delay. Slew is, since
+the spares are x1 and x2 cells. ``eco_id_hit_n`` of the 1.1 GHz grade
+(``NAND3x1``, six loads, pins 79 um apart) reached 0.353 ns at SS on 105
+um of M2 and M3, against the limit of 0.32 ns, where the 1.0 GHz grade's
+(66 um apart) met it, as did ``eco_id_hit`` from an ``INVx2`` over 127
+um. M4 has half the resistance (20 ohm per um). So the ECO asks M2 to M3
+for each of its nets, the lowest routing layers (M1 holds the cells' pins
+and rails), and M2 to M4 for a net that is routed whole from an x1 spare
+and whose pins lie more than 70 um apart. That is ``eco_id_hit_n`` and
+``eco_id_d8`` at 1.1 GHz, and no net at 1.0 GHz.
+
+The router keeps to these layers as far as it can. It takes M4 where M2
+and M3 are full beside the register port, and M5 and above where a kept
+wire runs there: 13 um of M5 on four address nets and one old D net in the
+1.0 GHz grade, and in the 1.1 GHz grade 47 um of M5 on four nets and
+110 um of M6 on the branches of two address bits (``net344`` and
+``net4702``), which join those nets' M6 wires. A hard top layer of M4 does
+not serve: the router then no longer sees a kept wire's higher part as
+joining its lower pieces and draws that link again below M4, which left
+shorts.
+
+A call of the router is held to 30 rounds. From the third call on, a
+changed net that a violation names is routed anew, and a held net that it
+names gives way. In the 1.1 GHz grade one held net (``net3201``) gave way
+to a branch of ``cfg_addr[4]``. It is listed in the ECO's report.
+
+So revision 1 of the 1.0 GHz grade changes the masks of M1 to M5 and V1
+to V4, and M6 to M9, V0 and V5 to V9 stay as they are. Revision 1 of the
+1.1 GHz grade changes M1 to M6 and V1 to V5, and M7 to M9, V0 and V6 to V9
+stay. In both grades every cell, place, fill cell, the clock tree and every
+net that the ECO does not route stay as they are.
 
 The metal configurations hold this with a frozen table on the leakage ECO's
-DEF (ports, clock tree, placement, base layers, pins, pin order and outline,
-and the layers M8, M9, V0 and V7 to V9) and with goals of their own: no cell
-added, removed, moved or resized. Every limit and goal of the leakage ECO's
-configuration holds for revision 1 as well, leakage included, since the
-same cells are there.
+DEF (ports, clock tree, placement, base layers, pins, pin order and
+outline, and the layers that stay: V0, M6 to M9 and V5 to V9 at 1.0 GHz,
+V0, M7 to M9 and V6 to V9 at 1.1 GHz) and with goals of their own: no cell
+added, removed, moved or resized. ``make check-metal-layers`` holds the
+same layers on the DEF, and fails if a net that the ECO does not list has
+changed. Every limit and goal of the leakage ECO's configuration holds for
+revision 1 as well, leakage included, since the same cells are there.
 
 Compact derivative
 ------------------

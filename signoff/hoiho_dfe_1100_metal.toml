@@ -13,13 +13,14 @@ lib = { slow = "build/1100/dfe_tile/eco/views/dfe_tile_slow.lib", typical = "bui
 report = "build/1100/signoff/dfe_tile_eco/report.json"
 
 # The metal ECO rewires spare cells of the register port and routes the
-# changed nets, moving some neighbours' wires on M1 to M7. Base layers,
-# places, the clock tree, M8 and M9 stay as the leakage ECO left them.
+# changed nets alone, on M1 to M6, with one held net giving way to them.
+# Base layers, places, the clock tree and the layers above stay as the
+# leakage ECO left them.
 [frozen]
 start = "build/1100/hoiho_dfe/eco/hoiho_dfe.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M8", "V7", "V8", "M9", "V9"]
-reason = "a metal-only change: spare cells and their ties are rewired, and the changed nets are routed again on the signal layers M1 to M7"
+layers = ["V0", "V6", "M7", "M8", "V7", "V8", "M9", "V9"]
+reason = "a metal-only change: spare cells and their ties are rewired, and only the changed nets are routed, on M1 to M6 and V1 to V5"
 
 # The start's SLVT cells need their views at every corner, as in the
 # leakage ECO's configuration.

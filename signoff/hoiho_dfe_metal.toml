@@ -13,13 +13,13 @@ lib = { slow = "build/dfe_tile/eco/views/dfe_tile_slow.lib", typical = "build/df
 report = "build/signoff/dfe_tile_eco/report.json"
 
 # The metal ECO rewires spare cells of the register port and routes the
-# changed nets, moving some neighbours' wires on M1 to M7. Base layers,
-# places, the clock tree, M8 and M9 stay as the leakage ECO left them.
+# changed nets alone, on M1 to M5. Every other net, base layers, places, the
+# clock tree and the layers above stay as the leakage ECO left them.
 [frozen]
 start = "build/hoiho_dfe/eco/hoiho_dfe.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M8", "V7", "V8", "M9", "V9"]
-reason = "a metal-only change: spare cells and their ties are rewired, and the changed nets are routed again on the signal layers M1 to M7"
+layers = ["V0", "V5", "M6", "V6", "M7", "M8", "V7", "V8", "M9", "V9"]
+reason = "a metal-only change: spare cells and their ties are rewired, and only the changed nets are routed, on M1 to M5 and V1 to V4"
 
 # The start's SLVT cells need their views at every corner, as in the
 # leakage ECO's configuration.
