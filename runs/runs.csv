@@ -79,5 +79,5 @@ compact_floorplan,2026-12-23 8a064a8,hoiho_dfe_compact,route,103.9,0,12.0,0,0,18
 compact_floorplan,2026-12-23 2262d88,hoiho_dfe_compact,route,105.5,0,9.9,0,0,17320,72383.1,25.38 um spine from wires with the M6 straps taken off; routed; chosen; leakage ECO +109.4/+9.9 ps
 metal_eco_nets,2026-12-23 9e73f3d,hoiho_dfe_metal,metal,,,,,0,,,attempt 1 (trial of the release script with other nets FIXED): 35 nets with new shapes (355 before) and no other; M1 to M7 and V1 to V6 still change; closed on the 2nd call
 metal_eco_nets,2026-12-23 9e73f3d,hoiho_dfe_metal,metal,,,,,3,,,attempt 3 (trial with top routing layer M4): only M1 to M4 and V1 to V3 change but 3 violations left after four calls (short to a clock net; dangling VIA45); dropped
-metal_eco_nets,2026-12-23 741dd51,hoiho_dfe_metal,metal,118.3,,10.4,,0,,,attempt 2: touched nets keep their wires; 35 nets with new shapes and no other; M1 to M5 and V1 to V4 change (V5 M6 V6 M7 kept); closed on the 3rd call; --only frozen slack electrical PASS
-metal_eco_nets,2026-12-23 741dd51,hoiho_dfe_1100_metal,metal,13.9,,4.9,,0,,,attempt 2 with x1 nets over 70 um on M2-M4: 42 nets with new shapes (189 before) of which net3201 gave way; M1 to M6 and V1 to V5 change (V6 M7 kept); closed on the 4th call; --only frozen slack electrical PASS
+metal_eco_nets,2026-12-23 51f07fd,hoiho_dfe_metal,metal,118.3,,10.4,,0,,,attempt 2: touched nets keep their wires; 35 nets with new shapes and no other; M1 to M5 and V1 to V4 change (V5 M6 V6 M7 kept); closed on the 3rd call; --only frozen slack electrical PASS
+metal_eco_nets,2026-12-23 51f07fd,hoiho_dfe_1100_metal,metal,13.9,,4.9,,0,,,attempt 2 with x1 nets over 70 um on M2-M4: 42 nets with new shapes (189 before) of which net3201 gave way; M1 to M6 and V1 to V5 change (V6 M7 kept); closed on the 4th call; --only frozen slack electrical PASS
