@@ -83,3 +83,7 @@ compact_top_drop,2026-12-23 9e73f3d,hoiho_dfe_compact,route,,,,3,0,,72383.1,M7 p
 compact_top_drop,2026-12-23 9e73f3d,hoiho_dfe_compact,route,,,,1,0,,72383.1,memories' own M7 straps 2.7 um pitch: VSS 2.21%
 compact_top_drop,2026-12-23 9e73f3d,hoiho_dfe_compact,route,,,,1,0,,72383.1,M8 M9 2 um on 6.25 um: VDD 1.53% VSS 1.86%
 compact_top_drop,2026-12-23 9e73f3d,hoiho_dfe_compact,route,106.7,0,10.6,0,0,17401,72383.1,M7 pair over the memories and M8 M9 2 um on 6.25 um: VDD 0.71% VSS 0.83%; chosen
+metal_eco_nets,2026-12-23 9e73f3d,hoiho_dfe_metal,metal,,,,,0,,,attempt 1 (trial of the release script with other nets FIXED): 35 nets with new shapes (355 before) and no other; M1 to M7 and V1 to V6 still change; closed on the 2nd call
+metal_eco_nets,2026-12-23 9e73f3d,hoiho_dfe_metal,metal,,,,,3,,,attempt 3 (trial with top routing layer M4): only M1 to M4 and V1 to V3 change but 3 violations left after four calls (short to a clock net; dangling VIA45); dropped
+metal_eco_nets,2026-12-23 51f07fd,hoiho_dfe_metal,metal,118.3,,10.4,,0,,,attempt 2: touched nets keep their wires; 35 nets with new shapes and no other; M1 to M5 and V1 to V4 change (V5 M6 V6 M7 kept); closed on the 3rd call; --only frozen slack electrical PASS
+metal_eco_nets,2026-12-23 51f07fd,hoiho_dfe_1100_metal,metal,13.9,,4.9,,0,,,attempt 2 with x1 nets over 70 um on M2-M4: 42 nets with new shapes (189 before) of which net3201 gave way; M1 to M6 and V1 to V5 change (V6 M7 kept); closed on the 4th call; --only frozen slack electrical PASS
