@@ -222,7 +222,8 @@ BENCH_TARGETS ?= bench-tile bench-top
 MODEL_TARGETS ?= model-test
 CHECK_TARGETS ?= equiv-tile check-floorplan-tile check-floorplan-top check-xcheck check-vt-mix check-scan-tile
 # A derivative has no metal revision yet.
-METAL_SIGNOFF_TARGETS := $(if $(DERIVATIVE),,signoff-top-metal signoff-checks-metal handoff-metal check-handoff-sdc-metal)
+METAL_SIGNOFF_TARGETS := $(if $(DERIVATIVE),,signoff-top-metal signoff-checks-metal check-metal-layers \
+    check-metal-layers-negative handoff-metal check-handoff-sdc-metal)
 SIGNOFF_TARGETS ?= signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-checks \
     signoff-checks-eco handoff-grade check-handoff-sdc check-handoff-sdc-negative $(METAL_SIGNOFF_TARGETS)
 

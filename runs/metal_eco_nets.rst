@@ -42,7 +42,9 @@ kept whole they shut those pins in::
    7 pins have none ... Fixed metal, fill, blockages, neighbours or the die's edge shut them in.
 
 The touched nets ask for M2 to M3 (``set_net_routing``), which their
-lengths allow (the specification, Metal revision). A call of the router is
+lengths allow, and M2 to M4 where a net is routed whole from an x1 spare
+over pins more than 70 um apart (the specification, Metal revision; the
+rule came in after the slew failure at 1.1 GHz below). A call of the router is
 held to 30 rounds: unbounded, its first call at 1.0 GHz circled around 17
 violations for over ten minutes.
 
