@@ -87,3 +87,5 @@ metal_eco_nets,2026-12-23 9e73f3d,hoiho_dfe_metal,metal,,,,,0,,,attempt 1 (trial
 metal_eco_nets,2026-12-23 9e73f3d,hoiho_dfe_metal,metal,,,,,3,,,attempt 3 (trial with top routing layer M4): only M1 to M4 and V1 to V3 change but 3 violations left after four calls (short to a clock net; dangling VIA45); dropped
 metal_eco_nets,2026-12-23 51f07fd,hoiho_dfe_metal,metal,118.3,,10.4,,0,,,attempt 2: touched nets keep their wires; 35 nets with new shapes and no other; M1 to M5 and V1 to V4 change (V5 M6 V6 M7 kept); closed on the 3rd call; --only frozen slack electrical PASS
 metal_eco_nets,2026-12-23 51f07fd,hoiho_dfe_1100_metal,metal,13.9,,4.9,,0,,,attempt 2 with x1 nets over 70 um on M2-M4: 42 nets with new shapes (189 before) of which net3201 gave way; M1 to M6 and V1 to V5 change (V6 M7 kept); closed on the 4th call; --only frozen slack electrical PASS
+drc_windows_1_3,2026-12-23 39fc1ae,dfe_tile_compact_eco,drc,,,,,0,,6543.5,27 whole draws on the compact ECO tile (sha256 f15fb552...): 73 of 81 windows judged (90.1%); no marker
+drc_windows_1_3,2026-12-23 39fc1ae,hoiho_dfe_compact_eco,drc,,,,,0,,72383.1,11 whole draws on the compact ECO top: 468 of 741 windows judged (63.2%); open; no marker
