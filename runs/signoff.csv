@@ -175,14 +175,14 @@ hoiho_dfe_1100_metal,core_area_um2,87381.6
 hoiho_dfe_1100_metal,die_area_um2,88736.2
 hoiho_dfe_1100_metal,excepted_endpoints,1664
 hoiho_dfe_1100_metal,exceptions,12
-hoiho_dfe_1100_metal,hold_slack_ns,0.004069
+hoiho_dfe_1100_metal,hold_slack_ns,0.004883
 hoiho_dfe_1100_metal,max_delays_ns,0.909
 hoiho_dfe_1100_metal,period_ns,0.909
-hoiho_dfe_1100_metal,power_mw,120.973
-hoiho_dfe_1100_metal,setup_slack_ns,0.013707
+hoiho_dfe_1100_metal,power_mw,120.975
+hoiho_dfe_1100_metal,setup_slack_ns,0.013868
 hoiho_dfe_1100_metal,synth_cells,10460
 hoiho_dfe_1100_metal,timed_endpoints,21144
-hoiho_dfe_1100_metal,wire_length_um,234570
+hoiho_dfe_1100_metal,wire_length_um,234873
 hoiho_dfe_compact,bench_idle_end_ns,5597
 hoiho_dfe_compact,bench_idle_start_ns,5085
 hoiho_dfe_compact,bench_latency_cycles,283
@@ -254,8 +254,8 @@ hoiho_dfe_metal,exceptions,12
 hoiho_dfe_metal,hold_slack_ns,0.010383
 hoiho_dfe_metal,max_delays_ns,1
 hoiho_dfe_metal,period_ns,1
-hoiho_dfe_metal,power_mw,109.81
+hoiho_dfe_metal,power_mw,109.809
 hoiho_dfe_metal,setup_slack_ns,0.11829
 hoiho_dfe_metal,synth_cells,10416
 hoiho_dfe_metal,timed_endpoints,21144
-hoiho_dfe_metal,wire_length_um,233067
+hoiho_dfe_metal,wire_length_um,233032

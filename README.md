@@ -68,16 +68,42 @@ been made. What stands today:
 - The first closed compact top failed the sign-off's IR check at the
   reorder memories (VSS 2.80%). Its grid above M6 is now its own, with one
   M7 pair over the memories and denser M8 and M9 straps (0.83%).
-- DRC window coverage of the derivative is open: whole draws of the sign-off's DRC on its leakage-ECO tile judged 71 of 81 windows (87.7%) in 15 draws, and the draws of its top have started. No draw had a marker.
-- The finding of release 1.2's review on the metal revision (the ECO changed the wires of some 355 nets, every signal mask) is open.
-- Release 1.2, both grades and both revisions, stands as signed off at
-  commit 75bf4c1 (run record [runs/release_1_2.rst](runs/release_1_2.rst)),
-  and its layouts still rebuild byte for byte. Its figures below come from
+- DRC window coverage: whole draws of the sign-off's DRC judged 73 of 81
+  windows (90.1%) of the derivative's leakage-ECO tile in 27 draws, which
+  meets the target, and 468 of 741 (63.2%) of its top in 11 draws, which
+  does not yet. No draw had a marker (run record
+  [runs/drc_windows_1_3.rst](runs/drc_windows_1_3.rst)).
+- The finding of release 1.2's review on the metal revision, that its ECO
+  changed the wires of 355 nets (189 at 1.1 GHz) and so every signal mask,
+  is fixed in the ECO (run record
+  [runs/metal_eco_nets.rst](runs/metal_eco_nets.rst)). It now routes only
+  its own nets, 35 at 1.0 GHz and 42 at 1.1 GHz (one other net gave way
+  there), and the masks of M6 to M9, V0 and V5 to V9 (1.0 GHz) and of M7
+  to M9, V0 and V6 to V9 (1.1 GHz) are shared with revision 0. Both metal
+  configurations passed whole sign-off runs on the new layouts at
+  b15bd73, and their project checks and `check-metal-layers` (with its
+  failing run on release 1.2's layout) passed:
+
+      SIGNOFF PASS hoiho_dfe_metal: 31 passed; not applicable: antenna, faults, record
+      SIGNOFF PASS hoiho_dfe_1100_metal: 31 passed; not applicable: antenna, faults, record
+
+  The 54 DRC windows of each metal top whose shapes changed are not yet
+  judged again (run record [runs/drc_windows_1_3.rst](runs/drc_windows_1_3.rst)).
+- Release 1.2, both grades and both revisions, was signed off at commit
+  75bf4c1 (run record [runs/release_1_2.rst](runs/release_1_2.rst)). Its
+  revision 0 layouts still rebuild byte for byte, and release 1.3's metal
+  revision replaces its revision 1. Most grade figures below come from
   that run.
 
 Open, and written down where it applies:
 
-- The release run of release 1.3 and its release bars, as above.
+- The release run of release 1.3 and its release bars, as above. The
+  release 1.2 run took 3.5 hours for ten configurations, so the fourteen
+  may be run by product, each part from an empty build folder at the same
+  commit.
+- DRC window coverage of the compact top (63.2% of 90%) and of the 54
+  changed windows of each new metal top, with every window that holds an
+  ECO net.
 - `signoff/pending` holds one row, `dfe_tile_compact_utilization`: the
   requirements give the tile 58% starting utilization, and the
   derivative's outline limit of 6,650 um2 needs about 70%, so the two
@@ -96,8 +122,10 @@ does not change.
 
 Each cell gives the closed layouts' figure first, then the leakage ECO's
 (revision 0), then the metal revision's where it differs. The grades'
-figures come from the release 1.2 run at 75bf4c1, the derivative's from
-its sign-off runs and project checks on the layouts of d6f32ce.
+figures come from the release 1.2 run at 75bf4c1, but for the row of
+metal revision 1, whose ECO is new in release 1.3, and the DRC windows of
+its tops. The derivative's come from its sign-off runs and project checks
+on the layouts of d6f32ce.
 
 | Target | Limit | 1.0 GHz grade | 1.1 GHz grade | Compact derivative |
 |---|---|---|---|---|
@@ -117,9 +145,9 @@ its sign-off runs and project checks on the layouts of d6f32ce.
 | Mutants, all and control | 85% and 70% in every draw | default draw: tile 90% and 100%, top 96.7% and 80% (also on the metal revision's patched copies) | the same bench and RTL | default draw: tile 90% and 100%, top 96.7% and 80% |
 | Scan (`check-scan`) | every flop, 2 chains a tile, 16 at the top | 4,102 tile flops in 2 chains; 36,711 flops in 16 top chains; spare flops off the chains | the same chains and flops | the same chains and flops |
 | Spare cells | about 1% of each level's cell area | tile 288 cells, 30.79 um2 (1.09%); top 252, 26.94 um2 (1.04%) | tile 288 (1.08%); top 252 (1.06%) | tile 288 (1.09%); top 252 (1.13%) |
-| Metal revision 1 | no cell added, moved or removed; M8, M9, V7 to V9 kept | 11 spares wired, 355 nets rerouted, frozen: 13 items, 0 changes | 13 spares wired, 189 nets rerouted, frozen: 13 items, 0 changes | none (`ID` in the base layers) |
+| Metal revision 1 (release 1.3's ECO, sign-off at b15bd73) | no cell added, moved or removed; the layers above those changed kept | 11 spares wired, 35 nets routed and no other changed (355 in release 1.2); M1 to M5 and V1 to V4 change; setup +118.3 ps, hold +10.4 ps | 13 spares wired, 42 nets routed, one other gave way (189 in release 1.2); M1 to M6 and V1 to V5 change; setup +13.9 ps, hold +4.9 ps | none (`ID` in the base layers) |
 | Pins (`check-grade-pins`) | the grade's abstracts equal 1.0's | | 301 tile and 374 top pins, same shapes | pins of its own, on the same edges (integration notes) |
-| DRC windows judged | 90% of each die | tile 73 of 81 (90.1%); metal top 836 of 924 (90.5%), all 69 ECO windows | tile 73 of 81 (90.1%); metal top 844 of 924 (91.3%), all 69 ECO windows | open: tile 71 of 81 (87.7%) in 15 draws; top under way |
+| DRC windows judged | 90% of each die | tile 73 of 81 (90.1%); new metal top 782 of 924 (84.6%) carried over from release 1.2's draws, its 54 changed windows open | tile 73 of 81 (90.1%); new metal top 790 of 924 (85.5%) carried over, 54 changed windows open | tile 73 of 81 (90.1%); top 468 of 741 (63.2%), open |
 | Die area | tile at most 7,843 um2, top at most 88,737 um2; compact: tile at most 6,650 um2, top at most 77,100 um2 | tile 7,842.9 um2, top 88,736.2 um2 | the same outlines | tile 6,543.5 um2, top 72,383.1 um2 |
 | Utilization of the core: start, placed, routed | | | | tile 69.5%, 71.6%, 75.6%; top 77.9% placed, 78.2% routed |
 | Global-route overflow | none | | | none at either level |
