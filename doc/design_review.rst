@@ -156,7 +156,7 @@ answers at 0x52 alone, both grades' values match the field table, a read
 in the first cycle after a configuration reset gives ``ID``, and a write to
 ``ID`` is acknowledged without loading a register, marking the staged set
 written or starting a transfer. Rows M1 to M5 are what it found around the
-change.
+change, and row M6 is a finding of the review of release 1.2's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +221,23 @@ change.
        says that every access but a commit with effect is served during a
        transfer.
      - text only
+   * - M6
+     - Found in the review of release 1.2: the metal ECO changed the
+       connections of 35 nets (41 at 1.1 GHz), but the router moved the
+       wires of 355 (189) on M1 to M7 to make way. Every signal mask
+       changed, and nets that the ECO had no cause to touch got new
+       parasitics.
+     - medium
+     - The ECO routes only its own nets. Every other net's wire is held
+       fixed during the route, and a changed net keeps its wire less the
+       ways to the pins that it lost. The changed nets ask M2 to M3 (M2 to
+       M4 for a long net from an x1 spare). 35 and 42 nets change, one
+       other at 1.1 GHz gives way, and M6 to M9 with V5 to V9 (1.0 GHz),
+       M7 to M9 with V6 to V9 (1.1 GHz) keep their masks, which the
+       frozen tables hold.
+     - ``check-metal-layers`` and its failing run on release 1.2's
+       layout, sign-off ``frozen`` of both metal configurations, run
+       ``metal_eco_nets``
 
 Compact derivative
 ------------------
