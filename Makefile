@@ -421,8 +421,8 @@ ci:
 	$(MAKE) tile-place top-place
 	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-negative check-floorplan-spares-negative
 	$(foreach grade,$(DERIVATIVES),$(MAKE) tile-place check-floorplan-tile check-floorplan-band-negative GRADE=$(grade) &&) true
-	$(foreach grade,$(ALL_GRADES),$(MAKE) check-metal-patch check-metal-patch-negative bench-top-metal \
-	    GRADE=$(call grade_value,$(grade)) &&) true
+	$(foreach grade,$(ALL_GRADES),$(MAKE) check-metal-patch check-metal-patch-negative \
+	    $(if $(filter $(DERIVATIVES),$(grade)),,bench-top-metal) GRADE=$(call grade_value,$(grade)) &&) true
 	$(MAKE) check-xcheck check-xcheck-negative check-vt-mix check-vt-mix-negative
 	$(MAKE) check-scan-tile check-scan-negative
 	$(MAKE) equiv-tile
