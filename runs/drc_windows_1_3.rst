@@ -38,12 +38,13 @@ Compact top (leakage ECO)
 -------------------------
 
 The derivative's top has 741 windows, and a draw judges 149. Seeds 5, 6,
-7, 8, 10, 11, 12, 14, 15 and 20 at four jobs each, two at a time beside
+7, 8, 10, 11, 12, 14, 15, 20, 21, 24 and 27 at four jobs each, two at a time beside
 other runs, 1,074 to 1,288 s a draw, plus the default draw of the whole
 sign-off run of ``hoiho_dfe_compact_eco``:
 
 - 3 draws: 243 of 741 windows (32.8%).
-- 11 draws: 468 of 741 (63.2%), short of 90%.
+- 11 draws: 468 of 741 (63.2%).
+- 14 draws: 523 of 741 (70.6%), short of 90%.
 
 Coverage of the compact top is open. The interim record is
 ``runs/excerpts/drc_draws_hoiho_dfe_compact.json``; further draws add to it

@@ -88,4 +88,4 @@ metal_eco_nets,2026-12-23 9e73f3d,hoiho_dfe_metal,metal,,,,,3,,,attempt 3 (trial
 metal_eco_nets,2026-12-23 51f07fd,hoiho_dfe_metal,metal,118.3,,10.4,,0,,,attempt 2: touched nets keep their wires; 35 nets with new shapes and no other; M1 to M5 and V1 to V4 change (V5 M6 V6 M7 kept); closed on the 3rd call; --only frozen slack electrical PASS
 metal_eco_nets,2026-12-23 51f07fd,hoiho_dfe_1100_metal,metal,13.9,,4.9,,0,,,attempt 2 with x1 nets over 70 um on M2-M4: 42 nets with new shapes (189 before) of which net3201 gave way; M1 to M6 and V1 to V5 change (V6 M7 kept); closed on the 4th call; --only frozen slack electrical PASS
 drc_windows_1_3,2026-12-23 39fc1ae,dfe_tile_compact_eco,drc,,,,,0,,6543.5,27 whole draws on the compact ECO tile (sha256 f15fb552...): 73 of 81 windows judged (90.1%); no marker
-drc_windows_1_3,2026-12-23 39fc1ae,hoiho_dfe_compact_eco,drc,,,,,0,,72383.1,11 whole draws on the compact ECO top: 468 of 741 windows judged (63.2%); open; no marker
+drc_windows_1_3,2026-12-23 39fc1ae,hoiho_dfe_compact_eco,drc,,,,,0,,72383.1,14 whole draws on the compact ECO top: 523 of 741 windows judged (70.6%); open; no marker

@@ -70,7 +70,7 @@ been made. What stands today:
   M7 pair over the memories and denser M8 and M9 straps (0.83%).
 - DRC window coverage: whole draws of the sign-off's DRC judged 73 of 81
   windows (90.1%) of the derivative's leakage-ECO tile in 27 draws, which
-  meets the target, and 468 of 741 (63.2%) of its top in 11 draws, which
+  meets the target, and 523 of 741 (70.6%) of its top in 14 draws, which
   does not yet. No draw had a marker (run record
   [runs/drc_windows_1_3.rst](runs/drc_windows_1_3.rst)).
 - The finding of release 1.2's review on the metal revision, that its ECO
@@ -101,7 +101,7 @@ Open, and written down where it applies:
   release 1.2 run took 3.5 hours for ten configurations, so the fourteen
   may be run by product, each part from an empty build folder at the same
   commit.
-- DRC window coverage of the compact top (63.2% of 90%) and of the 54
+- DRC window coverage of the compact top (70.6% of 90%) and of the 54
   changed windows of each new metal top, with every window that holds an
   ECO net.
 - `signoff/pending` holds one row, `dfe_tile_compact_utilization`: the
@@ -147,7 +147,7 @@ on the layouts of d6f32ce.
 | Spare cells | about 1% of each level's cell area | tile 288 cells, 30.79 um2 (1.09%); top 252, 26.94 um2 (1.04%) | tile 288 (1.08%); top 252 (1.06%) | tile 288 (1.09%); top 252 (1.13%) |
 | Metal revision 1 (release 1.3's ECO, sign-off at b15bd73) | no cell added, moved or removed; the layers above those changed kept | 11 spares wired, 35 nets routed and no other changed (355 in release 1.2); M1 to M5 and V1 to V4 change; setup +118.3 ps, hold +10.4 ps | 13 spares wired, 42 nets routed, one other gave way (189 in release 1.2); M1 to M6 and V1 to V5 change; setup +13.9 ps, hold +4.9 ps | none (`ID` in the base layers) |
 | Pins (`check-grade-pins`) | the grade's abstracts equal 1.0's | | 301 tile and 374 top pins, same shapes | pins of its own, on the same edges (integration notes) |
-| DRC windows judged | 90% of each die | tile 73 of 81 (90.1%); new metal top 782 of 924 (84.6%) carried over from release 1.2's draws, its 54 changed windows open | tile 73 of 81 (90.1%); new metal top 790 of 924 (85.5%) carried over, 54 changed windows open | tile 73 of 81 (90.1%); top 468 of 741 (63.2%), open |
+| DRC windows judged | 90% of each die | tile 73 of 81 (90.1%); new metal top 782 of 924 (84.6%) carried over from release 1.2's draws, its 54 changed windows open | tile 73 of 81 (90.1%); new metal top 790 of 924 (85.5%) carried over, 54 changed windows open | tile 73 of 81 (90.1%); top 523 of 741 (70.6%), open |
 | Die area | tile at most 7,843 um2, top at most 88,737 um2; compact: tile at most 6,650 um2, top at most 77,100 um2 | tile 7,842.9 um2, top 88,736.2 um2 | the same outlines | tile 6,543.5 um2, top 72,383.1 um2 |
 | Utilization of the core: start, placed, routed | | | | tile 69.5%, 71.6%, 75.6%; top 77.9% placed, 78.2% routed |
 | Global-route overflow | none | | | none at either level |
