@@ -108,6 +108,13 @@ Open, and written down where it applies:
   requirements give the tile 58% starting utilization, and the
   derivative's outline limit of 6,650 um2 needs about 70%, so the two
   cannot both hold. The derivative is built as its limits ask.
+- Continuous integration: `bash .ci/run` on a fresh clone with an empty
+  HOME, at d710011, passed every step up to the metal-revision bench that
+  it asked of the derivative, which has none. After the fix at 120bb51 the
+  steps after it passed on the same clone (the four-state, Vt-mix and scan
+  checks with their failing runs, equivalence of the placed tile, early
+  sign-off of both grades). A whole CI run at one commit of release 1.3 is
+  still to be made.
 - The memories' figures are estimates (below). ASAP7 has no LVS deck and
   no antenna rules.
 - Mutant survivors that no sequence at the top's ports can reach remain in
