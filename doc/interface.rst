@@ -12,10 +12,10 @@ Conventions
 Every port is synchronous to the clock named in its table and is sampled on
 the rising edge. A transfer on a valid/ready pair happens in a cycle in which
 both are high. Resets are active low and synchronous: a reset input is passed
-through a two-flop synchronizer in its own clock domain, so a reset takes
-effect two or three cycles after the pin falls and ends two or three cycles
-after it rises. "In reset" below means that the synchronized reset is
-asserted.
+through a two-flop synchronizer in its own clock domain. A reset takes effect
+at the third clock edge after the pin falls, which clears the logic, and ends
+two or three cycles after the pin rises. "In reset" below means from that
+third edge until the reset ends.
 
 Block ports
 -----------
@@ -39,7 +39,9 @@ Block ports
    * - ``smp_valid``
      - in
      - ``clk``
-     - A sample beat is offered
+     - A sample beat is offered. The source may lower it, or change
+       ``smp_data``, before the beat is taken: the block takes ``smp_data``
+       only in a transfer cycle.
    * - ``smp_ready``
      - out
      - ``clk``
@@ -152,11 +154,12 @@ Flow control and latency
 refresh after a core reset has reached every tile. Apart from that, it is low
 in a cycle only when one of these holds:
 
-* the beat would open a block in a tile whose previous block, the last one
-  written into it, has not yet been completely read into the tile (or has not
-  yet started because its reorder slot is busy);
+* the last but one accepted beat opens a block in a tile whose previous
+  block, the last one written into it, has not yet been completely read into
+  the tile (or has not yet started because its reorder slot is busy);
 * the count of accepted beats whose decisions have not yet been delivered has
-  reached the credit limit of 300 beats.
+  reached the credit limit of 300 beats. The count takes a delivery one cycle
+  late.
 
 ``dec_valid`` rises as soon as the next output beat in stream order is
 complete. Once raised it stays high, with ``dec_data`` stable, until the beat
@@ -168,12 +171,11 @@ set the block took, never on gaps in ``smp_valid`` or ``dec_ready``. If the
 source stops, every symbol already accepted is decided and delivered without
 waiting for later symbols.
 
-Performance, measured with ``dec_ready`` high and the source offering 30
-beats in every 32 cycles: at least 7.5 symbols per cycle delivered (7500 per
-1000 cycles), and at most 320 cycles from the cycle a symbol is accepted to
-the cycle its decision is taken. The same latency bound holds with the
-source always valid, and for symbols accepted after a ``dec_ready`` stall has
-ended.
+Performance: with ``dec_ready`` high and the source offering 30 beats in
+every 32 cycles, at least 7.5 symbols per cycle delivered (7500 per 1000
+cycles). For every source pattern, at most 320 cycles from the cycle a symbol
+is accepted to the cycle its decision is taken, for each symbol during whose
+stay ``dec_ready`` stays high.
 
 Register port
 ~~~~~~~~~~~~~
@@ -215,7 +217,9 @@ the refresh after a core reset (see below).
      - ``STATUS``
      - R
      - Bit 0, ``commit_pending``: 1 from a commit with effect until every
-       tile has taken that set. Other bits read 0.
+       tile has begun and completely read a block that was started after the
+       broadcast, so it stays 1 while the source is stopped. A block started
+       earlier may take the set but does not count. Other bits read 0.
    * - 0x52
      - ``ID``
      - R
@@ -302,9 +306,9 @@ The port keeps two sets in the ``cfg_clk`` domain: the staged set, which the
 ``TAP`` and ``THR`` registers read and write, and the committed set, which
 only a commit changes. Both are zero after a configuration reset.
 
-A commit has effect only if a ``TAP`` or ``THR`` register has been written
-since the last configuration reset; otherwise it is acknowledged and does
-nothing. A commit with effect copies the staged set into the committed set
+A commit has effect only if a ``TAP`` register with t < ``TAPS`` or a ``THR``
+register has been written since the last configuration reset; otherwise it
+is acknowledged and does nothing. A commit with effect copies the staged set into the committed set
 and starts a transfer of the committed set to the core. While a transfer is
 in flight, the committed set does not change: a commit is acknowledged only
 when the transfer has finished, and then takes effect. The refresh after a
@@ -316,9 +320,7 @@ In the core, a transferred set is broadcast to the pending set of every tile
 and armed there. Each tile takes an armed set at the first symbol of the next
 block it begins, so every block uses exactly one complete set. A broadcast
 that begins before a tile has taken an armed set disarms it, so that the tile
-takes the newer set. ``commit_pending`` stays 1 until every tile has begun
-and completely read a block that was started after the broadcast; with the
-source stopped, it stays 1.
+takes the newer set.
 
 Resets
 ~~~~~~
@@ -335,9 +337,13 @@ Resets
        falls. ``smp_ready`` stays low. When the reset ends, the core asks the
        configuration domain for the committed set, broadcasts it, and only
        then raises ``smp_ready``. The stream restarts at s = 0 with zero
-       warm-up beats. The register port is not affected. If the
-       configuration domain is in reset at that time, ``smp_ready`` waits for
-       it.
+       warm-up beats. If the configuration domain is in reset at that time,
+       ``smp_ready`` waits for it. The register port is not affected, except
+       ``STATUS``: it falls a few ``cfg_clk`` cycles into the reset, as the
+       core's ``commit_pending`` clears. A commit whose transfer still waits
+       for the core's acknowledge is served by the refresh instead, and
+       ``STATUS`` falls as after any commit. Either way the refresh loads the
+       committed set into every tile before ``smp_ready`` rises.
    * - Configuration reset alone (``cfg_rst_n``)
      - Clears the staged and committed sets, ``commit_pending`` and the
        port's state; ``cfg_ack`` stays low. Traffic goes on with the sets
@@ -353,8 +359,11 @@ Resets
        0, y is 0 and every decision is 1111 until the first commit.
 
 No port accepts a transfer while the logic behind it is in reset:
-``smp_ready``, ``dec_valid`` and ``cfg_ack`` are low during their domain's
-reset.
+``smp_ready``, ``dec_valid`` and ``cfg_ack`` fall at the edge at which their
+domain's reset takes effect and stay low until the reset ends. A transfer
+that completes at that edge belongs to the time before the reset: a sample
+beat taken there is lost with every beat not yet delivered, a decision beat
+taken there is correct, and an access acknowledged there was served.
 
 Conflicts and their outcome
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -404,8 +404,8 @@ Samples are 8-bit two's complement (-128 to 127) and taps 7-bit (-64 to 63).
 The largest product magnitude is (-128) x (-64) = 8192, which needs 15 bits
 signed. A sum of four products per tap lies within +-32,768 and is kept in
 17 bits. The full sum over 4 rails and 3 taps has 12 products, and lies
-between 12 x (-8064) = -96,768 and 12 x 8192 = 98,304, which needs 18 bits.
-After adding 32 and shifting right by 6, the extremes give -1512 and 1536,
+between 12 x (-8128) = -97,536 and 12 x 8192 = 98,304, which needs 18 bits.
+After adding 32 and shifting right by 6, the extremes give -1524 and 1536,
 both within the 12-bit range of -2048 to 2047. The saturation to 12 bits is built as the
 Hoiho-DFE interface specifies, but it does not act. With ``TAPS`` = 2 the
 largest sum is 65,536, which still needs 18 bits.
@@ -598,9 +598,9 @@ as described in tile_coef. ``commit_pending`` in the core rises with the
 confirmation. At ``coef_commit`` the core notes, for each tile, how many
 blocks were started there and not yet read, and ignores that many
 ``blk_free`` pulses. The next ``blk_free`` of the tile marks it as having
-taken the set, and when all eight have, ``commit_pending`` falls. The
-``STATUS`` bit in the ``cfg_clk`` domain stays 1 while the transfer is in
-flight or the synchronized ``commit_pending`` is 1. With the source stopped
+taken the set, and when all eight have, ``commit_pending`` falls. Once set
+by a commit, the ``STATUS`` bit in the ``cfg_clk`` domain stays 1 while the
+transfer is in flight or the synchronized ``commit_pending`` is 1. With the source stopped
 no block starts, and it stays 1.
 
 The request rises with the commit's ``cfg_ack``. From then to the armed set
